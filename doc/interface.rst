@@ -1,0 +1,300 @@
+Interface
+=========
+
+The block has two clocks, two resets and four interfaces: time tags in, frames out, AXI4-Lite control and scan.
+Everything on this page can be seen at the ports, and the testbench is written from it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk_core``
+     - 115 MHz (8.695 ns). Clocks everything except the AXI4-Lite interface.
+   * - ``clk_ctrl``
+     - 57.5 MHz (17.39 ns), divided from ``clk_core`` outside the block. Its rising edges coincide with every
+       second rising edge of ``clk_core`` at the ports. Clocks only the AXI4-Lite interface.
+   * - ``rst_core_n``
+     - Active-low reset of the ``clk_core`` domain. Minimum length 4 ``clk_core`` cycles.
+   * - ``rst_ctrl_n``
+     - Active-low reset of the ``clk_ctrl`` domain. Minimum length 4 ``clk_ctrl`` cycles.
+
+Both clocks must run while either reset is asserted.
+Each reset is sampled by two registers of its own clock, so the internal reset asserts and releases two
+cycles of that clock after the port changes, always on a clock edge.
+With ``scan_mode`` high the port resets act directly.
+
+Reset of the core domain alone
+  Every ``clk_core`` register returns to its reset value: the slot tracker starts searching, the
+  deinterleaver, codeword buffer, decoder and frame reassembler are emptied, and the settings registers
+  (SLOT_WIDTH, LOOP, MARKER, ITERATIONS, SLOT_WEIGHT) and all status counters return to their reset values.
+  A frame in progress is abandoned: ``frm_tvalid`` falls in the cycle the internal reset asserts, and the next
+  frame starts with sequence number 0.
+  Tags are ignored while the core is in reset.
+  The AXI4-Lite interface keeps working: a write that arrives while the core is in reset is held
+  (``axil_awready`` and ``axil_wready`` stay low) until the core leaves reset; reads complete and return 0.
+
+Reset of the control domain alone
+  The AXI4-Lite interface returns to idle: ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``
+  and ``axil_rvalid`` are low while it is in reset, and a transfer that was in progress is lost.
+  The core domain, including every setting and counter, is not affected, and the frame stream continues.
+
+Tags, ``tag_``
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``tag_time``
+     - 64
+     - Two time tags: tag 0 in bits 31:0, tag 1 in bits 63:32.
+   * - ``tag_valid``
+     - 2
+     - Bit n qualifies tag n.
+
+A tag is the detection time of one photon in units of 1/8192 of the ``clk_core`` period.
+Bits 31:13 count ``clk_core`` cycles of the time tagger, so the time wraps every 524,288 cycles.
+There is no back-pressure: a valid tag is taken in every cycle.
+Within a cycle tag 0 is not later than tag 1, and tags of later cycles are not earlier than those of
+earlier cycles.
+A tag reaches the port no earlier than the cycle named by its bits 31:13 and at most 32 cycles after it
+(TAG_LATENCY_MAX).
+The block keeps its own time on ``clk_core``, so slots and codeword periods advance while no tag arrives, for
+example while the detector is blanked.
+Two tags in one slot set that slot's detection flag once.
+The input delay is 3.9 ns after ``clk_core``.
+
+Frames, ``frm_``
+----------------
+
+The frame output is an AXI4-Stream master on ``clk_core``, with ``frm_tdata`` (32 bits), ``frm_tuser``
+(16 bits), ``frm_tlast``, ``frm_tvalid`` and ``frm_tready``.
+Outputs are valid 3.5 ns after the clock edge, and ``frm_tready`` is needed 3.5 ns before it.
+A beat is transferred in a cycle with both ``frm_tvalid`` and ``frm_tready`` high.
+Once ``frm_tvalid`` is high, it and the beat stay unchanged until the beat is transferred.
+
+Every frame has 236 beats, with ``frm_tlast`` on the last.
+A frame carries the 7,526 user bits of one codeword: user bit 0 is in bit 31 of beat 0, user bit 32k+i is in bit
+31-i of beat k, and bits 25:0 of beat 235 are zero.
+``frm_tuser`` is the same on every beat of a frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Description
+   * - 15
+     - erasure
+     - 1 when the frame is a placeholder or failed its CRC
+   * - 14
+     - crc_error
+     - 1 when the decoded frame failed its CRC
+   * - 13
+     - placeholder
+     - 1 when the codeword was not decoded; the data beats are then zero
+   * - 12
+     - zero
+     - always 0
+   * - 11:0
+     - sequence
+     - frame number, 0 for the first frame after a core reset, incrementing by one each frame and wrapping
+
+Each codeword period that the slot tracker counts gives exactly one frame, in order, whether the tracker was
+locked, flywheeling or searching during it.
+A codeword is sent as a placeholder when any of its symbols was received in a period spent searching,
+because its symbols are then incomplete, and when its decoded bits had nowhere to go because the previous frame
+was still stalled (see Back-pressure).
+The first frame after a core reset comes for the fourth codeword period that the tracker counts, because the
+channel interleaver spreads every codeword over four periods.
+
+Back-pressure
+  ``frm_tready`` may stay low for any time.
+  The decoded bits of one codeword are held while its frame is sent.
+  A codeword whose decoding ends while the held frame has not been sent completely becomes a placeholder,
+  counted in DROPPED, and keeps its place in the sequence.
+  At full rate a stall of up to about 42,000 cycles costs no codeword.
+  Placeholders waiting behind a stalled frame are counted, so a stall of any length keeps every frame, in order.
+
+AXI4-Lite, ``axil_``
+--------------------
+
+The register interface is an AXI4-Lite slave on ``clk_ctrl`` with 8-bit byte addresses and 32-bit data.
+Inputs are needed 8.7 ns before the ``clk_ctrl`` edge, and outputs are valid 8.7 ns after it.
+Address bits 1:0 are ignored.
+The responses are always OKAY (``axil_bresp`` and ``axil_rresp`` are 0).
+The slave takes one write and one read at a time.
+A write is accepted, with ``axil_awready`` and ``axil_wready`` high together for one cycle, once both
+``axil_awvalid`` and ``axil_wvalid`` are high, and its response must be taken before the next write is
+accepted.
+A read is accepted with ``axil_arready`` for one cycle, and its data must be taken before the next read is
+accepted.
+``axil_wstrb`` selects the bytes written.
+Writes to read-only or unused addresses are ignored, and reads of unused addresses return 0.
+
+Requests that meet
+  A write and a read of the same register accepted in the same ``clk_ctrl`` cycle: the read returns the
+  value before the write.
+  A read accepted in any later cycle returns the written value.
+  Two writes are applied in the order accepted, so the second one wins.
+  A write reaches the core domain one ``clk_core`` cycle after it is accepted.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - CONFIG
+     - RO
+     - 0x5C50_0002
+     - bits 31:16 block identifier 0x5C50; bits 3:0 ENGINES, the number of decoder engines
+   * - 0x04
+     - CONTROL
+     - WO
+     - 0
+     - bit 0 RESTART: writing 1 sends the slot tracker back to search. Reads 0.
+   * - 0x08
+     - SLOT_WIDTH
+     - RW
+     - 0x0019_3C91
+     - bits 27:0 nominal slot width in tag units, with 8 fractional bits (6,460.57 at full rate). The tracker
+       loads it as its rate each time it starts to search.
+   * - 0x0C
+     - LOOP
+     - RW
+     - 0x0000_0A03
+     - bits 4:0 phase gain shift, bits 12:8 rate gain shift of the slot loop; see the slot tracker. Taken at the
+       start of each codeword period.
+   * - 0x10
+     - MARKER
+     - RW
+     - 0x0000_0412
+     - bits 4:0 marker threshold, the least number of the 24 marker pulses that must be detected (default 18);
+       bits 11:8 flywheel limit, the number of markers in a row that may be missed before the tracker returns
+       to search (default 4). Taken at the start of each codeword period.
+   * - 0x14
+     - ITERATIONS
+     - RW
+     - 0x0000_0006
+     - bits 3:0 decoder iterations, 1 to 15; 0 acts as 1. Taken when the decoder starts a codeword.
+   * - 0x18
+     - SLOT_WEIGHT
+     - RW
+     - 0x0000_0018
+     - bits 7:0 channel metric of a slot with a detection. Taken when the decoder starts a codeword.
+   * - 0x20
+     - STATUS
+     - RO
+     - 0
+     - bits 1:0 tracker state (0 searching, 1 locked, 2 flywheel); bit 4 decoder busy; bit 5 frame output
+       stalled (``frm_tvalid`` high and ``frm_tready`` low)
+   * - 0x24
+     - RATE
+     - RO
+     - 0x0019_3C91
+     - bits 27:0 the tracker's present slot width, in the units of SLOT_WIDTH
+   * - 0x28
+     - TAGS
+     - RO
+     - 0
+     - valid tags received
+   * - 0x2C
+     - MARKERS_FOUND
+     - RO
+     - 0
+     - markers detected at or above the threshold
+   * - 0x30
+     - MARKERS_MISSED
+     - RO
+     - 0
+     - markers missed while locked or flywheeling
+   * - 0x34
+     - LOCK_LOSSES
+     - RO
+     - 0
+     - returns from flywheel to search
+   * - 0x38
+     - PERIODS
+     - RO
+     - 0
+     - codeword periods counted by the tracker
+   * - 0x3C
+     - OVERRUNS
+     - RO
+     - 0
+     - codewords written into a codeword buffer half that the decoder still held
+   * - 0x40
+     - DECODED
+     - RO
+     - 0
+     - codewords decoded
+   * - 0x44
+     - TRUNCATED
+     - RO
+     - 0
+     - codewords decoded with fewer iterations than ITERATIONS, because the next codeword was due
+   * - 0x48
+     - DROPPED
+     - RO
+     - 0
+     - codewords sent as placeholders because the previous frame was still held
+   * - 0x4C
+     - DECODE_LAST
+     - RO
+     - 0
+     - decoder busy cycles of the last codeword, from its start to its last decision written
+   * - 0x50
+     - DECODE_MAX
+     - RO
+     - 0
+     - largest DECODE_LAST since the core reset
+   * - 0x54
+     - FRAMES
+     - RO
+     - 0
+     - frames sent (last beat transferred)
+   * - 0x58
+     - CRC_ERRORS
+     - RO
+     - 0
+     - frames sent with the crc_error bit
+   * - 0x5C
+     - PLACEHOLDERS
+     - RO
+     - 0
+     - frames sent with the placeholder bit
+
+Counters are 32 bits, count in the ``clk_core`` domain and wrap.
+A register write made while a codeword is being decoded changes nothing in that codeword: ITERATIONS and
+SLOT_WEIGHT act from the next codeword that the decoder starts, and the tracker settings from the next codeword
+period or the next search.
+
+Scan, ``scan_``
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``scan_en``
+     - 1 shifts the scan chains; 0 in functional operation. Also the test enable of every clock gate.
+   * - ``scan_mode``
+     - 1 in test: the port resets act directly. 0 in functional operation.
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - four chains of equal length, stitched in the layout. ``scan_out`` is low in the RTL.
+
+In shift mode both clocks run at 25 MHz.
