@@ -1,0 +1,35 @@
+# build/ is a link to a cache folder, made by hand and never committed
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/scppm_channel.toml
+
+.PHONY: all cases check-cases model-check unit bench signoff-ci signoff signoff-early clean
+
+all: place
+
+# reference model and test cases
+cases:
+	$(PYTHON) -m model.gen_cases
+
+check-cases:
+	$(PYTHON) -m model.gen_cases --check
+
+model-check:
+	$(PYTHON) -m model.run_chain
+
+# sign-off groups that need only the sources
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+
+# the whole sign-off, from a clean checkout to GDS
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(BUILD)/*
+
+-include flow.mk
+-include tools/tools.mk

@@ -1,0 +1,25 @@
+{
+  "top": "scppm_channel",
+  "files": [
+    "rtl/scppm_pkg.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/scppm_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "clk_ctrl", "period_ns": 17.39, "target_ns": 17.39}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_ctrl_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/decoder.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/scppm_channel_func.sdc"]},
+  "goal": {"figure": "decode_cycles_two_engines", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["CCSDS 142.0-B-1, Optical Communications Coding and Synchronization"]}
+}
