@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before design work.
+Each row gives a failing case found in the plan, its severity, the fix now in the design or the reason for none,
+and the testbench run or layout run that covers it.
+No run has been made yet, so the last column says how a case is covered, not that it passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``frm_tready`` stays low for 60,000 cycles from beat 100 of a frame. The next codeword's final pass rewrites
+       the stored decisions, so the rest of the frame carries the next codeword's bits with no CRC error flagged.
+     - serious
+     - Decisions are held until the frame's last beat is sent. A final pass that finds them held writes nothing,
+       and its codeword becomes a placeholder counted in DROPPED.
+     - stall
+   * - R2
+     - ITERATIONS = 8 at two engines needs about 62,500 cycles a codeword, so by the fourth codeword an inner pass
+       reads symbols that have been overwritten. One engine needs about 92,400 cycles at six iterations.
+     - serious
+     - A decode deadline in ``decoder_ctrl``, in the form given in C6, with every shortened decode counted in
+       TRUNCATED.
+     - iterations15, and workload fails on any truncation at six iterations
+   * - R3
+     - ``rst_ctrl_n`` asserted just before a core edge changes a setting inside the setup window of the slot NCO,
+       and a core reset clears an event while the other domain counts it.
+     - serious
+     - Each reset is asserted and released through ``reset_sync`` in its own domain, and the settings are held in
+       core registers (C3).
+     - reset_core, reset_ctrl, reset_both
+   * - R4
+     - A one-cycle core event that falls between two ``clk_ctrl`` edges is never counted, and a busy counter on
+       ``clk_ctrl`` reads half the decode cycles, so ``decode_cycles`` would pass at half its value.
+     - serious
+     - Every counter counts on ``clk_core`` inside its unit, and a strobe from ``clk_ctrl`` acts once in the core.
+     - crc_errors, with events on both ``clk_ctrl`` phases; workload, comparing ``decode_cycles`` with the frame
+       latency
+   * - R5
+     - Reading the flags of three different symbols per inner step needs 48 bits per two cycles from a 16-bit bus,
+       so the step grows to three cycles and six iterations take 58,340 cycles.
+     - serious
+     - The inner engine reads the flags once with the a-priori values and keeps them in its window registers.
+     - workload, ``decode_cycles`` under 50,000 at six iterations
+   * - R6
+     - A register write during a decode acts part way through a codeword.
+     - minor
+     - ITERATIONS and SLOT_WEIGHT are taken at the start of a codeword, and the tracker settings at the start of a
+       period or a search.
+     - registers
+   * - R7
+     - A short fade over one marker turns a decodable codeword into a placeholder.
+     - minor
+     - Only periods spent searching give placeholders. A flywheel period is decoded, and its CRC sets the erasure
+       flag.
+     - lock_loss, with a fade over one marker
+   * - R8
+     - A_DIN and A_BM need about 1.06 ns of hold at the slow corner and 0.41 ns at the fast, while a register beside
+       the macro gives about 0.2 ns, on about 1,370 pins.
+     - minor
+     - The SRAM clock pins are tapped about 0.5 ns ahead of their registers, and delay cells repair the rest.
+     - clock tree run, with hold at both corners, the SRAM clock lead and the delay-cell count
+   * - R9
+     - The cell estimate left out the trees, hold delay cells and ties, so the outline would be sized too small.
+     - minor
+     - These cells are counted apart, and utilization at RTL freeze is taken from the placed area.
+     - first synthesis and placement run
+   * - R10
+     - The block's IR drop and the chip's add, and the plan did not say how the limit is split between them.
+     - minor
+     - None. The 3% per rail is the block's own target and the block has no inner levels. The integration chapter
+       gives the feed assumption, and the chip adds its own drop.
+     - sign-off static IR analysis
+   * - C1
+     - Lock is lost and the search counts periods at a slightly wrong rate. When lock returns, one period too many
+       or too few has been counted, and every later sequence number is shifted.
+     - serious
+     - On return of lock the slots since the last accepted marker are rounded to the nearest whole number of
+       periods that agrees with the new marker's odd or even form, and exactly that many frames are sent for the
+       interval.
+     - lock_loss, rate_offset
+   * - C2
+     - Placeholders were marked per tracker period while the deinterleaver still held symbols from both sides of a
+       search, so a codeword with missing symbols could be decoded or a complete one replaced.
+     - serious
+     - The tracker counts periods at the nominal rate during a search. Codewords are numbered at the deinterleaver
+       output, and a codeword is a placeholder when any of the four periods that its symbols come from was spent
+       searching.
+     - lock_loss
+   * - C3
+     - A reset of the control domain alone would reload default settings into the core.
+     - serious
+     - The settings are ``clk_core`` registers that only the core reset clears and only AXI4-Lite writes change.
+       Writes are held while the core is in reset.
+     - reset_ctrl, reset_core
+   * - C4
+     - While the sink stalls, placeholders come due both before and after the stored frame, and one count cannot
+       tell which go first.
+     - serious
+     - Two counts, ahead of and behind the stored frame. The second moves into the first when the stored frame is
+       released.
+     - stall, with a search while a frame is held
+   * - C5
+     - With no tags (detector blanked, or across the wrap of the tag time) and no stated tag delay, the tracker
+       cannot tell when a slot is complete, so periods stop counting.
+     - serious
+     - A tag reaches the port at most 32 cycles after the cycle that its bits 31:13 name. The block keeps its own
+       time on ``clk_core`` and closes each slot after that delay.
+     - lock_loss, with blanking; workload, across tag-time wraps with tag delays up to 32 cycles
+   * - C6
+     - The deadline abandoned an inner pass and ran the final outer pass on extrinsic values that were only partly
+       updated.
+     - serious
+     - No pass is abandoned. Before each outer pass the controller checks, from the symbols still due, whether this
+       outer pass and one more inner pass fit before the next codeword completes, and otherwise makes this outer
+       pass the final one.
+     - iterations15
+
+Arithmetic of the plan
+----------------------
+
+``model/check_plan.py`` recomputes the plan's arithmetic and exits non-zero when a claim fails.
+It checks that the bit interleaver is a permutation, that pi(x + L) = pi(x) mod L for L = 15,120, 7,560 and 5,040,
+and that pi(4n + k) = k mod 4.
+For one, two and three engines it checks at every inner step that the engines' reads fall in one row and a
+symbol's four bits in four banks, and at every outer step that rows 2t and 2t + 1 lie in two banks.
+It also checks the bank word counts (473 words at one and two engines, 630 at three), the spare words for the
+decisions, the signal-format sums, the four periods that a codeword spans, the SRAM word counts, the outline, and the
+pin counts of ``scppm_channel`` against the edges.
+It reads the SRAM and site sizes from the kit's LEF and fails when the kit is missing.

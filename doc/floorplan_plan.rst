@@ -1,0 +1,279 @@
+Floorplan
+=========
+
+The block is a rectangle of 4:3 with ten SRAMs in five rows of two on the east side and a column of standard cells
+on the west.
+Every pair of SRAM rows faces one channel with its pins, and the units sit in the channel of the SRAMs they use.
+Tags enter on the west edge, frames leave on the east edge, and the clocks, resets, AXI4-Lite and scan ports are on
+the north edge above the west column.
+
+::
+
+                 north: clocks, resets, AXI4-Lite, scan
+       +------------+-------------------------------------------+
+       |            | R1  DI0 (R0)            DI1 (R0)          |
+       |            |--------- channel J: deinterleaver --------|
+       |            | R2  CB0 (MX)            CB1 (MX)          |
+       |  west      | R3  EX0 (R0)            EX1 (R0)          |
+  tags |  column:   |--------- channel K: engines, ext_store ---| frames
+       |  tracker,  |          frame reassembler at east end    |
+       |  registers | R4  EX2 (MX)            EX3 (MX)          |
+       |            | R5  CB2 (R0)            CB3 (R0)          |
+       |            |--------- channel L: half B ports ---------|
+       +------------+-------------------------------------------+
+
+Outline
+-------
+
+The outline is sized at 56% utilization, counting standard cells and SRAMs over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - registers
+     - 5,400 x 63.50 um2 (sg13g2_sdfrbpq_1)
+     - 0.343 mm2 (estimate)
+   * - other cells
+     - 27,600 x 11 um2 average
+     - 0.304 mm2 (estimate)
+   * - SRAMs
+     - 10 x 784.48 x 191.34 um (kit LEF)
+     - 1.501 mm2
+   * - core area
+     - (0.647 + 1.501) / 0.56
+     - 3.836 mm2
+   * - core height
+     - sqrt(3.836 mm2 x 3 / 4), rounded up to 449 rows of 3.78 um
+     - 1,697.22 um
+   * - core width
+     - 4 / 3 x height, rounded up to 4,715 sites of 0.48 um (CoreSite)
+     - 2,263.20 um
+   * - die
+     - core with a 5 um margin on every side for the pins
+     - 2,273.20 x 1,707.22 um
+   * - utilization
+     - 2.148 mm2 over 3.841 mm2
+     - 55.9%
+
+Implementation cells (trees, hold delay cells and ties, about 0.05 mm2) raise the placed utilization to about 57%
+(estimate).
+The outline is fixed at RTL freeze from the cell area of the first synthesis and placement run.
+
+The SRAMs stay unrotated (R0 or MX), so that their Metal4 supply pins run north to south and Metal5 straps can cross
+them.
+All 348 signal pins of the macro lie on one long edge, the south edge in R0, so R0 rows have their pins to the south
+and MX rows to the north.
+Every SRAM origin is snapped to the site and row grid.
+
+Columns and rows
+----------------
+
+Across the block, from the west, there are the west column, a 5 um halo, the first SRAM column (784.48 um), a
+40 um gap, the second SRAM column (784.48 um) and a 5 um halo.
+That leaves 2,263.20 - 1,618.96 = 644.24 um for the west column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the north
+     - Height (um)
+     - Contents
+   * - halo
+     - 5
+     -
+   * - R1
+     - 191.34
+     - DI0, DI1, R0, pins south
+   * - channel J
+     - 10 + 90 + 10
+     - deinterleaver, half A write ports
+   * - R2
+     - 191.34
+     - CB0, CB1, MX, pins north
+   * - halo between rows
+     - 10
+     - back-to-back rows, no pins
+   * - R3
+     - 191.34
+     - EX0, EX1, R0, pins south
+   * - channel K
+     - 10 + 515.52 + 10
+     - engines, ``ext_store``, ``qpp_address``, ``decoder_ctrl``, frame reassembler
+   * - R4
+     - 191.34
+     - EX2, EX3, MX, pins north
+   * - halo between rows
+     - 10
+     - back-to-back rows, no pins
+   * - R5
+     - 191.34
+     - CB2, CB3, R0, pins south
+   * - channel L
+     - 10 + 60
+     - half B ports
+   * - total
+     - 1,697.22
+     -
+
+The five rows take 956.70 um and the halos 75 um, which leaves 665.52 um for the three channels.
+Channels J and L hold only the port logic of their SRAMs and get 90 um and 60 um.
+Channel K gets the remaining 515.52 um because it holds the two engines and the extrinsic store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells (estimate)
+     - Area (mm2)
+     - Cell density (estimate)
+   * - west column
+     - 7,300
+     - 1.093
+     - 13%
+   * - channel J
+     - 2,800
+     - 0.146
+     - 37%
+   * - channel K
+     - 25,900
+     - 0.835
+     - 60%
+   * - channel L
+     - 800
+     - 0.097
+     - 16%
+
+The cell counts include the implementation cells and assume an average of 19.4 um2 a cell.
+Because the SRAMs count fully in the 56%, the cells fill about a third of the area that the SRAMs leave free, and
+channel K is the only dense region.
+When channel K fills, the engines spread west into the column beside it.
+
+The SRAMs block Metal1 to Metal4 and Metal5 runs east-west, so no route crosses an SRAM from north to south.
+The 40 um gap between the SRAM columns has no cell rows and carries the north-south routes on Metal2 and Metal4,
+62 tracks each in the 30 um between halos.
+It carries the half B read data (16 bits an engine), the half B read address and the deinterleaver's writes to
+half B, about 80 wires (estimate) on 124 tracks.
+Routes that do not fit go round the west end of the rows.
+
+Halos
+-----
+
+Each SRAM has a 10 um halo on its pin side and 5 um elsewhere.
+The pin side carries 348 Metal2 pins at an average of 2.25 um, and 10 um gives the router room to bring them onto
+Metal3 before the first cell row.
+The 5 um on the other sides keeps cells, and the via stacks of their rails, clear of the macro's edge.
+The registers that capture A_DOUT and drive the SRAM inputs are placed at the edge of the pin-side halo.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer, spacing
+     - Span
+     - Placed over
+   * - north
+     - ``clk_core``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``, ``axil_``, ``scan_``, ``scan_mode``
+     - 4 + 98 + 10 = 112
+     - Metal4, 1.92 um
+     - 215 um
+     - the west column, 644 um
+   * - west
+     - ``tag_time``, ``tag_valid``
+     - 66
+     - Metal3, 1.68 um
+     - 111 um
+     - the west edge beside channel J
+   * - east
+     - ``frm_``
+     - 51
+     - Metal3, 1.68 um
+     - 86 um
+     - channel K, 536 um
+
+The counts are those of ``scppm_channel``.
+Pins sit on every fourth track (0.48 um on Metal4, 0.42 um on Metal3), so that the chip's router reaches each pin
+with free tracks on both sides.
+On the north edge they run from the west in the order clocks and resets, AXI4-Lite, scan.
+No pin is placed over an SRAM row, because a route from there would have to run along a halo to reach its logic.
+
+Power grid
+----------
+
+The block has one supply, VDD and VSS, and the SRAMs' VDDARRAY joins VDD.
+TopMetal2 is left to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Where
+   * - Metal1
+     - east-west
+     - 0.44 um (cell rails)
+     - one row, 3.78 um
+     - cell rows
+   * - Metal5
+     - east-west
+     - 2.0 um
+     - 20 um, VDD and VSS 10 um apart
+     - over each SRAM only
+   * - TopMetal1
+     - north-south
+     - 6.0 um
+     - 200 um, VDD and VSS 100 um apart
+     - full height; the block's supply pins
+
+The cell rails join TopMetal1 through via stacks at each crossing.
+Over an SRAM, Metal5 joins the macro's Metal4 pins below and TopMetal1 above.
+The macro's 64 short VDD pins lie within 38.8 um of its pin edge and its VDDARRAY pins above 45.5 um, so at least
+one Metal5 VDD strap must fall in each band.
+Because Metal1 and Metal5 both run east-west, the channels need no Metal5 straps, and Metal5 there is left to the
+bank buses.
+
+The static IR budget is 3% per rail of the block's own drop, 36 mV at 1.20 V, counted from the TopMetal1 pins
+where the chip's TopMetal2 straps cross them.
+The chip's straps are assumed to cross every TopMetal1 strap at most 200 um apart.
+The estimate below takes the densest load, an extrinsic bank accessed every cycle (74.5 pJ an access at the
+typical corner, 8.6 mW over the macro, 4.8e-8 A/um2), and a uniformly loaded strap fed at both ends (drop I R / 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Current
+     - Resistance
+     - Drop (estimate)
+   * - TopMetal1, 200 um between feeds, 200 um wide strip
+     - 1.9 mA
+     - 0.70 ohm
+     - 0.17 mV
+   * - TopMetal1 fed at the north and south edges only
+     - 16.2 mA
+     - 5.94 ohm
+     - 12.0 mV (1.0%)
+   * - Metal5 over an SRAM, 200 um between TopMetal1 straps
+     - 0.19 mA
+     - 10.3 ohm
+     - 0.24 mV
+   * - Metal1 rail in channel K, 200 um between via stacks
+     - 8 uA
+     - 61 ohm
+     - 0.06 mV
+
+The block's own drop is well under 1 mV with the assumed feed and stays within 3% even if the chip feeds only the
+two edges.
+The grid is therefore sized by the SRAM bands and by the routing it leaves free, not by static IR.
+The estimated block power is about 59 mW at the typical corner: 34 mW in the extrinsic banks, 8 mW in the codeword
+buffer, 2 mW in the other SRAM accesses and about 15 mW in the cells.
+The measured drop will come from the sign-off IR analysis with the workload run's activity.
