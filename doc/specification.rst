@@ -20,7 +20,8 @@ Signal format
    * - Item
      - Value
    * - PPM symbol
-     - 20 slots: 16 data slots (values 0 to 15) then 4 guard slots; one pulse in the data slot given by the value
+     - 20 slots: 16 data slots (values 0 to 15) then 4 guard slots; one pulse, centred in the data slot given by
+       the value
    * - information block
      - 7,526 user bits, then 32 CRC bits, then 2 zero termination bits: 7,560 bits, u(0) to u(7559)
    * - CRC
