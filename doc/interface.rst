@@ -36,10 +36,13 @@ Reset of the core domain alone
   Tags are ignored while the core is in reset.
   The AXI4-Lite interface keeps working: a write that arrives while the core is in reset is held
   (``axil_awready`` and ``axil_wready`` stay low) until the core leaves reset; reads complete and return 0.
+  A write accepted in the ``clk_ctrl`` cycle in which the core's internal reset asserts completes on the bus
+  but does not reach the core.
 
 Reset of the control domain alone
   The AXI4-Lite interface returns to idle: ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``
   and ``axil_rvalid`` are low while it is in reset, and a transfer that was in progress is lost.
+  A write whose handshake falls on the edge at which the internal control reset asserts is lost.
   The core domain, including every setting and counter, is not affected, and the frame stream continues.
 
 Tags, ``tag_``
@@ -111,8 +114,8 @@ locked, flywheeling or searching during it.
 A codeword is sent as a placeholder when any of its symbols was received in a period spent searching,
 because its symbols are then incomplete, and when its decoded bits had nowhere to go because the previous frame
 was still stalled (see Back-pressure).
-The first frame after a core reset comes for the fourth codeword period that the tracker counts, because the
-channel interleaver spreads every codeword over four periods.
+The first frame after a core reset carries the codeword of the first period counted after the reset and is sent
+during the fourth, because the channel interleaver spreads every codeword over four periods.
 
 Back-pressure
   ``frm_tready`` may stay low for any time.
@@ -120,7 +123,8 @@ Back-pressure
   A codeword whose decoding ends while the held frame has not been sent completely becomes a placeholder,
   counted in DROPPED, and keeps its place in the sequence.
   At full rate a stall of up to about 42,000 cycles costs no codeword.
-  Placeholders waiting behind a stalled frame are counted, so a stall of any length keeps every frame, in order.
+  Placeholders waiting behind a stalled frame are counted, so a stall of up to 65,535 codeword periods (about
+  34 s) keeps every frame, in order.
 
 AXI4-Lite, ``axil_``
 --------------------
@@ -250,7 +254,8 @@ Registers
      - DROPPED
      - RO
      - 0
-     - codewords sent as placeholders because the previous frame was still held
+     - codewords decoded but sent as placeholders because the previous frame was still held; these are also
+       counted in DECODED
    * - 0x4C
      - DECODE_LAST
      - RO

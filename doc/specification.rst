@@ -114,12 +114,16 @@ Deinterleaver to decoder
   ``cw_done_placeholder`` set when any of its symbols was received in a searching period.
   Halves alternate from one codeword to the next, placeholders included.
   ``cw_release`` pulses when the decoder no longer needs half ``cw_release_half``.
+  A placeholder codeword does not hold its half.
   ``cw_symbols_due`` is the number of channel symbols, markers included, still to be received before the next
-  ``cw_done``.
+  ``cw_done``; it reads 528 (24 + 504) while the tracker searches.
+  The count falls only as codeword symbols arrive, so it is optimistic by up to the 24 marker symbols, and the
+  decoder allows for that.
 
 Decoder to codeword buffer
-  ``cbr_valid`` requests symbol ``cbr_index`` of every engine's window in half ``cbr_half``; the flags arrive on
-  ``cbr_flags`` (16 bits an engine, engine 0 in the low bits) exactly three cycles later. With two engines,
+  ``cbr_valid`` requests symbol ``cbr_index`` of every engine's window in half ``cbr_half``, at most every other
+  cycle; the flags arrive on ``cbr_flags`` (16 bits an engine, engine 0 in the low bits) exactly three cycles
+  later. With two engines,
   engine w reads symbol 1,890 w + ``cbr_index``; with one, ``cbr_index`` runs from 0 to 3,779.
 
 Decoder to frame reassembler
