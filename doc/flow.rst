@@ -1,0 +1,415 @@
+Implementation flow
+===================
+
+The block is implemented flat, from one synthesised netlist, by the OpenROAD-flow-scripts Makefile with the
+block's own hooks in ``flow/``. The platform is generated from the installed kit at build time, and the
+constraints in ``constraints/`` serve synthesis, layout and sign-off alike. The tools that run each step are
+listed in ``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make platform``
+     - ``build/platform``: the ORFS ihp-sg13g2 platform, narrowed
+   * - ``make synth``
+     - ``build/synth/scppm_channel.v`` and its cell summary
+   * - ``make floorplan``
+     - outline, pins, SRAM rows, scan flops and power grid (``2_floorplan.odb``)
+   * - ``make place``
+     - global placement, design repair, detailed placement and setup repair (``3_6_place_repair_timing.odb``),
+       the stage slack record ``build/layout/stage_slack.txt`` and ``build/layout/placed.def``
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.py`` on the placed design
+   * - ``make early``
+     - the sign-off command's early checks on ``build/layout/placed.def``
+   * - ``make picture``
+     - ``build/layout/placed.png``
+
+``flow.mk`` takes ``BUILD=DIR`` to keep a run out of ``build/``. Synthesis and layout use six threads and the
+placer's seed is fixed, so a run repeats exactly.
+
+Platform
+--------
+
+``platform/make_platform.tcl`` copies ``$FLOW_HOME/platforms/ihp-sg13g2`` to ``build/platform`` and changes only
+what follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - views
+     - the platform's own LEF, Liberty and GDS of the cells and of RM_IHPSG13_1P_512x64_c2_bm_bist, which
+       sign-off reads too
+   * - signal layers
+     - Metal1 to Metal5 (global routing on Metal2 to Metal5, Metal1 for pin access)
+   * - grid layers
+     - Metal5 and TopMetal1; TopMetal2 is left to the chip, and the pad-ring views are dropped
+   * - tracks
+     - 0.48 um in x and 0.42 um in y on Metal1 to Metal5, on the cells' grid; none on TopMetal2
+   * - delay cells
+     - sg13g2_dlygate4sd1_1, sd2_1 and sd3_1 (``cells/delay.txt``), barred in synthesis and setup repair and
+       freed only for hold repair
+   * - clock cells
+     - sg13g2_buf_2 to buf_16, sg13g2_inv_2 to inv_16 and sg13g2_slgcp_1 (``cells/clock.txt``); the tree is
+       built of buf_4, buf_8 and buf_16
+   * - barred cells
+     - the delay cells, sg13g2_lgcp_1, sg13g2_sighold, sg13g2_dfrbp_2 and sg13g2_antennanp
+       (``cells/dont_use.txt``); sg13g2_slgcp_1 is used only where the RTL instantiates it
+   * - wire RC
+     - per-layer R and C for Metal1 to Metal5 and the via resistances are taken from the kit's own figures;
+       signal wires are estimated on Metal2 and Metal3, clock wires on Metal4 and Metal5. A later step fits
+       them to extraction of this block.
+
+Constraints
+-----------
+
+There is one SDC for each mode, ``scppm_channel_func.sdc`` and ``scppm_channel_shift.sdc``. Each defines its
+clocks and case analysis and then reads ``scppm_channel_common.sdc``, which holds the margins, derates, design
+rules, drive, load and port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - func
+     - shift
+   * - ``clk_core``
+     - 8.695 ns
+     - 40 ns
+   * - ``clk_ctrl``
+     - 17.39 ns, rising edges at 0 with ``clk_core``
+     - 40 ns
+   * - ``scan_en``, ``scan_mode``
+     - 0
+     - 1
+   * - ``rst_core_n``, ``rst_ctrl_n``
+     - asynchronous, bounded to one period of their clock
+     - 1
+   * - uncertainty
+     - 0.26 ns setup, 0.05 ns hold
+     - the same
+   * - derates
+     - 0.95 early and 1.05 late, on cells and nets
+     - the same
+   * - fanout
+     - 8
+     - 8
+   * - drive and load
+     - sg13g2_buf_2 at every input, 20 fF at every output
+     - the same
+
+Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``), and every budget has a
+minimum of 0. They are the same in both modes, so that every port is constrained in shift too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``tag_time``, ``tag_valid``
+     - ``clk_core``
+     - 3.9 ns
+     -
+   * - ``frm_tready``; ``frm_tdata``, ``frm_tuser``, ``frm_tlast``, ``frm_tvalid``
+     - ``clk_core``
+     - 3.5 ns
+     - 3.5 ns
+   * - ``axil_*``
+     - ``clk_ctrl``
+     - 8.7 ns
+     - 8.7 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 4.0 ns
+     - 4.0 ns
+
+``clk_ctrl`` is defined on its own port with the same time origin as ``clk_core``, because the chip divides it
+from ``clk_core`` with rising edges aligned at the ports. No clock group is declared, so every path between the
+two clocks is timed as synchronous: a ``clk_ctrl`` launch is captured at the next ``clk_core`` edge 8.695 ns
+later, and a ``clk_core`` launch at the next ``clk_ctrl`` edge.
+
+The exceptions, and the reason for each:
+
+* ``set_max_delay`` of one period of its own clock, with ``-ignore_clock_latency``, from ``rst_core_n`` and
+  from ``rst_ctrl_n`` (func). Each port reset is asynchronous to its clock and, with ``scan_mode`` low, reaches
+  only the first stage of its two-register synchroniser in ``rtl/reset_sync.sv``. The bound keeps the wire
+  to that stage short. The synchronised reset that leaves the second stage is timed as an ordinary recovery
+  and removal path.
+* ``set_false_path -hold`` from the same two ports (func). The synchroniser resolves an arrival at any time,
+  so the port has no hold requirement.
+* Case analysis of ``scan_en`` and ``scan_mode`` (0 in func, 1 in shift) selects the mode.
+* Case analysis of 1 on both resets (shift). The tester holds the resets released while the chains shift, so
+  the direct reset path that ``scan_mode`` selects is idle.
+
+The flow reads the func SDC. Shift-mode hold, which needs ``scan_en`` free in the flow, is repaired after the
+clock tree.
+
+Synthesis
+---------
+
+Synthesis maps the RTL to the slow-corner Liberty with the technology LEF for the wire estimate. It keeps every
+register by name and polarity and keeps the instantiated clock gates. The cell summary counts logic cells
+(registers included), registers, buffers and SRAMs apart, each with its area. Buffers from synthesis are removed
+at the floorplan and rebuilt by repair.
+
+.. list-table:: Measured on the present RTL
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - logic cells, registers included
+     - 89,105
+     - 1,511,496
+   * - registers
+     - 17,023
+     - 834,009
+   * - buffers
+     - 6,733
+     - 64,747
+   * - SRAMs
+     - 10
+     - 1,501,024
+
+Floorplan
+---------
+
+The die is a rectangle of 4:3. Its core holds the cells and SRAMs at 56% utilisation, where the cell area is
+that of synthesis with every register grown to its scan flop (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1, 12.96 um to
+16.80 um wide). ``flow/outline.tcl`` computes it from the synthesis summary.
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + 10 \cdot 784.48 \cdot 191.34}{0.56}, \qquad
+   W = \sqrt{\tfrac{4}{3} A_{core}}, \qquad H = \tfrac{3}{4} W
+
+The width is rounded up to the 0.48 um site and the height to the 3.78 um row. The core sits 10.08 um inside
+the die at the sides and 11.34 um at top and bottom. The width must hold the west column of at least 600 um,
+two SRAM columns and the 40 um gap between them, and the height five rows and three channels of at least
+100 um; a smaller outline is widened to that.
+
+.. list-table:: Outline from the present RTL
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cell area with scan flops
+     - 1,823,356 um2
+   * - core
+     - 2,813.76 x 2,113.02 um
+   * - die
+     - 2,833.92 x 2,135.70 um
+   * - utilisation at the floorplan
+     - 55.8% (measured on the floorplan database)
+
+The SRAMs stand in two columns flush with the east edge of the core, 40 um apart, and the west column takes
+the rest of the width. The west column holds the slot tracker, the registers and the decoder control, and the
+engines spill into it from channel K. From the top, the rows and channels are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row or channel
+     - West SRAM
+     - East SRAM
+     - Orientation
+     - Pins
+   * - R1
+     - DI0
+     - DI1
+     - R0
+     - south, into J
+   * - channel J: deinterleaver
+     -
+     -
+     -
+     -
+   * - R2
+     - CB0
+     - CB1
+     - MX
+     - north, into J
+   * - R3
+     - EX0
+     - EX1
+     - R0
+     - south, into K
+   * - channel K: engines, extrinsic store, frame reassembler at the east end
+     -
+     -
+     -
+     -
+   * - R4
+     - EX2
+     - EX3
+     - MX
+     - north, into K
+   * - R5
+     - CB2
+     - CB3
+     - R0
+     - south, into L
+   * - channel L: codeword buffer half B
+     -
+     -
+     -
+     -
+
+R1 touches the top of the core. Back-to-back rows (R2 and R3, R4 and R5) stand 7.56 um apart. The height left
+by five rows and those two gaps is divided among J, K and L in the ratio 1 : 2 : 1, rounded to rows, because K
+carries both engines and the four extrinsic banks. Every SRAM has a 40 um halo and a placement blockage of the
+same size, and rows are cut inside it. ``flow/rows.tcl`` computes the rows from the core outline, and
+``flow/macros.tcl`` finds each SRAM by the name of its wrapper (``*u_di0?u_macro`` and so on) and places it.
+
+With the present outline the west column is 1,204.80 um wide and the channels are J 283.50 um, K 570.78 um and
+L 286.92 um high.
+
+Pins
+----
+
+``flow/pins.tcl`` places the pins by the prefix of their port names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge and layer
+     - Pitch
+     - Span
+   * - ``tag_valid``, ``tag_time``
+     - 66
+     - west, Metal3, centred on channel J
+     - 2.52 um
+     - 164 um
+   * - ``frm_*``
+     - 51
+     - east, Metal3, centred on channel K
+     - 2.52 um
+     - 126 um
+   * - ``clk_*``, ``rst_*``, ``axil_*``, ``scan_*``
+     - 112
+     - north, Metal2, from x = 24 um
+     - 4.80 um
+     - 533 um, ending at x = 557 um
+
+The tag pins fit channel J and the frame pins channel K with room to spare, and the north pins stay west of
+x = 600 um. The scan ports exist in the RTL, so the pins do not change when the chains are stitched.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Role
+   * - Metal1
+     - east-west
+     - 0.44 um
+     - every row
+     - cell rails
+   * - Metal5
+     - east-west
+     - 2.0 um
+     - 30.24 um (eight rows)
+     - straps across the core and the SRAMs
+   * - TopMetal1
+     - north-south
+     - 4.0 um
+     - 75.6 um
+     - straps and block pins
+
+The Metal5 straps lie midway between two rails, so the via stacks from Metal1 to TopMetal1 never cross a strap
+of the other net. Their pitch is below the 38.8 um height of an SRAM's VDD! pins, so each SRAM gets a VDD strap
+across those pins in either orientation. A macro grid joins the SRAMs' Metal4 pins (VDD!, VDDARRAY! and VSS!) to
+the Metal5 straps, and VDD! and VDDARRAY! join VDD. The block is fed at its TopMetal1 pins, where the chip's
+TopMetal2 straps are assumed to cross them. The static IR drop limit is 3% per rail; it has not been analysed
+yet.
+
+Scan
+----
+
+After the floorplan, ``flow/scan_swap.tcl`` replaces every flip-flop with its scan twin (sg13g2_dfrbp_1 by
+sg13g2_sdfrbp_1, sg13g2_dfrbpq_1 by sg13g2_sdfrbpq_1 and so on) under the same instance name, with the scan
+enable on ``scan_en``. Until the chains are stitched, each flop's scan input takes its own output, which adds no
+cells. Four chains of equal length are to be stitched by location after the first global placement, with the
+``clk_ctrl`` registers on one chain behind a lockup latch.
+
+Placement and the stage slack record
+------------------------------------
+
+Global placement runs at a target density of 0.60, routability-driven and not timing-driven. Design repair
+(slew, capacitance and fanout), detailed placement and setup repair follow. After each stage a hook writes the
+setup WNS and TNS at the slow corner, the cell count and the cell area to ``stage_slack_STAGE.txt`` and saves a
+DEF beside the stage's database. ``make place`` collects them in ``build/layout/stage_slack.txt``, from which
+the stage margins are set.
+
+.. list-table:: Setup at the slow corner, present RTL
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Cells
+     - Cell area (um2)
+   * - synthesis (estimate)
+     - -2.193
+     - -541.4
+     - 95,838
+     - 1,576,243
+   * - floorplan
+     - -215.021
+     - -2,018,754
+     - 97,011
+     - 1,816,614
+   * - global placement
+     - -512.189
+     - -3,602,364
+     - 97,216
+     - 1,818,101
+   * - design repair
+     - -2.282
+     - -126.9
+     - 107,790
+     - 1,923,475
+   * - detailed placement
+     - -2.097
+     - -86.7
+     - 107,790
+     - 1,923,475
+   * - setup repair
+     - +0.027
+     - 0
+     - 108,550
+     - 1,906,940
+
+The floorplan and global placement figures carry the unbuffered reset and scan-enable nets (one driver for
+some 17,000 pins), which design repair buffers. Margins are therefore set from design repair onwards. The
+placement figures use wires estimated from the placement with the kit's RC, and no clock tree.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the floorplan DEF, the generated platform and
+``flow/config.mk``, prints one line per check and exits with 1 on any miss. It holds the design to these rules:
+
+* utilisation at the floorplan between 54% and 58%;
+* ten SRAMs, each R0 or MX, each with a 40 um halo and a placement blockage over it, and each with its pin
+  edge facing at least 80 um free of other SRAMs;
+* every signal pin on the edge of its prefix (``tag_`` west, ``frm_`` east, ``clk_``, ``rst_``, ``axil_`` and
+  ``scan_`` north west of x = 600 um), on Metal1 to Metal5;
+* signal routing at most up to Metal5, in the platform and in the router's settings;
+* grid straps on Metal5 and TopMetal1 only, and the supply pins on TopMetal1;
+* every flip-flop a scan flop.
+
+The chains are not checked until they are stitched.

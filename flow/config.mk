@@ -1,0 +1,44 @@
+# layout settings by stage; BUILD_DIR is the build folder, PLATFORM_DIR its generated platform
+
+# design
+export DESIGN_NAME = scppm_channel
+export DESIGN_NICKNAME = scppm_channel
+export PLATFORM = ihp-sg13g2
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/scppm_channel.v
+export SDC_FILE = $(abspath $(dir $(DESIGN_CONFIG))/../constraints/scppm_channel_func.sdc)
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_GDS = $(SRAM_GDS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(SRAM_FAST_LIB)
+export ADDITIONAL_TYP_LIBS = $(SRAM_TYP_LIB)
+export CORNERS = slow fast
+export OR_SEED = 1
+
+# floorplan: the outline comes from the synthesised cell area
+include $(BUILD_DIR)/layout/outline.mk
+export FOOTPRINT_TCL = $(dir $(DESIGN_CONFIG))pins.tcl
+export FASTROUTE_TCL = $(dir $(DESIGN_CONFIG))fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))post_floorplan.tcl
+
+# SRAM rows
+export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))macros.tcl
+export MACRO_PLACE_HALO = 40 40
+export SRAM_COLUMN_GAP = 40
+export SRAM_BACK_GAP = 7.56
+export CHANNEL_SHARES = 1 2 1
+
+# power grid
+export TAPCELL_TCL = $(dir $(DESIGN_CONFIG))tapcell.tcl
+export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
+export POST_PDN_TCL = $(dir $(DESIGN_CONFIG))post_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))post_global_place.tcl
+export POST_RESIZE_TCL = $(dir $(DESIGN_CONFIG))post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(dir $(DESIGN_CONFIG))post_detail_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(dir $(DESIGN_CONFIG))post_repair_timing.tcl

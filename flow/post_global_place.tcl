@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] stage_slack.tcl]
+record_stage 3_3_place_gp
