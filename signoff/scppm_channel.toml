@@ -23,3 +23,27 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into four chains after the floorplan"
+
+# shift mode keeps the functional port budgets; scan ports are timed at a tenth of the shift period
+[[timing.port]]
+name = "tag_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "frm_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 8.7]
+output_ns = [0.0, 8.7]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+optional = true
