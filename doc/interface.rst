@@ -179,7 +179,7 @@ Registers
    * - 0x0C
      - LOOP
      - RW
-     - 0x0000_0A03
+     - 0x0000_1004
      - bits 4:0 phase gain shift, bits 12:8 rate gain shift of the slot loop; see the slot tracker. Taken at the
        start of each codeword period.
    * - 0x10

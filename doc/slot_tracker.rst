@@ -261,32 +261,32 @@ The framer counts slots in a period of 3,804 symbols of 20 slots: the marker is 
 symbol s is symbol 24 + s.
 The count runs in every state, so the period boundaries keep extrapolating from the last marker.
 
-In locked and flywheel states a period start is issued after the expected marker's last slot.
+In locked and flywheel states a period start is emitted after the expected marker's last slot.
 A found marker gives a locked period with the marker's form as its parity, and a missed one (below the
 flywheel limit) gives a flywheel period with the expected parity.
 Both carry their 3,780 symbols.
 
 In search, periods carry no symbols and are counted at the NCO's rate, which is SLOT_WIDTH unless detections
 steer it.
-A search period is issued half a period after the nominal end of the period it stands for.
-Without an earlier marker (after reset or RESTART) one search period is issued at every half period.
+A search period is emitted half a period after the nominal end of the period it stands for.
+Without an earlier marker (after reset or RESTART) one search period is emitted at every half period.
 
 Every period start inverts the parity, whatever the state, so the deinterleaver's branch phase never jumps.
-The tracker keeps ``lag``, the periods begun since the last accepted marker less the periods issued since.
+The tracker keeps ``lag``, the periods begun since the last accepted marker less the periods emitted since.
 When a marker is found in search:
 
 * With an earlier marker, the slots elapsed since that marker's start are rounded to the nearest number of
   periods N whose parity agrees with the new marker's form.
   This is the whole number of periods below the
   elapsed count or the one above it.
-  The tracker then issues ``N - 1`` less the periods already issued as search periods, then the locked period,
+  The tracker then emits ``N - 1`` less the periods already emitted as search periods, then the locked period,
   so that exactly N periods separate the two markers.
   In counter terms the missing count is ``lag - 1``, less 1 if the marker ended before its nominal place in
   the current count, plus 1 when that number disagrees with the parity.
 * Without an earlier marker, one search period is inserted when the marker's form disagrees with the next
   parity.
 
-Because search periods are issued half a period late, the count of periods already issued never exceeds
+Because search periods are emitted half a period late, the count of periods already emitted never exceeds
 ``N - 1``, so no period has to be taken back.
 At most two search periods are missing when a marker is found.
 
@@ -381,5 +381,5 @@ The runs are selected by ``+test``, and ``+seed``, ``+phase_shift`` and ``+rate_
 All eight runs pass in Verilator (seeds 1 to 3) and in the four-state simulator (seed 1), each in under a
 second of run time, and every run measures a symbol latency of 48 to 50 tagger cycles.
 The checks were seen to fail on altered RTL: a dropped flag bit, a parity that does not alternate, a flywheel
-limit of one, the rounding reduced to the parity choice (``early``), search periods issued half a period early
+limit of one, the rounding reduced to the parity choice (``early``), search periods emitted half a period early
 (``late``), and a binner one stage longer than the loop's six cycles.

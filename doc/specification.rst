@@ -21,7 +21,8 @@ Signal format
      - Value
    * - PPM symbol
      - 20 slots: 16 data slots (values 0 to 15) then 4 guard slots; one pulse, centred in the data slot given by
-       the value
+       the value and narrower than a slot, since the slot loop tracks the detections' mean offset from the slot
+       centre
    * - information block
      - 7,526 user bits, then 32 CRC bits, then 2 zero termination bits: 7,560 bits, u(0) to u(7559)
    * - CRC
@@ -99,7 +100,8 @@ Slot tracker to deinterleaver
   symbols).
   In a period that is not searching, ``sym_valid`` pulses once for each of the 3,780 codeword symbols, in channel
   order, with ``sym_flags`` (bit v set when data slot v had a detection).
-  Symbols come at most once every 4 cycles.
+  Symbols come at most once every 4 cycles, and ``per_start`` pulses are at least 4 cycles apart and at least 4
+  cycles from any ``sym_valid``.
   Parity alternates from one period to the next, whatever the tracker's state, so the deinterleaver's branch
   phase never jumps.
 

@@ -25,11 +25,11 @@ module period_output
   logic       odd;
   logic [1:0] gap;
   logic [2:0] symbol_wait;
-  logic       issue;
-  logic       issue_search;
+  logic       emit;
+  logic       emit_search;
 
-  assign issue = (gap == '0) && (symbol_wait == '0) && (pending != '0 || final_pending);
-  assign issue_search = pending != '0;
+  assign emit = (gap == '0) && (symbol_wait == '0) && (pending != '0 || final_pending);
+  assign emit_search = pending != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -42,20 +42,20 @@ module period_output
       per_odd <= 1'b0;
       per_search <= 1'b0;
     end else begin
-      pending <= pending + 3'(search_requests) - 3'(issue && issue_search);
+      pending <= pending + 3'(search_requests) - 3'(emit && emit_search);
       if (final_request) begin
         final_pending <= 1'b1;
         final_form <= final_odd;
-      end else if (issue && !issue_search) begin
+      end else if (emit && !emit_search) begin
         final_pending <= 1'b0;
       end
-      per_start <= issue;
-      if (issue) begin
+      per_start <= emit;
+      if (emit) begin
         per_odd <= odd;
-        per_search <= issue_search;
+        per_search <= emit_search;
         odd <= !odd;
       end
-      if (issue || (symbol_wait == 3'd1)) begin
+      if (emit || (symbol_wait == 3'd1)) begin
         gap <= 2'd3;
       end else if (gap != '0) begin
         gap <= gap - 2'd1;
@@ -97,7 +97,7 @@ module period_output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_start <= 3'd7;
-    end else if (issue) begin
+    end else if (emit) begin
       since_start <= '0;
     end else if (since_start != 3'd7) begin
       since_start <= since_start + 3'd1;
@@ -105,7 +105,7 @@ module period_output
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) sym_valid |-> since_start >= 3'd4 && pending == '0 && !final_pending);
-  assert property (@(posedge clk) disable iff (!rst_n) issue && !issue_search |-> odd == final_form);
+  assert property (@(posedge clk) disable iff (!rst_n) emit && !emit_search |-> odd == final_form);
   assert property (@(posedge clk) disable iff (!rst_n) symbol_done |-> symbol_wait == '0);
   assert property (@(posedge clk) disable iff (!rst_n) 4'(pending) + 4'(search_requests) <= 4'd7);
 

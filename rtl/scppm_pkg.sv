@@ -25,8 +25,8 @@ package scppm_pkg;
 
   // register reset values
   localparam logic [27:0] SLOT_WIDTH_RESET = 28'd1653905;
-  localparam logic [4:0] PHASE_SHIFT_RESET = 5'd3;
-  localparam logic [4:0] RATE_SHIFT_RESET = 5'd10;
+  localparam logic [4:0] PHASE_SHIFT_RESET = 5'd4;
+  localparam logic [4:0] RATE_SHIFT_RESET = 5'd16;
   localparam logic [4:0] MARKER_THRESHOLD_RESET = 5'd18;
   localparam logic [3:0] FLYWHEEL_LIMIT_RESET = 4'd4;
   localparam logic [3:0] ITERATIONS_RESET = 4'd6;

@@ -30,13 +30,13 @@ module tag_binner
   assign offset_valid = (cycles_ahead[18:6] == '0) && !offset[23] && (offset[22:19] == '0);
 
   // radix-4 division by the slot width, the three multiples compared at once
-  function automatic logic [20:0] divide_step(input logic [18:0] dividend, input int shift);
+  function automatic logic [20:0] divide_step(input logic [18:0] dividend, input int shift, input logic [27:0] whole, input logic [27:0] triple);
     logic [27:0] one;
     logic [27:0] two;
     logic [27:0] three;
-    one = 28'(width_whole) << shift;
-    two = 28'(width_whole) << (shift + 1);
-    three = 28'(width_triple) << shift;
+    one = whole << shift;
+    two = whole << (shift + 1);
+    three = triple << shift;
     if (28'(dividend) >= three) begin
       divide_step = {2'd3, dividend - three[18:0]};
     end else if (28'(dividend) >= two) begin
@@ -71,9 +71,9 @@ module tag_binner
   logic        beyond;
 
   assign beyond = 28'(remainder1) >= (28'(width_whole) << 6);
-  assign step54 = divide_step(remainder1, 4);
-  assign step32 = divide_step(remainder2, 2);
-  assign step10 = divide_step(remainder3, 0);
+  assign step54 = divide_step(remainder1, 4, 28'(width_whole), 28'(width_triple));
+  assign step32 = divide_step(remainder2, 2, 28'(width_whole), 28'(width_triple));
+  assign step10 = divide_step(remainder3, 0, 28'(width_whole), 28'(width_triple));
 
   // valid bits
   always_ff @(posedge clk or negedge rst_n) begin

@@ -102,7 +102,7 @@ module datapath_reassembler_tb;
 
   // decoder model: grants after 0 to 3 cycles, data 1 to 4 cycles later, in order
   int stored_token = -1;
-  int issued = 0;
+  int launched = 0;
   int sent = 0;
 
   initial begin
@@ -142,7 +142,7 @@ module datapath_reassembler_tb;
       end
       stored_token = number;
     end
-    issued++;
+    launched++;
     @(negedge clk);
     tok_valid = 1'b0;
   endtask
@@ -236,7 +236,7 @@ module datapath_reassembler_tb;
       end
       release_due = 0;
       if (frm_tvalid && frm_tready) begin
-        if (sent >= issued) begin
+        if (sent >= launched) begin
           fail("frame with no token");
         end
         expect_user = {kind[sent] != 0 && kind[sent] != 3, kind[sent] == 2, kind[sent] == 1, 1'b0, 12'(sent)};
