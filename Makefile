@@ -3,7 +3,7 @@ BUILD ?= build
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/scppm_channel.toml
 
-.PHONY: all cases check-cases model-check unit bench signoff-ci signoff signoff-early clean
+.PHONY: all test cases check-cases model-check plan-check unit signoff-ci signoff signoff-early clean
 
 all: place
 
@@ -16,6 +16,13 @@ check-cases:
 
 model-check:
 	$(PYTHON) -m model.run_chain
+
+plan-check:
+	$(PYTHON) model/check_plan.py
+
+# unit benches
+unit:
+	bash scripts/run_unit.sh $(BUILD)
 
 # sign-off groups that need only the sources
 signoff-ci:

@@ -178,7 +178,7 @@ module datapath_regs_tb;
     case (address)
       8'h00:   return 32'h5C50_0000 | ENGINES;
       8'h08:   return 32'h0019_3C91;
-      8'h0C:   return 32'h0000_0A03;
+      8'h0C:   return 32'h0000_1004;
       8'h10:   return 32'h0000_0412;
       8'h14:   return 32'h0000_0006;
       8'h18:   return 32'h0000_0018;
