@@ -1,2 +1,3 @@
+source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] stage_slack.tcl]
 record_stage 3_3_place_gp
