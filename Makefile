@@ -40,3 +40,4 @@ clean:
 
 -include flow.mk
 -include tools/tools.mk
+-include tools/scan.mk

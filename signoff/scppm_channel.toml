@@ -47,3 +47,19 @@ name = "scan_*"
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 optional = true
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where scan chain 0 passes from the clk_ctrl registers to the clk_core registers"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "the register interface answers every access with OKAY, as the interface specification states"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["func"]
+reason = "each port reset is sampled by two registers of its own clock before it reaches any register"
