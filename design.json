@@ -12,6 +12,8 @@
     "rtl/decoder_ctrl.sv",
     "rtl/ext_store.sv",
     "rtl/frame_reassembler.sv",
+    "rtl/gated_register.sv",
+    "rtl/gated_row_file.sv",
     "rtl/inner_branch_metric.sv",
     "rtl/inner_extrinsic.sv",
     "rtl/marker_correlator.sv",

@@ -61,6 +61,17 @@ Fixed-point formats
   This is exact because no two compared quantities differ by more than about 4,700 (the inner extrinsic
   totals, the widest case), so the model computes with unbounded integers and gives the same values.
 
+  The extrinsic values depend on the state metrics only through their differences, so the stored forward
+  metrics and the extrinsic totals leave out the metric of state 0.
+  After one step from any start the two inner metrics differ by at most the span of B(p, q), 1,271, and the
+  initial 1,024 is smaller.
+  The outer metrics reach every state from every state in two steps, so they differ by at most 2 x 508 after
+  two steps and by at most 1,024 + 508 = 1,532 after one.
+  Both bounds fit 12 bits, so the forward stacks keep alpha1 - alpha0 (inner) and alpha_s - alpha_0 for
+  s = 1 to 3 (outer) in 12 bits each, and an assertion beside each stack checks that no stored difference is
+  cut.
+  The results are unchanged, because every total of one symbol or step lacks the same amount.
+
 Windows
 -------
 
@@ -68,12 +79,27 @@ Each engine decodes its window with a sliding-window schedule in slots of one wi
 In slot k the acquisition recursion runs backward over window k as it arrives, from uniform metrics, the
 forward recursion runs over window k - 1 and stores its metrics, and the backward recursion runs over window
 k - 2 from the acquired metrics and produces the extrinsic values.
-Windows are read last symbol first, so the acquisition needs no buffer of its own and each engine keeps three
-windows of inputs.
+Windows are read last symbol first, so the acquisition takes its inputs as they arrive.
+Two stacks then hand each window on: in every step the arriving input is written into the first stack in place
+of the entry that the forward recursion reads, and that entry is written into the second stack in place of the
+entry that the backward recursion reads.
+Each stack alternates its direction from window to window, so an entry is read in the cycle it is rewritten,
+the forward recursion sees its window first symbol first and the backward recursion last symbol first.
+The forward metrics go to a third stack with the same alternation, which the backward recursion reads.
 The acquisition over the last window of an engine starts from the boundary metrics instead of uniform ones,
 and the backward recursion over that window starts from them too.
-The forward metrics go to a stack whose direction alternates from window to window, so each entry is read by
-the backward recursion in the cycle it is rewritten.
+
+The stacks are register files (``gated_row_file``) with one clock gate a row and one read multiplexer, so no
+register has a multiplexer in front of it.
+Registers that load only in some cycles (state metrics, step inputs, boundary metrics, bank write data) are
+clock-gated in the same way (``gated_register``).
+Every gate (``clock_gate``) takes ``test_en`` and also opens while ``rst_n`` is low, so that a simulation that
+starts with the reset already asserted, and so sees no reset edge, still resets the registers behind it.
+
+The outer engine receives a group of 8 steps from the banks into a group register, which the acquisition reads
+last step first.
+Its extrinsic pairs leave through a shift register of 9 pairs, from which a group of 8 is written to the
+banks.
 
 .. list-table::
    :header-rows: 1
@@ -87,12 +113,13 @@ the backward recursion in the cycle it is rewritten.
      - 9 symbols
      - 210 / 420
      - 2 cycles
-     - 27 symbols of 16 flags and 4 a-priori values, 9 forward metric pairs
+     - 2 stacks of 9 symbols of 16 flags and 4 a-priori values, 9 forward metric differences
    * - outer
      - 16 trellis steps
      - 237 / 473, the last of 4 / 8 steps
      - 1 cycle
-     - 48 pairs of a-priori values, 16 forward metric sets
+     - a group of 8 a-priori pairs, 2 stacks of 16 pairs, 16 forward metric differences, 9 extrinsic
+       pairs
 
 Nine symbols divide both engine windows, and with a window of nine pi(4s) advances by a constant that depends
 only on s mod 9.
@@ -104,12 +131,14 @@ Schedule and cycle count
 
 An inner step reads the symbol's four rows (one row in each bank) and its flags in one cycle and writes four
 earlier rows in the other.
-The flags come over ``cbr_flags`` three cycles after the request, so the codeword buffer bus is used in one
-cycle of two.
+The decoder asserts ``cbr_valid`` in at most every other cycle, once for each inner step, and the flags come
+over ``cbr_flags`` three cycles after the request, so the codeword buffer bus is used in one cycle of two.
+The inner extrinsic unit takes the 8 symbol values with a0 = 0 in the cycle before the backward step and the
+8 with a0 = 1 in the step, and joins the two halves three stages later, so it has the adders of half a symbol.
 An outer step takes one cycle.
 The outer pass reads and writes whole groups of 8 steps, one word in each bank, so each bank is busy in 2 cycles
-of 8 (group read at position 4 and write at position 6 of the 8), and decision writes and decision reads use
-the rest.
+of 8 (group read requested at position 4 and group write at position 5 of the 8), and decision writes and
+decision reads use the rest.
 
 A pass covers its windows plus two slots of pipeline, and the passes do not overlap, so:
 
@@ -178,7 +207,11 @@ Control
 
 ``decoder_ctrl`` takes ``cw_done`` events in order into a queue of two: the codeword being decoded and one
 waiting.
-A further event while both are held is lost.
+A further event while both are held finds no room and is not decoded.
+It is sent as ``tok_valid`` with ``tok_placeholder`` high in its own place in the order, after the two held
+codewords, and it counts in DECODED and in DROPPED unless it is itself a placeholder.
+Up to three such codewords can wait for their tokens, which is far more than the deinterleaver can deliver
+during one decode.
 A placeholder (``cw_done_placeholder``) is not decoded: the controller releases its half (``cw_release``) and
 sends ``tok_valid`` with ``tok_placeholder`` high in its place.
 For a codeword to decode, ITERATIONS (0 acts as 1) and SLOT_WEIGHT are taken when it starts, and the passes run
@@ -187,6 +220,7 @@ The final outer pass writes the hard decisions, and ``tok_valid`` with ``tok_pla
 of the last decision write.
 ``busy`` is high from the start to that last write, DECODE_LAST and DECODE_MAX count its cycles, and DECODED counts
 every codeword that ran, including those dropped by the hold rule below.
+DROPPED codewords are therefore always a subset of DECODED ones.
 
 Deadline
   A pass is never abandoned.
@@ -253,8 +287,80 @@ the expected signatures for both ENGINES values in ``tests/cases/decoder/``.
    * - Run
      - Contents
    * - ``+test=decode``
-     - three channels, six and fewer iterations, a placeholder, and a codeword dropped because the previous
-       decisions are held; checks DECODE_LAST under 50,000 at ENGINES = 2
+     - three channels, six and fewer iterations, a placeholder, a codeword dropped because the previous
+       decisions are held, and three ``cw_done`` events in a row, of which the third must come out as a
+       placeholder after the other two; checks DECODE_LAST under 50,000 at ENGINES = 2
    * - ``+test=deadline``
      - four codewords at one symbol every 16 cycles with ITERATIONS = 15: truncations counted, each codeword
        decoded as the model with the iterations run, and no half used after the next codeword completes
+
+Synthesis results
+-----------------
+
+The figures below are the synthesis tool's own estimate at the slow corner (1.08 V, 125 C), before placement,
+at ENGINES = 2.
+Each module was synthesized alone, with registers kept by name, a clock of 8.695 ns with 0.26 ns of setup
+uncertainty and 5% derate, and 2.0 ns at its ports.
+Cells include registers and clock gates and leave out buffers.
+The rest of ``decoder`` is the whole decoder less its parts, so it also takes up what synthesis removes across
+module boundaries, which makes the earlier figure negative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells, first version
+     - Registers, first version
+     - Cells
+     - Registers
+     - Clock gates
+   * - ``siso_inner`` (each engine)
+     - 20,659
+     - 4,128
+     - 11,763
+     - 3,068
+     - 38
+   * - ``siso_outer`` (each engine)
+     - 14,480
+     - 2,582
+     - 7,240
+     - 2,201
+     - 57
+   * - ``ext_store``
+     - 2,257
+     - 857
+     - 1,171
+     - 857
+     - 4
+   * - ``decoder_ctrl``
+     - 825
+     - 228
+     - 920
+     - 235
+     - 0
+   * - ``qpp_address`` (two)
+     - 571
+     - 71
+     - 571
+     - 71
+     - 0
+   * - rest of ``decoder``
+     - -904
+     -
+     - 2,750
+     -
+     -
+   * - ``decoder``
+     - 73,598
+     - 14,766
+     - 43,989
+     - 11,817
+     - 198
+
+The decoder meets 8.695 ns in the estimate with 0.02 ns to spare, on a path inside the inner extrinsic unit.
+Most of the reduction comes from the window storage, whose registers had an enable multiplexer each and were
+read through 27-way and 48-way multiplexers, and from the inner extrinsic unit, which now works on half a
+symbol a cycle.
+The estimate of the architecture chapter, 2,000 cells and 10,500 an engine (about 23,000), is not reached.
+The largest remaining parts of an engine are the two inner branch-metric units (about 2,000 cells each), the
+inner extrinsic unit (about 3,500) and the three outer recursions.

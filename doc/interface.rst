@@ -254,8 +254,8 @@ Registers
      - DROPPED
      - RO
      - 0
-     - codewords decoded but sent as placeholders because the previous frame was still held; these are also
-       counted in DECODED
+     - codewords sent as placeholders because the previous frame was still held, or because two codewords were
+       already waiting for the decoder; these are also counted in DECODED
    * - 0x4C
      - DECODE_LAST
      - RO

@@ -214,13 +214,10 @@ module decoder
   endfunction
 
   // engine step stream: one step every two cycles from cycle 6
-  localparam int INNER_STEPS = 9 * (INNER_WINDOWS + 2);
-
   logic        engine_active;
   logic        engine_phase;
   logic [3:0]  engine_position;
   logic [9:0]  engine_window;
-  logic [1:0]  engine_slot;
   logic        engine_step;
 
   assign engine_step = engine_active && !engine_phase;
@@ -231,20 +228,17 @@ module decoder
       engine_phase <= 1'b0;
       engine_position <= '0;
       engine_window <= '0;
-      engine_slot <= '0;
     end else if (inner_run && pass_cycle == 14'd5) begin
       engine_active <= 1'b1;
       engine_phase <= 1'b0;
       engine_position <= '0;
       engine_window <= '0;
-      engine_slot <= '0;
     end else if (engine_active) begin
       engine_phase <= !engine_phase;
       if (engine_step) begin
         if (engine_position == 4'd8) begin
           engine_position <= '0;
           engine_window <= engine_window + 10'd1;
-          engine_slot <= (engine_slot == 2'd2) ? 2'd0 : engine_slot + 2'd1;
           if (engine_window == 10'(INNER_WINDOWS + 1))
             engine_active <= 1'b0;
         end else begin
@@ -260,25 +254,21 @@ module decoder
   // outer pass: slot k runs from -1; o_slot = k + 1
   logic [9:0] o_slot;
   logic [3:0] o_position;
-  logic [1:0] o_mod3;
   logic       o_parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       o_slot <= '0;
       o_position <= '0;
-      o_mod3 <= '0;
       o_parity <= 1'b0;
     end else if (pass_start) begin
       o_slot <= '0;
       o_position <= '0;
-      o_mod3 <= 2'd2;
       o_parity <= 1'b1;
     end else if (outer_run) begin
       o_position <= o_position + 4'd1;
       if (o_position == 4'd15) begin
         o_slot <= o_slot + 10'd1;
-        o_mod3 <= (o_mod3 == 2'd2) ? 2'd0 : o_mod3 + 2'd1;
         o_parity <= !o_parity;
       end
     end
@@ -286,11 +276,6 @@ module decoder
 
   // window numbers relative to the slot, offset by one so they stay unsigned
   localparam logic [9:0] M1 = 10'(OUTER_WINDOWS + 1);
-  logic [1:0] slot_next;
-  logic [1:0] slot_before;
-
-  assign slot_next = (o_mod3 == 2'd2) ? 2'd0 : o_mod3 + 2'd1;
-  assign slot_before = (o_mod3 == 2'd0) ? 2'd2 : o_mod3 - 2'd1;
 
   logic       o_step;
   logic       acquire_window;
@@ -325,7 +310,7 @@ module decoder
   assign o_beta_first = o_position == (beta_partial ? 4'(16 - OUTER_LAST) : 4'd0);
   assign o_beta_capture = o_slot == 10'd3 && o_position == 4'd15;
 
-  // group reads: the upper group of window k + 1 at position 11, the lower of window k at 3
+  // group reads: the upper group of window k + 1 at position 12, the lower of window k at 4
   logic        group_read_high;
   logic        group_read_low;
   logic        group_load_high;
@@ -335,13 +320,13 @@ module decoder
   logic [10:0] group_read_index;
   logic [10:0] group_store_index;
 
-  assign group_read_high = outer_run && o_position == 4'd11 && o_slot < 10'(OUTER_WINDOWS)
+  assign group_read_high = outer_run && o_position == 4'd12 && o_slot < 10'(OUTER_WINDOWS)
                         && 11'({o_slot, 1'b1}) < 11'(OUTER_GROUPS);
-  assign group_read_low = outer_run && o_position == 4'd3 && o_slot >= 10'd1 && o_slot <= 10'(OUTER_WINDOWS);
-  assign group_read_index = (o_position == 4'd11) ? {o_slot, 1'b1} : {o_slot - 10'd1, 1'b0};
-  assign group_load_high = outer_run && o_position == 4'd14 && o_slot < 10'(OUTER_WINDOWS)
+  assign group_read_low = outer_run && o_position == 4'd4 && o_slot >= 10'd1 && o_slot <= 10'(OUTER_WINDOWS);
+  assign group_read_index = (o_position == 4'd12) ? {o_slot, 1'b1} : {o_slot - 10'd1, 1'b0};
+  assign group_load_high = outer_run && o_position == 4'd15 && o_slot < 10'(OUTER_WINDOWS)
                         && 11'({o_slot, 1'b1}) < 11'(OUTER_GROUPS);
-  assign group_load_low = outer_run && o_position == 4'd6 && o_slot >= 10'd1 && o_slot <= 10'(OUTER_WINDOWS);
+  assign group_load_low = outer_run && o_position == 4'd7 && o_slot >= 10'd1 && o_slot <= 10'(OUTER_WINDOWS);
 
   // group stores: the upper group of window k - 2 at position 13, the lower of window k - 3 at 5
   assign group_store_high = outer_run && o_position == 4'd13 && o_slot >= 10'd3
@@ -377,7 +362,6 @@ module decoder
   logic [ENGINES-1:0]            inner_extrinsic_valid;
   logic [ENGINES-1:0][7:0][1:0][7:0] outer_store;
   logic [ENGINES-1:0][15:0]      decision_bits;
-  logic [ENGINES-1:0]            decision_valid;
 
   assign extrinsic_valid = inner_extrinsic_valid[0];
 
@@ -389,23 +373,34 @@ module decoder
     logic [3:0][13:0] outer_beta_init;
     logic [7:0][1:0][7:0] load_apriori;
 
-    // the other engines' metrics from the previous pass of the same kind
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        inner_alpha_boundary[e] <= '0;
-        inner_beta_boundary[e] <= '0;
-        outer_alpha_boundary[e] <= '0;
-        outer_beta_boundary[e] <= '0;
-      end else if (pass_start) begin
-        if (pass_inner) begin
-          inner_alpha_boundary[e] <= (e == 0 || pass_first) ? '0 : inner_alpha_end[(e + ENGINES - 1) % ENGINES];
-          inner_beta_boundary[e] <= (e == ENGINES - 1 || pass_first) ? '0 : inner_beta_start[(e + 1) % ENGINES];
-        end else begin
-          outer_alpha_boundary[e] <= (e == 0 || first_outer) ? '0 : outer_alpha_end[(e + ENGINES - 1) % ENGINES];
-          outer_beta_boundary[e] <= (e == ENGINES - 1 || first_outer) ? '0 : outer_beta_start[(e + 1) % ENGINES];
-        end
-      end
-    end
+    // the other engines' metrics from the previous pass of the same kind; the forward metrics of the engine
+    // before are read at the start of a pass and rewritten only at its end, so only the backward metrics,
+    // which the engine after rewrites early in the pass, are held
+    logic [1:0][13:0] inner_beta_next;
+    logic [3:0][13:0] outer_beta_next;
+
+    assign inner_beta_next = (e == ENGINES - 1 || pass_first) ? '0 : inner_beta_start[(e + 1) % ENGINES];
+    assign outer_beta_next = (e == ENGINES - 1 || first_outer) ? '0 : outer_beta_start[(e + 1) % ENGINES];
+    assign inner_alpha_boundary[e] = (e == 0 || pass_first) ? '0 : inner_alpha_end[(e + ENGINES - 1) % ENGINES];
+    assign outer_alpha_boundary[e] = (e == 0 || first_outer) ? '0 : outer_alpha_end[(e + ENGINES - 1) % ENGINES];
+
+    gated_register #(.WIDTH(28)) u_inner_boundary (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (test_en),
+      .load    (pass_start && pass_inner),
+      .data    (inner_beta_next),
+      .value   (inner_beta_boundary[e])
+    );
+
+    gated_register #(.WIDTH(56)) u_outer_boundary (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (test_en),
+      .load    (pass_start && !pass_inner),
+      .data    (outer_beta_next),
+      .value   (outer_beta_boundary[e])
+    );
 
     assign inner_alpha_init = (e == 0) ? {MINUS_INFINITY, 14'd0} : inner_alpha_boundary[e];
     assign inner_beta_init = inner_beta_boundary[e];
@@ -423,13 +418,13 @@ module decoder
     siso_inner u_inner (
       .clk             (clk),
       .rst_n           (rst_n),
+      .test_en         (test_en),
       .weight          (weight),
       .symbol_load     (symbol_pipe[2]),
       .symbol_flags    (cbr_flags[16 * e +: 16]),
       .symbol_apriori  (symbol_apriori),
       .step            (engine_step),
       .position        (engine_position),
-      .slot            (engine_slot),
       .parity          (engine_window[0]),
       .acquire_on      (engine_window < 10'(INNER_WINDOWS)),
       .alpha_on        (engine_window >= 10'd1 && engine_window <= 10'(INNER_WINDOWS)),
@@ -462,13 +457,11 @@ module decoder
     siso_outer u_outer (
       .clk             (clk),
       .rst_n           (rst_n),
+      .test_en         (test_en),
       .load            (group_load_high || group_load_low),
-      .load_high       (group_load_high),
-      .load_slot       (group_load_high ? slot_next : o_mod3),
       .load_apriori    (load_apriori),
       .step            (o_step),
       .position        (o_position),
-      .slot            (o_mod3),
       .parity          (o_parity),
       .acquire_on      (o_step && o_acquire_on),
       .alpha_on        (o_step && o_alpha_on),
@@ -484,10 +477,7 @@ module decoder
       .beta_init       (outer_beta_init),
       .alpha_end       (outer_alpha_end[e]),
       .beta_start      (outer_beta_start[e]),
-      .store_high      (o_position == 4'd13),
-      .store_slot      ((o_position == 4'd13) ? slot_next : o_mod3),
       .store_extrinsic (outer_store[e]),
-      .decision_valid  (decision_valid[e]),
       .decision_bits   (decision_bits[e])
     );
   end
@@ -499,12 +489,12 @@ module decoder
   logic [15:0]  chunk;
   logic [12:0]  chunk_position;
   logic [4:0]   chunk_length;
-  logic [127:0] chunk_data;
+  logic [15:0]  reversed;
+  logic [15:0]  decision_pattern;
   logic [127:0] chunk_mask;
   logic [6:0]   chunk_word;
   logic [6:0]   decision_word;
   logic [1:0]   decision_bank;
-  logic [63:0]  decision_data;
   logic [63:0]  decision_mask;
 
   assign decision_slot = 2'(o_position - 4'd7);
@@ -516,93 +506,96 @@ module decoder
 
   // decision u(64 q + i) is bit 63 - i of word q
   always_comb begin
-    logic [15:0] reversed;
     logic [15:0] valid;
     for (int j = 0; j < 16; j++) begin
       reversed[15 - j] = chunk[j];
       valid[15 - j] = 5'(j) < chunk_length;
     end
-    chunk_data = {reversed, 112'd0} >> chunk_position[5:0];
     chunk_mask = {valid, 112'd0} >> chunk_position[5:0];
   end
 
+  // The data repeat the chunk every 16 bits and the mask picks the bits, so the data need no shifter. A
+  // chunk starts at a multiple of 16 plus the engine's offset mod 16, which is a fixed rotation.
+  localparam int ROTATION = OUTER_STEPS % 16;
+
+  assign decision_pattern = decision_engine ? 16'({reversed, reversed} >> ROTATION) : reversed;
   assign chunk_word = chunk_position[12:6];
   assign decision_word = chunk_word + 7'(decision_second);
   assign decision_bank = decision_word[1:0];
-  assign decision_data = decision_second ? chunk_data[63:0] : chunk_data[127:64];
   assign decision_mask = decision_second ? chunk_mask[63:0] : chunk_mask[127:64];
 
-  // bank requests
+  // bank requests; every kind of access has its own cycles, so at most one is active in a bank
+  logic             inner_read;
+  logic             group_read;
+  logic             group_store;
+  logic [8:0]       group_address;
   logic [3:0]       request_enable;
   logic [3:0]       request_write;
   logic [3:0][8:0]  request_address;
   logic [3:0][63:0] request_data;
   logic [3:0][63:0] request_mask;
 
-  always_comb begin
-    request_enable = '0;
-    request_write = '0;
-    request_address = '0;
-    request_data = '0;
-    request_mask = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (read_step && !pass_first) begin
-        request_enable[b] = 1'b1;
-        request_address[b] = read_word[b];
-      end
-      if (extrinsic_valid) begin
-        logic [15:0] row;
-        row = '0;
-        request_enable[b] = 1'b1;
-        request_write[b] = 1'b1;
-        request_address[b] = write_word[b];
-        if (ENGINES == 1) begin
-          request_data[b] = {8{inner_extrinsic[0][b]}};
-          request_mask[b] = 64'hFF << (8 * write_lane[b]);
-        end else begin
-          row = write_column[b] ? {inner_extrinsic[0][b], inner_extrinsic[ENGINES - 1][b]} :
-                                  {inner_extrinsic[ENGINES - 1][b], inner_extrinsic[0][b]};
-          request_data[b] = {4{row}};
-          request_mask[b] = 64'hFFFF << (16 * write_lane[b][1:0]);
-        end
-      end
-      if (group_read_high || group_read_low) begin
-        request_enable[b] = 1'b1;
-        request_address[b] = group_word(group_read_index);
-      end
-      if (group_store_high || group_store_low) begin
-        request_enable[b] = 1'b1;
-        request_write[b] = 1'b1;
-        request_address[b] = group_word(group_store_index);
-      end
+  assign inner_read = read_step && !pass_first;
+  assign group_read = group_read_high || group_read_low;
+  assign group_store = group_store_high || group_store_low;
+  assign group_address = group_word(group_read ? group_read_index : group_store_index);
+
+  for (genvar b = 0; b < 4; b++) begin : g_request
+    logic        decision_here;
+    logic [15:0] row;
+    logic [63:0] row_mask;
+    logic [15:0] pattern;
+    logic [63:0] store_data;
+    logic [63:0] store_mask;
+
+    assign decision_here = decision_write && decision_bank == 2'(b);
+
+    // inner row: the engines' values of one coded bit, at the row's lane
+    if (ENGINES == 1) begin : g_narrow_row
+      assign row = {2{inner_extrinsic[0][b]}};
+      assign row_mask = 64'hFF << (8 * write_lane[b]);
+    end else begin : g_wide_row
+      assign row = write_column[b] ? {inner_extrinsic[0][b], inner_extrinsic[ENGINES - 1][b]} :
+                                     {inner_extrinsic[ENGINES - 1][b], inner_extrinsic[0][b]};
+      assign row_mask = 64'hFFFF << (16 * write_lane[b][1:0]);
     end
-    if (group_store_high || group_store_low) begin
-      for (int j = 0; j < 8; j++) begin
-        for (int c = 0; c < 2; c++) begin
-          for (int e = 0; e < ENGINES; e++) begin
-            if (ENGINES == 1) begin
-              request_data[2 * (j % 2) + c][8 * (4 * group_store_index[0] + j / 2) +: 8] = outer_store[e][j][c];
-              request_mask[2 * (j % 2) + c][8 * (4 * group_store_index[0] + j / 2) +: 8] = 8'hFF;
-            end else begin
-              request_data[2 * (j % 2) + c][16 * (j / 2) + 8 * e +: 8] = outer_store[e][j][c];
-              request_mask[2 * (j % 2) + c][16 * (j / 2) + 8 * e +: 8] = 8'hFF;
-            end
-          end
+
+    // outer group: bank 2 (j mod 2) + c, lane j / 2 holds coded bit c of step j
+    for (genvar m = 0; m < 4; m++) begin : g_lane
+      if (ENGINES == 1) begin : g_narrow_lane
+        assign store_data[8 * m +: 8] = outer_store[0][2 * m + b / 2][b % 2];
+        assign store_data[32 + 8 * m +: 8] = outer_store[0][2 * m + b / 2][b % 2];
+      end else begin : g_wide_lane
+        for (genvar e = 0; e < ENGINES; e++) begin : g_lane_engine
+          assign store_data[16 * m + 8 * e +: 8] = outer_store[e][2 * m + b / 2][b % 2];
         end
       end
     end
-    if (decision_write) begin
-      request_enable[decision_bank] = 1'b1;
-      request_write[decision_bank] = 1'b1;
-      request_address[decision_bank] = 9'd473 + 9'(decision_word[6:2]);
-      request_data[decision_bank] = decision_data;
-      request_mask[decision_bank] = decision_mask;
+
+    if (ENGINES == 1) begin : g_narrow_store
+      assign store_mask = group_store_high ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    end else begin : g_wide_store
+      assign store_mask = '1;
     end
+
+    assign pattern = extrinsic_valid ? row : decision_pattern;
+
+    assign request_enable[b] = inner_read || extrinsic_valid || group_read || group_store || decision_here;
+    assign request_write[b] = extrinsic_valid || group_store || decision_here;
+    assign request_address[b] = inner_read ? read_word[b] :
+                                extrinsic_valid ? write_word[b] :
+                                (group_read || group_store) ? group_address :
+                                9'd473 + 9'(decision_word[6:2]);
+    assign request_data[b] = group_store ? store_data : {4{pattern}};
+    assign request_mask[b] = extrinsic_valid ? row_mask :
+                             group_store ? store_mask :
+                             decision_mask;
   end
 
   ext_store u_ext_store (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_en           (test_en),
     .request_enable    (request_enable),
     .request_write     (request_write),
     .request_address   (request_address),

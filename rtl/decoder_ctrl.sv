@@ -49,44 +49,72 @@ module decoder_ctrl
 
   state_t state;
 
-  // codewords in order: entry 0 is decoding or next, entry 1 waits behind it
-  logic [1:0] queue_valid;
-  logic [1:0] queue_half;
-  logic [1:0] queue_placeholder;
-  logic       pop;
+  // codewords in order: entry 0 is decoding or next, entry 1 waits behind it; a codeword that finds both
+  // taken is lost, and its token, a placeholder, keeps its place in the order through a count of lost
+  // codewords ahead of each entry and behind the last one
+  logic [1:0]      queue_valid;
+  logic [1:0]      queue_half;
+  logic [1:0]      queue_placeholder;
+  logic [1:0][1:0] queue_lost;
+  logic [1:0]      lost_behind;
+  logic            pop;
+  logic            lost_pop;
+  logic            lost_now;
+
+  assign lost_now = cw_done && queue_valid[1] && !pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
       queue_half <= '0;
       queue_placeholder <= '0;
+      queue_lost <= '0;
+      lost_behind <= '0;
     end else begin
-      logic [1:0] valid;
-      logic [1:0] halves;
-      logic [1:0] placeholders;
+      logic [1:0]      valid;
+      logic [1:0]      halves;
+      logic [1:0]      placeholders;
+      logic [1:0][1:0] lost;
+      logic [1:0]      behind;
       valid = queue_valid;
       halves = queue_half;
       placeholders = queue_placeholder;
+      lost = queue_lost;
+      behind = lost_behind;
       if (pop) begin
         valid = {1'b0, valid[1]};
         halves = {1'b0, halves[1]};
         placeholders = {1'b0, placeholders[1]};
+        lost = {2'd0, lost[1]};
       end
-      // a codeword beyond the one waiting finds no room and is lost
+      if (lost_pop) begin
+        if (valid[0])
+          lost[0] = lost[0] - 2'd1;
+        else
+          behind = behind - 2'd1;
+      end
       if (cw_done) begin
         if (!valid[0]) begin
           valid[0] = 1'b1;
           halves[0] = cw_done_half;
           placeholders[0] = cw_done_placeholder;
+          lost[0] = behind;
+          behind = '0;
         end else if (!valid[1]) begin
           valid[1] = 1'b1;
           halves[1] = cw_done_half;
           placeholders[1] = cw_done_placeholder;
+          lost[1] = behind;
+          behind = '0;
+        end else if (behind != 2'd3) begin
+          behind = behind + 2'd1;
         end
       end
       queue_valid <= valid;
       queue_half <= halves;
       queue_placeholder <= placeholders;
+      queue_lost <= lost;
+      lost_behind <= behind;
     end
   end
 
@@ -103,7 +131,10 @@ module decoder_ctrl
   logic       decisions_held;
   logic [31:0] cycles;
 
-  assign pop = tok_valid;
+  logic lost_token;
+
+  assign pop = tok_valid && !lost_token;
+  assign lost_pop = tok_valid && lost_token;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,17 +153,17 @@ module decoder_ctrl
       cw_release_half <= 1'b0;
       tok_valid <= 1'b0;
       tok_placeholder <= 1'b0;
+      lost_token <= 1'b0;
       busy <= 1'b0;
       cycles <= '0;
-      cnt_decoded <= '0;
       cnt_truncations <= '0;
-      cnt_dropped <= '0;
       decode_cycles_last <= '0;
       decode_cycles_max <= '0;
     end else begin
       pass_start <= 1'b0;
       cw_release <= 1'b0;
       tok_valid <= 1'b0;
+      lost_token <= 1'b0;
 
       if (dec_release)
         decisions_held <= 1'b0;
@@ -142,7 +173,11 @@ module decoder_ctrl
 
       case (state)
         IDLE: begin
-          if (queue_valid[0] && !tok_valid) begin
+          if (!tok_valid && (queue_lost[0] != 2'd0 || (!queue_valid[0] && lost_behind != 2'd0))) begin
+            tok_valid <= 1'b1;
+            tok_placeholder <= 1'b1;
+            lost_token <= 1'b1;
+          end else if (queue_valid[0] && !tok_valid) begin
             if (queue_placeholder[0]) begin
               cw_release <= 1'b1;
               cw_release_half <= queue_half[0];
@@ -194,13 +229,10 @@ module decoder_ctrl
               decode_cycles_last <= cycles;
               if (cycles > decode_cycles_max)
                 decode_cycles_max <= cycles;
-              cnt_decoded <= cnt_decoded + 32'd1;
               tok_valid <= 1'b1;
               tok_placeholder <= !pass_decisions;
               if (pass_decisions)
                 decisions_held <= 1'b1;
-              else
-                cnt_dropped <= cnt_dropped + 32'd1;
               state <= IDLE;
             end
           end
@@ -208,6 +240,23 @@ module decoder_ctrl
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // a lost codeword counts as decoded and dropped, so DROPPED stays a part of DECODED
+  logic finish;
+  logic lost_counted;
+
+  assign finish = state == OUTER && pass_done && final_pass;
+  assign lost_counted = lost_now && !cw_done_placeholder;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_decoded <= '0;
+      cnt_dropped <= '0;
+    end else begin
+      cnt_decoded <= cnt_decoded + 32'(finish) + 32'(lost_counted);
+      cnt_dropped <= cnt_dropped + 32'(finish && !pass_decisions) + 32'(lost_counted);
     end
   end
 

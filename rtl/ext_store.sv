@@ -3,6 +3,7 @@ module ext_store
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_en,
 
   input  logic [3:0]           request_enable,
   input  logic [3:0]           request_write,
@@ -28,7 +29,8 @@ module ext_store
   assign decision_address = DECISION_BASE + 9'(dec_rd_addr[7:3]);
   assign dec_rd_gnt = dec_rd_req && !request_enable[decision_bank];
 
-  // bank inputs are registered beside the macros
+  // bank inputs are registered beside the macros; data and mask load only with a request, through a
+  // clock gate a bank, and the address also takes the decision reads
   logic [3:0]       bank_enable;
   logic [3:0]       bank_write;
   logic [3:0][8:0]  bank_address;
@@ -40,24 +42,32 @@ module ext_store
       bank_enable <= '0;
       bank_write <= '0;
       bank_address <= '0;
-      bank_data <= '0;
-      bank_mask <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (request_enable[b]) begin
-          bank_enable[b] <= 1'b1;
-          bank_write[b] <= request_write[b];
-          bank_address[b] <= request_address[b];
-          bank_data[b] <= request_data[b];
-          bank_mask[b] <= request_mask[b];
-        end else if (dec_rd_gnt && decision_bank == 2'(b)) begin
-          bank_enable[b] <= 1'b1;
-          bank_write[b] <= 1'b0;
-          bank_address[b] <= decision_address;
-        end else begin
-          bank_enable[b] <= 1'b0;
-          bank_write[b] <= 1'b0;
-        end
+        bank_enable[b] <= request_enable[b] || (dec_rd_gnt && decision_bank == 2'(b));
+        bank_write[b] <= request_enable[b] && request_write[b];
+        bank_address[b] <= request_enable[b] ? request_address[b] : decision_address;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic request_clk;
+
+    clock_gate u_request_gate (
+      .clk       (clk),
+      .enable    (request_enable[b] || !rst_n),
+      .test_en   (test_en),
+      .gated_clk (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_data[b] <= '0;
+        bank_mask[b] <= '0;
+      end else begin
+        bank_data[b] <= request_data[b];
+        bank_mask[b] <= request_mask[b];
       end
     end
   end

@@ -7,6 +7,7 @@ module inner_branch_metric
   input  logic [3:0][7:0]         apriori,
   input  logic [7:0]              weight,
   output logic [15:0][10:0]       gamma,
+  output logic [1:0][1:0][10:0]   best,
   output logic [1:0][1:0][11:0]   branch
 );
 
@@ -15,6 +16,10 @@ module inner_branch_metric
     logic [3:0] a;
     a = 4'(v);
     return {a[3] ^ a[2], a[2] ^ a[1], a[1] ^ a[0]};
+  endfunction
+
+  function automatic logic signed [10:0] max11(input logic signed [10:0] x, input logic signed [10:0] y);
+    return (x >= y) ? x : y;
   endfunction
 
   function automatic logic signed [11:0] max12(input logic signed [11:0] x, input logic signed [11:0] y);
@@ -44,13 +49,17 @@ module inner_branch_metric
 
   // stage 2: symbol metrics and the best of each pair over a2
   logic [15:0][10:0] gamma_next;
-  logic [7:0][11:0]  pair;
+  logic [7:0][10:0]  pair;
   logic [7:0]        lambda0_2;
 
+  // each a-priori sum serves two symbol values, so the weight is added once for both
+  logic [7:0][10:0] weighted;
+
   always_comb begin
-    for (int v = 0; v < 16; v++) begin
-      gamma_next[v] = 11'(signed'(partial[inner_bits(v)])) + (flags_1[v] ? {3'b000, weight} : 11'd0);
-    end
+    for (int c = 0; c < 8; c++)
+      weighted[c] = 11'(signed'(partial[c])) + {3'b000, weight};
+    for (int v = 0; v < 16; v++)
+      gamma_next[v] = flags_1[v] ? weighted[inner_bits(v)] : 11'(signed'(partial[inner_bits(v)]));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -63,8 +72,7 @@ module inner_branch_metric
       for (int a0 = 0; a0 < 2; a0++) begin
         for (int a1 = 0; a1 < 2; a1++) begin
           for (int q = 0; q < 2; q++) begin
-            pair[4 * a0 + 2 * a1 + q] <= max12(12'(signed'(gamma_next[8 * a0 + 4 * a1 + q])),
-                                               12'(signed'(gamma_next[8 * a0 + 4 * a1 + 2 + q])));
+            pair[4 * a0 + 2 * a1 + q] <= max11(gamma_next[8 * a0 + 4 * a1 + q], gamma_next[8 * a0 + 4 * a1 + 2 + q]);
           end
         end
       end
@@ -73,7 +81,6 @@ module inner_branch_metric
   end
 
   // stage 3: best of each class (a0, end state)
-  logic [1:0][1:0][11:0] best;
   logic [7:0]            lambda0_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,7 +90,7 @@ module inner_branch_metric
     end else begin
       for (int a0 = 0; a0 < 2; a0++) begin
         for (int q = 0; q < 2; q++) begin
-          best[a0][q] <= max12(pair[4 * a0 + q], pair[4 * a0 + 2 + q]);
+          best[a0][q] <= max11(pair[4 * a0 + q], pair[4 * a0 + 2 + q]);
         end
       end
       lambda0_3 <= lambda0_2;
@@ -97,7 +104,7 @@ module inner_branch_metric
     end else begin
       for (int p = 0; p < 2; p++) begin
         for (int q = 0; q < 2; q++) begin
-          branch[p][q] <= max12(best[p][q], best[1 - p][q] + 12'(signed'(lambda0_3)));
+          branch[p][q] <= max12(12'(signed'(best[p][q])), 12'(signed'(best[1 - p][q])) + 12'(signed'(lambda0_3)));
         end
       end
     end

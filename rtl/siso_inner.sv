@@ -3,6 +3,7 @@ module siso_inner
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_en,
   input  logic [7:0]          weight,
 
   input  logic                symbol_load,
@@ -11,7 +12,6 @@ module siso_inner
 
   input  logic                step,
   input  logic [3:0]          position,
-  input  logic [1:0]          slot,
   input  logic                parity,
   input  logic                acquire_on,
   input  logic                alpha_on,
@@ -61,67 +61,78 @@ module siso_inner
   logic [15:0]     symbol_flags_q;
   logic [3:0][7:0] symbol_apriori_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      symbol_flags_q <= '0;
-      symbol_apriori_q <= '0;
-    end else if (symbol_load) begin
-      symbol_flags_q <= symbol_flags;
-      symbol_apriori_q <= symbol_apriori;
-    end
-  end
+  gated_register #(.WIDTH(48)) u_symbol (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (symbol_load),
+    .data    ({symbol_flags, symbol_apriori}),
+    .value   ({symbol_flags_q, symbol_apriori_q})
+  );
 
-  // three windows of flags and a-priori values, indexed by slot and symbol
-  logic [47:0] window_store [3 * WINDOW];
-  logic [4:0]  write_index;
-  logic [4:0]  alpha_index;
-  logic [4:0]  beta_index;
-  logic [1:0]  alpha_slot;
-  logic [1:0]  beta_slot;
+  // two windows of flags and a-priori values in two stacks: the arriving window pushes out the alpha window,
+  // which pushes out the beta window; each stack alternates direction from window to window, so a step
+  // reads an entry in the cycle it is rewritten
+  logic [3:0]  stack_row;
+  logic [47:0] alpha_read;
+  logic [47:0] beta_read;
 
-  assign alpha_slot = (slot == 2'd0) ? 2'd2 : slot - 2'd1;
-  assign beta_slot = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-  assign write_index = 5'(slot * WINDOW) + 5'(WINDOW - 1) - 5'(position);
-  assign alpha_index = 5'(alpha_slot * WINDOW) + 5'(position);
-  assign beta_index = 5'(beta_slot * WINDOW) + 5'(WINDOW - 1) - 5'(position);
+  assign stack_row = parity ? position : 4'(WINDOW - 1) - position;
 
-  always_ff @(posedge clk) begin
-    if (step && acquire_on)
-      window_store[write_index] <= {symbol_flags_q, symbol_apriori_q};
-  end
+  gated_row_file #(.ROWS(WINDOW), .WIDTH(48)) u_alpha_window (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
+    .write      (step),
+    .write_row  (stack_row),
+    .write_data ({symbol_flags_q, symbol_apriori_q}),
+    .read_row   (stack_row),
+    .read_data  (alpha_read)
+  );
+
+  gated_row_file #(.ROWS(WINDOW), .WIDTH(48)) u_beta_window (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
+    .write      (step),
+    .write_row  (stack_row),
+    .write_data (alpha_read),
+    .read_row   (stack_row),
+    .read_data  (beta_read)
+  );
 
   logic [47:0] alpha_symbol;
   logic [47:0] beta_symbol;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      alpha_symbol <= '0;
-      beta_symbol <= '0;
-    end else if (step) begin
-      alpha_symbol <= window_store[alpha_index];
-      beta_symbol <= window_store[beta_index];
-    end
-  end
-
-  // branch metrics: one unit alternates between the acquisition and alpha recursions
-  logic [15:0]                shared_flags;
-  logic [3:0][7:0]            shared_apriori;
-  logic [15:0][10:0]          shared_gamma;
-  logic [1:0][1:0][11:0]      shared_branch;
-  logic [15:0][10:0]          beta_gamma;
-  logic [1:0][1:0][11:0]      beta_branch;
-
-  assign shared_flags = step ? symbol_flags_q : alpha_symbol[47:32];
-  assign shared_apriori = step ? symbol_apriori_q : alpha_symbol[31:0];
-
-  inner_branch_metric u_shared_metric (
+  gated_register #(.WIDTH(96)) u_step_symbols (
     .clk     (clk),
     .rst_n   (rst_n),
-    .flags   (shared_flags),
-    .apriori (shared_apriori),
+    .test_en (test_en),
+    .load    (step),
+    .data    ({alpha_read, beta_read}),
+    .value   ({alpha_symbol, beta_symbol})
+  );
+
+  // branch metrics: one unit alternates between the acquisition and alpha recursions
+  logic [15:0]                common_flags;
+  logic [3:0][7:0]            common_apriori;
+  logic [1:0][1:0][11:0]      common_branch;
+  logic [15:0][10:0]          beta_gamma;
+  logic [1:0][1:0][10:0]      beta_best;
+  logic [1:0][1:0][11:0]      beta_branch;
+
+  assign common_flags = step ? symbol_flags_q : alpha_symbol[47:32];
+  assign common_apriori = step ? symbol_apriori_q : alpha_symbol[31:0];
+
+  inner_branch_metric u_common_metric (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .flags   (common_flags),
+    .apriori (common_apriori),
     .weight  (weight),
-    .gamma   (shared_gamma),
-    .branch  (shared_branch)
+    .gamma   (),
+    .best    (),
+    .branch  (common_branch)
   );
 
   inner_branch_metric u_beta_metric (
@@ -131,6 +142,7 @@ module siso_inner
     .apriori (beta_symbol[31:0]),
     .weight  (weight),
     .gamma   (beta_gamma),
+    .best    (beta_best),
     .branch  (beta_branch)
   );
 
@@ -178,18 +190,25 @@ module siso_inner
   assign acquire_step = acquire_control.valid && acquire_control.acquire_on;
   assign acquire_in = (acquire_control.position != 4'd0) ? acquire_metric :
                       acquire_control.acquire_last ? beta_init : '0;
-  assign acquire_next = backward(acquire_in, shared_branch);
+  assign acquire_next = backward(acquire_in, common_branch);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acquire_metric <= '0;
-      acquire_result <= '0;
-    end else if (acquire_step) begin
-      acquire_metric <= acquire_next;
-      if (acquire_control.position == 4'(WINDOW - 1))
-        acquire_result <= acquire_next;
-    end
-  end
+  gated_register #(.WIDTH(28)) u_acquire_state (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (acquire_step),
+    .data    (acquire_next),
+    .value   (acquire_metric)
+  );
+
+  gated_register #(.WIDTH(28)) u_acquire_result (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (acquire_step && acquire_control.position == 4'(WINDOW - 1)),
+    .data    (acquire_next),
+    .value   (acquire_result)
+  );
 
   // alpha: forward over the previous window, kept for the beta recursion
   control_t recursion_control;
@@ -197,37 +216,54 @@ module siso_inner
   logic [1:0][13:0] alpha_in;
   logic [1:0][13:0] alpha_next;
   logic             alpha_step;
-  logic [27:0]      alpha_stack [WINDOW];
   logic [3:0]       alpha_address;
-  logic [3:0]       stack_read_address;
+  logic [11:0]      alpha_difference;
+  logic [11:0]      stored_difference;
+  logic [1:0][13:0] alpha_stored;
 
   assign recursion_control = control[5];
   assign alpha_step = recursion_control.valid && recursion_control.alpha_on;
   assign alpha_in = (recursion_control.alpha_first && recursion_control.position == 4'd0) ? alpha_init :
                     alpha_metric;
-  assign alpha_next = forward(alpha_in, shared_branch);
+  assign alpha_next = forward(alpha_in, common_branch);
+
+  // the extrinsic values depend on alpha only through alpha1 - alpha0, which stays within +/-1,271, so the
+  // stack keeps that difference in 12 bits and the extrinsic unit sees alpha0 = 0
+  assign alpha_difference = 12'(alpha_in[1] - alpha_in[0]);
+  assign alpha_stored = {14'(signed'(stored_difference)), 14'd0};
 
   // windows alternate the stack direction, so each entry is read just before it is rewritten
   assign alpha_address = recursion_control.parity ? recursion_control.position :
                          4'(WINDOW - 1) - recursion_control.position;
-  assign stack_read_address = recursion_control.parity ? recursion_control.position :
-                              4'(WINDOW - 1) - recursion_control.position;
 
-  always_ff @(posedge clk) begin
-    if (alpha_step)
-      alpha_stack[alpha_address] <= alpha_in;
-  end
+  gated_row_file #(.ROWS(WINDOW), .WIDTH(12)) u_alpha_stack (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
+    .write      (alpha_step),
+    .write_row  (alpha_address),
+    .write_data (alpha_difference),
+    .read_row   (alpha_address),
+    .read_data  (stored_difference)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      alpha_metric <= '0;
-      alpha_end <= '0;
-    end else if (alpha_step) begin
-      alpha_metric <= alpha_next;
-      if (recursion_control.alpha_last && recursion_control.position == 4'(WINDOW - 1))
-        alpha_end <= alpha_next;
-    end
-  end
+  gated_register #(.WIDTH(28)) u_alpha_state (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (alpha_step),
+    .data    (alpha_next),
+    .value   (alpha_metric)
+  );
+
+  gated_register #(.WIDTH(28)) u_alpha_end (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (alpha_step && recursion_control.alpha_last && recursion_control.position == 4'(WINDOW - 1)),
+    .data    (alpha_next),
+    .value   (alpha_end)
+  );
 
   // beta: backward over the window before, from the acquired metrics
   logic [1:0][13:0] beta_metric;
@@ -240,38 +276,60 @@ module siso_inner
                    recursion_control.beta_last ? beta_init : acquire_result;
   assign beta_next = backward(beta_in, beta_branch);
 
+  gated_register #(.WIDTH(28)) u_beta_state (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (beta_step),
+    .data    (beta_next),
+    .value   (beta_metric)
+  );
+
+  gated_register #(.WIDTH(28)) u_beta_start (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (beta_step && recursion_control.beta_first && recursion_control.position == 4'(WINDOW - 1)),
+    .data    (beta_next),
+    .value   (beta_start)
+  );
+
+  // extrinsic values from alpha, beta and the symbol metrics; the unit takes the values with a0 = 0 in the
+  // cycle before the beta step and those with a0 = 1 in the step, so only the second half of the symbol
+  // metrics is delayed, and the a-priori values are held for both cycles
+  logic [7:0][10:0]  gamma_upper;
+  logic [31:0]       apriori_early;
+  logic [31:0]       apriori_held;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beta_metric <= '0;
-      beta_start <= '0;
-    end else if (beta_step) begin
-      beta_metric <= beta_next;
-      if (recursion_control.beta_first && recursion_control.position == 4'(WINDOW - 1))
-        beta_start <= beta_next;
-    end
-  end
-
-  // extrinsic values from alpha, beta and the symbol metrics
-  logic [15:0][10:0] gamma_delayed;
-  logic [2:0][31:0]  apriori_delay;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gamma_delayed <= '0;
-      apriori_delay <= '0;
+      gamma_upper <= '0;
+      apriori_early <= '0;
     end else begin
-      gamma_delayed <= beta_gamma;
-      apriori_delay <= {apriori_delay[1:0], beta_symbol[31:0]};
+      gamma_upper <= beta_gamma[15:8];
+      apriori_early <= beta_symbol[31:0];
     end
   end
+
+  gated_register #(.WIDTH(32)) u_apriori_held (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (control[3].valid),
+    .data    (apriori_early),
+    .value   (apriori_held)
+  );
 
   inner_extrinsic u_extrinsic (
     .clk       (clk),
     .rst_n     (rst_n),
-    .alpha     (alpha_stack[stack_read_address]),
+    .test_en   (test_en),
+    .phase     (recursion_control.valid),
+    .alpha     (alpha_stored),
     .beta      (beta_in),
-    .gamma     (gamma_delayed),
-    .apriori   (apriori_delay[2]),
+    .gamma     ({gamma_upper, beta_gamma[7:0]}),
+    .best      (beta_best),
+    .apriori   (apriori_held),
     .extrinsic (extrinsic)
   );
 
@@ -293,6 +351,8 @@ module siso_inner
   assert property (@(posedge clk) disable iff (!rst_n)
     alpha_step && !(recursion_control.alpha_first && recursion_control.position == 4'd0)
       |-> $past(alpha_step, 2) && alpha_in == $past(alpha_next, 2));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    alpha_step |-> 14'(signed'(alpha_difference)) == 14'(alpha_in[1] - alpha_in[0]));
   assert property (@(posedge clk) disable iff (!rst_n)
     beta_step && recursion_control.position != 4'd0 |-> $past(beta_step, 2) && beta_in == $past(beta_next, 2));
 

@@ -3,15 +3,13 @@ module siso_outer
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_en,
 
   input  logic                    load,
-  input  logic                    load_high,
-  input  logic [1:0]              load_slot,
   input  logic [7:0][1:0][7:0]    load_apriori,
 
   input  logic                    step,
   input  logic [3:0]              position,
-  input  logic [1:0]              slot,
   input  logic                    parity,
   input  logic                    acquire_on,
   input  logic                    alpha_on,
@@ -29,11 +27,8 @@ module siso_outer
   output logic [3:0][13:0]        alpha_end,
   output logic [3:0][13:0]        beta_start,
 
-  input  logic                    store_high,
-  input  logic [1:0]              store_slot,
   output logic [7:0][1:0][7:0]    store_extrinsic,
 
-  output logic                    decision_valid,
   output logic [15:0]             decision_bits
 );
 
@@ -90,20 +85,48 @@ module siso_outer
     return result;
   endfunction
 
-  // three windows of a-priori pairs, later overwritten by the extrinsic pairs
-  logic [15:0] window_store [3 * WINDOW];
+  // a-priori pairs: a group of eight from the banks feeds the acquisition last step first, and two stacks
+  // pass each window on to the alpha and then the beta recursion; the stacks alternate direction from
+  // window to window, so a step reads an entry in the cycle it is rewritten
+  logic [7:0][15:0] group;
+  logic [15:0]      acquire_read;
+  logic [15:0]      alpha_read;
+  logic [15:0]      beta_read;
+  logic [3:0]       stack_row;
 
-  logic [5:0] acquire_index;
-  logic [5:0] alpha_index;
-  logic [5:0] beta_index;
-  logic [1:0] alpha_slot;
-  logic [1:0] beta_slot;
+  gated_register #(.WIDTH(128)) u_group (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (load),
+    .data    (load_apriori),
+    .value   (group)
+  );
 
-  assign alpha_slot = (slot == 2'd0) ? 2'd2 : slot - 2'd1;
-  assign beta_slot = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-  assign acquire_index = {slot, 4'd15 - position};
-  assign alpha_index = {alpha_slot, position};
-  assign beta_index = {beta_slot, 4'd15 - position};
+  assign acquire_read = group[~position[2:0]];
+  assign stack_row = parity ? position : 4'd15 - position;
+
+  gated_row_file #(.ROWS(WINDOW), .WIDTH(16)) u_alpha_window (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
+    .write      (step),
+    .write_row  (stack_row),
+    .write_data (acquire_read),
+    .read_row   (stack_row),
+    .read_data  (alpha_read)
+  );
+
+  gated_row_file #(.ROWS(WINDOW), .WIDTH(16)) u_beta_window (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
+    .write      (step),
+    .write_row  (stack_row),
+    .write_data (alpha_read),
+    .read_row   (stack_row),
+    .read_data  (beta_read)
+  );
 
   // metric pairs for the three recursions
   function automatic logic [2:0][8:0] pair_metrics(input logic [15:0] apriori);
@@ -125,16 +148,15 @@ module siso_outer
       alpha_g <= '0;
       beta_g <= '0;
       beta_apriori <= '0;
-    end else if (step) begin
-      acquire_g <= pair_metrics(window_store[acquire_index]);
-      alpha_g <= pair_metrics(window_store[alpha_index]);
-      beta_g <= pair_metrics(window_store[beta_index]);
-      beta_apriori <= window_store[beta_index];
+    end else begin
+      acquire_g <= pair_metrics(acquire_read);
+      alpha_g <= pair_metrics(alpha_read);
+      beta_g <= pair_metrics(beta_read);
+      beta_apriori <= beta_read;
     end
   end
 
   // step controls, one cycle later at the recursions
-  logic       step_q;
   logic [3:0] position_q;
   logic       parity_q;
   logic       acquire_step;
@@ -147,11 +169,9 @@ module siso_outer
   logic       beta_first_q;
   logic       beta_last_q;
   logic       beta_capture_q;
-  logic [1:0] beta_slot_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_q <= 1'b0;
       position_q <= '0;
       parity_q <= 1'b0;
       acquire_step <= 1'b0;
@@ -164,9 +184,7 @@ module siso_outer
       beta_first_q <= 1'b0;
       beta_last_q <= 1'b0;
       beta_capture_q <= 1'b0;
-      beta_slot_q <= '0;
     end else begin
-      step_q <= step;
       position_q <= position;
       parity_q <= parity;
       acquire_step <= step && acquire_on;
@@ -179,7 +197,6 @@ module siso_outer
       beta_first_q <= beta_first;
       beta_last_q <= beta_last;
       beta_capture_q <= beta_capture;
-      beta_slot_q <= beta_slot;
     end
   end
 
@@ -192,45 +209,77 @@ module siso_outer
   assign acquire_in = !acquire_first_q ? acquire_metric : acquire_last_q ? beta_init : '0;
   assign acquire_next = backward(acquire_in, acquire_g);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acquire_metric <= '0;
-      acquire_result <= '0;
-    end else if (acquire_step) begin
-      acquire_metric <= acquire_next;
-      if (position_q == 4'd15)
-        acquire_result <= acquire_next;
-    end
-  end
+  gated_register #(.WIDTH(56)) u_acquire_state (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (acquire_step),
+    .data    (acquire_next),
+    .value   (acquire_metric)
+  );
+
+  gated_register #(.WIDTH(56)) u_acquire_result (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (acquire_step && position_q == 4'd15),
+    .data    (acquire_next),
+    .value   (acquire_result)
+  );
 
   // alpha over the previous window
   logic [3:0][13:0] alpha_metric;
   logic [3:0][13:0] alpha_in;
   logic [3:0][13:0] alpha_next;
-  logic [55:0]      alpha_stack [WINDOW];
   logic [3:0]       stack_address;
+  logic [2:0][11:0] alpha_difference;
+  logic [2:0][11:0] stored_difference;
+  logic [3:0][13:0] alpha_stored;
 
   assign alpha_in = alpha_first_q ? alpha_init : alpha_metric;
   assign alpha_next = forward(alpha_in, alpha_g);
 
+  // the stack keeps alpha less alpha0, which stays within +/-1,532, in 12 bits a state; the extrinsic totals
+  // then all lack the same alpha0, which leaves their differences unchanged
+  always_comb begin
+    for (int s = 1; s < 4; s++) begin
+      alpha_difference[s - 1] = 12'(alpha_in[s] - alpha_in[0]);
+      alpha_stored[s] = 14'(signed'(stored_difference[s - 1]));
+    end
+    alpha_stored[0] = '0;
+  end
+
   // alpha writes the entry that beta reads in the same cycle, so the stack alternates direction
   assign stack_address = parity_q ? position_q : 4'd15 - position_q;
 
-  always_ff @(posedge clk) begin
-    if (alpha_step)
-      alpha_stack[stack_address] <= alpha_in;
-  end
+  gated_row_file #(.ROWS(WINDOW), .WIDTH(36)) u_alpha_stack (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
+    .write      (alpha_step),
+    .write_row  (stack_address),
+    .write_data (alpha_difference),
+    .read_row   (stack_address),
+    .read_data  (stored_difference)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      alpha_metric <= '0;
-      alpha_end <= '0;
-    end else if (alpha_step) begin
-      alpha_metric <= alpha_next;
-      if (alpha_capture_q)
-        alpha_end <= alpha_next;
-    end
-  end
+  gated_register #(.WIDTH(56)) u_alpha_state (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (alpha_step),
+    .data    (alpha_next),
+    .value   (alpha_metric)
+  );
+
+  gated_register #(.WIDTH(56)) u_alpha_end (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (alpha_step && alpha_capture_q),
+    .data    (alpha_next),
+    .value   (alpha_end)
+  );
 
   // beta over the window before
   logic [3:0][13:0] beta_metric;
@@ -240,22 +289,28 @@ module siso_outer
   assign beta_in = !beta_first_q ? beta_metric : beta_last_q ? beta_init : acquire_result;
   assign beta_next = backward(beta_in, beta_g);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beta_metric <= '0;
-      beta_start <= '0;
-    end else if (beta_step) begin
-      beta_metric <= beta_next;
-      if (beta_capture_q)
-        beta_start <= beta_next;
-    end
-  end
+  gated_register #(.WIDTH(56)) u_beta_state (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (beta_step),
+    .data    (beta_next),
+    .value   (beta_metric)
+  );
+
+  gated_register #(.WIDTH(56)) u_beta_start (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (beta_step && beta_capture_q),
+    .data    (beta_next),
+    .value   (beta_start)
+  );
 
   // extrinsic stage 1: the eight branch totals
   logic [7:0][13:0] total;
   logic [15:0]      apriori_1;
   logic             valid_1;
-  logic [5:0]       index_1;
   logic             last_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -263,75 +318,50 @@ module siso_outer
       total <= '0;
       apriori_1 <= '0;
       valid_1 <= 1'b0;
-      index_1 <= '0;
       last_1 <= 1'b0;
     end else begin
       for (int i = 0; i < 8; i++) begin
-        total[i] <= alpha_stack[stack_address][14 * (i & 3) +: 14] + branch_metric(i, beta_g)
+        total[i] <= alpha_stored[i & 3] + branch_metric(i, beta_g)
                   + beta_in[2 * (i >> 2) + ((i >> 1) & 1)];
       end
       apriori_1 <= beta_apriori;
       valid_1 <= beta_step;
-      index_1 <= {beta_slot_q, 4'd15 - position_q};
       last_1 <= position_q == 4'd15;
     end
   end
 
-  // stage 2: pairs for c0, c1 and u, each 0 and 1
-  function automatic int coded_bit(input int which, input int i);
-    int u, a, b;
-    u = (i >> 2) & 1;
-    a = (i >> 1) & 1;
-    b = i & 1;
-    if (which == 0)
-      return u ^ b;
-    if (which == 1)
-      return u ^ a ^ b;
-    return u;
-  endfunction
-
-  logic [2:0][1:0][1:0][13:0] pair_best;
-  logic [15:0]                apriori_2;
-  logic                       valid_2;
-  logic [5:0]                 index_2;
-  logic                       last_2;
+  // stage 2: branch i = 4 u + 2 a + b has c0 = u ^ b and c1 = u ^ a ^ b, so pairs over a serve u and c0,
+  // and pairs over b with c1 fixed serve c1
+  logic [1:0][1:0][13:0] pair_a;
+  logic [1:0][1:0][13:0] pair_c1;
+  logic [15:0]           apriori_2;
+  logic                  valid_2;
+  logic                  last_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_best <= '0;
+      pair_a <= '0;
+      pair_c1 <= '0;
       apriori_2 <= '0;
       valid_2 <= 1'b0;
-      index_2 <= '0;
       last_2 <= 1'b0;
     end else begin
-      for (int which = 0; which < 3; which++) begin
-        for (int value = 0; value < 2; value++) begin
-          logic [3:0][13:0] members;
-          int found;
-          members = '0;
-          found = 0;
-          for (int i = 0; i < 8; i++) begin
-            if (coded_bit(which, i) == value) begin
-              members[found] = total[i];
-              found++;
-            end
-          end
-          pair_best[which][value][0] <= metric_max(members[0], members[1]);
-          pair_best[which][value][1] <= metric_max(members[2], members[3]);
+      for (int u = 0; u < 2; u++) begin
+        for (int v = 0; v < 2; v++) begin
+          pair_a[u][v] <= metric_max(total[4 * u + v], total[4 * u + 2 + v]);
+          pair_c1[u][v] <= metric_max(total[4 * u + 2 * (v ^ u)], total[4 * u + 2 * (v ^ u ^ 1) + 1]);
         end
       end
       apriori_2 <= apriori_1;
       valid_2 <= valid_1;
-      index_2 <= index_1;
       last_2 <= last_1;
     end
   end
 
-  // stage 3: maxima
+  // stage 3: maxima for c0, c1 and u, each 0 and 1
   logic [2:0][1:0][13:0] best;
   logic [15:0]           apriori_3;
   logic                  valid_3;
-  logic [5:0]            index_3;
   logic                  last_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -339,17 +369,15 @@ module siso_outer
       best <= '0;
       apriori_3 <= '0;
       valid_3 <= 1'b0;
-      index_3 <= '0;
       last_3 <= 1'b0;
     end else begin
-      for (int which = 0; which < 3; which++) begin
-        for (int value = 0; value < 2; value++) begin
-          best[which][value] <= metric_max(pair_best[which][value][0], pair_best[which][value][1]);
-        end
+      for (int v = 0; v < 2; v++) begin
+        best[0][v] <= metric_max(pair_a[0][v], pair_a[1][1 - v]);
+        best[1][v] <= metric_max(pair_c1[0][v], pair_c1[1][v]);
+        best[2][v] <= metric_max(pair_a[v][0], pair_a[v][1]);
       end
       apriori_3 <= apriori_2;
       valid_3 <= valid_2;
-      index_3 <= index_2;
       last_3 <= last_2;
     end
   end
@@ -366,39 +394,45 @@ module siso_outer
   assign decision_llr = best[2][1] - best[2][0];
   assign decision = !decision_llr[13] && decision_llr != '0;
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      for (int j = 0; j < 8; j++) begin
-        window_store[{load_slot, load_high, 3'(j)}] <= {load_apriori[j][1], load_apriori[j][0]};
-      end
-    end
-    if (valid_3)
-      window_store[index_3] <= {extrinsic_c1, extrinsic_c0};
-  end
+  // extrinsic pairs in the order they leave, the newest in entry 0; a group of eight is complete one
+  // cycle before its store, so the register keeps one pair more than a group
+  logic [8:0][15:0] leaving;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      chunk <= '0;
-      decision_valid <= 1'b0;
-      decision_bits <= '0;
-    end else begin
-      decision_valid <= 1'b0;
-      if (valid_3) begin
-        chunk[index_3[3:0]] <= decision;
-        if (last_3) begin
-          decision_valid <= 1'b1;
-          decision_bits <= chunk;
-          decision_bits[0] <= decision;
-        end
-      end
-    end
+    if (!rst_n)
+      leaving <= '0;
+    else
+      leaving <= {leaving[7:0], extrinsic_c1, extrinsic_c0};
   end
 
-  // group of eight extrinsic pairs for the banks
+  // decisions enter the chunk in the order of the beta recursion, the last step of the window first
+  logic [15:0] chunk_next;
+
+  assign chunk_next = {chunk[14:0], decision};
+
+  gated_register #(.WIDTH(16)) u_chunk (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (valid_3),
+    .data    (chunk_next),
+    .value   (chunk)
+  );
+
+  gated_register #(.WIDTH(16)) u_decisions (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .load    (valid_3 && last_3),
+    .data    (chunk_next),
+    .value   (decision_bits)
+  );
+
+  // group of eight extrinsic pairs for the banks, step j of the group in entry j + 1
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      store_extrinsic[j][0] = window_store[{store_slot, store_high, 3'(j)}][7:0];
-      store_extrinsic[j][1] = window_store[{store_slot, store_high, 3'(j)}][15:8];
+      store_extrinsic[j][0] = leaving[j + 1][7:0];
+      store_extrinsic[j][1] = leaving[j + 1][15:8];
     end
   end
 
@@ -407,6 +441,10 @@ module siso_outer
     acquire_step && !acquire_first_q |-> $past(acquire_step) && acquire_in == $past(acquire_next));
   assert property (@(posedge clk) disable iff (!rst_n)
     alpha_step && !alpha_first_q |-> $past(alpha_step) && alpha_in == $past(alpha_next));
+  for (genvar s = 1; s < 4; s++) begin : g_difference_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      alpha_step |-> 14'(signed'(alpha_difference[s - 1])) == 14'(alpha_in[s] - alpha_in[0]));
+  end
   assert property (@(posedge clk) disable iff (!rst_n)
     beta_step && !beta_first_q |-> $past(beta_step) && beta_in == $past(beta_next));
 

@@ -176,15 +176,11 @@ module decoder_tb;
   int tokens = 0;
   int placeholders = 0;
   int release_hold = 0;
-  logic [31:0] decision_sig;
-  logic        tok_seen;
-  logic        tok_seen_placeholder;
+  logic        token_queue [$];
 
   always @(posedge clk) begin
-    if (tok_valid) begin
-      tok_seen <= 1'b1;
-      tok_seen_placeholder <= tok_placeholder;
-    end
+    if (tok_valid)
+      token_queue.push_back(tok_placeholder);
   end
 
   task automatic read_decisions(output logic [31:0] sig);
@@ -229,13 +225,20 @@ module decoder_tb;
     cw_done <= 1'b0;
   endtask
 
-  task automatic wait_token(output logic placeholder);
-    tok_seen <= 1'b0;
+  // a completion event for which the buffer holds nothing; the decoder must not read it
+  task automatic extra_done();
     @(posedge clk);
-    while (!tok_seen)
+    cw_done <= 1'b1;
+    cw_done_half <= 1'b0;
+    cw_done_placeholder <= 1'b0;
+    @(posedge clk);
+    cw_done <= 1'b0;
+  endtask
+
+  task automatic wait_token(output logic placeholder);
+    while (token_queue.size() == 0)
       @(posedge clk);
-    placeholder = tok_seen_placeholder;
-    tok_seen <= 1'b0;
+    placeholder = token_queue.pop_front();
   endtask
 
   task automatic check_decoded(input int iterations, input logic release_after);
@@ -288,7 +291,6 @@ module decoder_tb;
     dec_rd_req = 1'b0;
     dec_rd_addr = '0;
     dec_release = 1'b0;
-    tok_seen = 1'b0;
     for (int b = 0; b < 4; b++)
       for (int a = 0; a < 512; a++)
         shadow[b][a] = '0;
@@ -333,6 +335,19 @@ module decoder_tb;
         $display("FAIL counters: decoded %0d, truncations %0d", cnt_decoded, cnt_truncations);
         errors++;
       end
+      // three completions at once: the third finds the queue full and goes out as a placeholder after the
+      // other two, counted in DROPPED and DECODED
+      start_codeword(0, 0, 1, 1'b0);
+      start_codeword(1, 1, 1, 1'b0);
+      extra_done();
+      check_decoded(1, 1'b1);
+      check_decoded(1, 1'b1);
+      wait_token(placeholder);
+      if (!placeholder || cnt_dropped != 32'd2 || cnt_decoded != 32'd8) begin
+        $display("FAIL lost codeword: placeholder %0d, dropped %0d, decoded %0d", placeholder, cnt_dropped,
+                 cnt_decoded);
+        errors++;
+      end
     end
 
     // full rate: a codeword every 3,804 symbols of 16 cycles, fifteen iterations asked
@@ -369,7 +384,7 @@ module decoder_tb;
     if (errors == 0 && passes_checked > 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL (%0d errors, %0d passes checked)", errors, passes_checked);
+      $error("BENCH FAIL (%0d errors, %0d passes checked)", errors, passes_checked);
     $finish;
   end
 
@@ -379,7 +394,7 @@ module decoder_tb;
       @(posedge clk);
       watchdog++;
       if (watchdog > 2000000) begin
-        $display("BENCH FAIL watchdog");
+        $error("BENCH FAIL watchdog");
         $finish;
       end
     end
