@@ -62,6 +62,9 @@ Tags, ``tag_``
      - Bit n qualifies tag n.
 
 A tag is the detection time of one photon in units of 1/8192 of the ``clk_core`` period.
+The block decodes every codeword at six iterations up to its rated rate of one channel codeword per
+60,000 x 2 / ENGINES cycles, which is 120,000 cycles with the one engine it is built with.
+Faster input is decoded with fewer iterations, each such codeword counted in TRUNCATED.
 Bits 31:13 count ``clk_core`` cycles of the time tagger, so the time wraps every 524,288 cycles.
 There is no back-pressure: a valid tag is taken in every cycle.
 Within a cycle tag 0 is not later than tag 1, and tags of later cycles are not earlier than those of
@@ -163,7 +166,7 @@ Registers
    * - 0x00
      - CONFIG
      - RO
-     - 0x5C50_0002
+     - 0x5C50_0001
      - bits 31:16 block identifier 0x5C50; bits 3:0 ENGINES, the number of decoder engines
    * - 0x04
      - CONTROL
@@ -173,9 +176,10 @@ Registers
    * - 0x08
      - SLOT_WIDTH
      - RW
-     - 0x0019_3C91
-     - bits 27:0 nominal slot width in tag units, with 8 fractional bits (6,460.57 at full rate). The tracker
-       loads it as its rate each time it starts to search.
+     - 0x0032_7923
+     - bits 27:0 nominal slot width in tag units, with 8 fractional bits. The reset value is the rated rate,
+       12,921.14 tag units (one codeword per 120,000 cycles with one engine). The tracker loads it as its rate
+       each time it starts to search.
    * - 0x0C
      - LOOP
      - RW
@@ -208,7 +212,7 @@ Registers
    * - 0x24
      - RATE
      - RO
-     - 0x0019_3C91
+     - 0x0032_7923
      - bits 27:0 the tracker's present slot width, in the units of SLOT_WIDTH
    * - 0x28
      - TAGS

@@ -51,6 +51,10 @@ Signal format
    * - full rate
      - one channel codeword per 60,000 ``clk_core`` cycles: a slot is 6,460.57 tag units, 1.268 slots a cycle,
        7,526 bits per 60,000 cycles (14.4 Mb/s)
+   * - rated rate
+     - full rate times ENGINES / 2. The block is built with one engine, which came nearest the planned cell
+       count, so it is rated at one channel codeword per 120,000 cycles (a slot of 12,921.14 tag units,
+       7.2 Mb/s) at six iterations
 
 The even marker's off-peak correlation, with itself and with the odd marker at every slot offset, is at most
 3 pulses, except for the odd marker moved by 8 slots, which meets 12 of the 24 pulses.

@@ -1,7 +1,7 @@
 package scppm_pkg;
 
-  // decoder sizing
-  localparam int ENGINES = 2;
+  // decoder sizing; one engine came nearest the planned cell count, so the rated input rate is halved
+  localparam int ENGINES = 1;
 
   // signal format
   localparam int SLOTS_PER_SYMBOL = 20;
@@ -24,7 +24,8 @@ package scppm_pkg;
   localparam int CB_READ_LATENCY = 3;
 
   // register reset values
-  localparam logic [27:0] SLOT_WIDTH_RESET = 28'd1653905;
+  // the rated slot width: 60,000 cycles a codeword with two engines, 120,000 with one
+  localparam logic [27:0] SLOT_WIDTH_RESET = (ENGINES == 1) ? 28'd3307811 : 28'd1653905;
   localparam logic [4:0] PHASE_SHIFT_RESET = 5'd4;
   localparam logic [4:0] RATE_SHIFT_RESET = 5'd16;
   localparam logic [4:0] MARKER_THRESHOLD_RESET = 5'd18;

@@ -177,7 +177,7 @@ module datapath_regs_tb;
   function automatic logic [31:0] reset_value(input int address);
     case (address)
       8'h00:   return 32'h5C50_0000 | ENGINES;
-      8'h08:   return 32'h0019_3C91;
+      8'h08:   return 32'(SLOT_WIDTH_RESET);
       8'h0C:   return 32'h0000_1004;
       8'h10:   return 32'h0000_0412;
       8'h14:   return 32'h0000_0006;
@@ -314,16 +314,16 @@ module datapath_regs_tb;
         end while (!(axil_awvalid && axil_awready));
         @(posedge clk_ctrl);
         #4;
-        if (cfg_slot_width != 28'h019_3C91) begin
+        if (cfg_slot_width != SLOT_WIDTH_RESET) begin
           fail("write reached the core in the cycle it was accepted");
         end
         #8;
-        if (cfg_slot_width != 28'h0FF_3CFF) begin
+        if (cfg_slot_width != ((SLOT_WIDTH_RESET & 28'h000_FF00) | 28'h0FF_00FF)) begin
           fail("write did not reach the core one core cycle after it was accepted");
         end
       end
     join
-    expect_read(8'h08, 32'h00FF_3CFF);
+    expect_read(8'h08, 32'((SLOT_WIDTH_RESET & 28'h000_FF00) | 28'h0FF_00FF));
     write(8'h0B, 32'h1234_5678, 4'b1010);
     expect_read(8'h08, 32'h02FF_56FF);
     write(8'h0C, 32'hFFFF_FFFF, 4'b0011);
@@ -397,7 +397,7 @@ module datapath_regs_tb;
     join
     expect_read(8'h18, 32'h0000_0033);
     expect_read(8'h14, 32'h0000_0006);
-    expect_read(8'h08, 32'h0019_3C91);
+    expect_read(8'h08, 32'(SLOT_WIDTH_RESET));
 
     // a write in the first control cycle after a core reset ends
     fork

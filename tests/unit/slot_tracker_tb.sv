@@ -226,6 +226,10 @@ module slot_tracker_tb;
     if (index < DATA_SLOTS && index == int'(value) && !inside_window(cycle, fade_begin, fade_end)
         && !inside_window(cycle, blank_begin, blank_end)) begin
       signal = uniform() < DETECTION;
+      // the fade run sends every other marker pulse, so that only the fade can cost a marker
+      if (test_name == "fade" && symbol < MARKER_SYMBOLS) begin
+        signal = 1'b1;
+      end
     end
     signal_time = start + slot_units * (0.5 + PULSE_WIDTH * (uniform() - 0.5));
 
