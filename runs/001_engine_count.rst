@@ -1,7 +1,7 @@
 Run 1: trial synthesis and the engine count
 ===========================================
 
-Both engine counts were synthesised from commit ``cde0f0d`` with the project's synthesis script at the slow
+Both engine counts were synthesised from commit ``e3a5569`` with the project's synthesis script at the slow
 corner (``make synth``), the package's ENGINES set to 2 and to 1 in two copies of the tree.
 Registers are kept by name, scan flops are not yet swapped in, and buffers are counted apart.
 
