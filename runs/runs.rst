@@ -1,0 +1,33 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 1 (engine count)
+     - e3a5569
+     - synthesis, ENGINES 2 and 1
+     - -1.780 / -1.645
+     - -286.8 / -253.3
+     - not run
+     - not run
+     - not run
+     - 1,081,798 / 682,970
+   * - 2 (first placement)
+     - 53a16cf
+     - placement with repair
+     - +0.148
+     - 0
+     - not run
+     - not run
+     - not run
+     - 887,207
