@@ -7,6 +7,10 @@ SIGNOFF_CONFIG := signoff/scppm_channel.toml
 
 all: place
 
+# the checks of every landing
+test:
+	BUILD=$(BUILD) bash scripts/run_checks.sh
+
 # reference model and test cases
 cases:
 	$(PYTHON) -m model.gen_cases
@@ -32,8 +36,8 @@ signoff-ci:
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)
 
-signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff/early
+signoff-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/placed.def --out $(BUILD)/signoff/early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -37,9 +37,14 @@ claim("1.268 slots a cycle at full rate", round(channel_slots / period_cycles, 3
 
 slot_width = period_cycles * 8192 / channel_slots
 package = (root / "rtl" / "scppm_pkg.sv").read_text()
-reset_width = int(re.search(r"SLOT_WIDTH_RESET\s*=\s*28'd(\d+)", package).group(1))
+engines = int(re.search(r"localparam int ENGINES\s*=\s*(\d+)", package).group(1))
+reset_one, reset_two = (int(value) for value in
+                        re.search(r"SLOT_WIDTH_RESET\s*=\s*\(ENGINES == 1\)\s*\?\s*28'd(\d+)\s*:\s*28'd(\d+)", package).groups())
 claim("full-rate slot is 6,460.57 tag units", round(slot_width, 2) == 6460.57)
-claim("SLOT_WIDTH reset value is the full-rate slot with 8 fraction bits", reset_width == round(slot_width * 256))
+claim("SLOT_WIDTH reset value with two engines is the full-rate slot with 8 fraction bits",
+      reset_two == round(slot_width * 256))
+claim("SLOT_WIDTH reset value with one engine is twice the full-rate slot", reset_one == round(2 * slot_width * 256))
+claim("ENGINES is 1 or 2", engines in (1, 2))
 claim("throughput is 14.4 Mb/s", round(user_bits / (period_cycles * clock_ns * 1e-3), 1) == 14.4)
 claim("a frame is 236 beats with 26 zero bits in the last", math.ceil(user_bits / 32) == 236 and 236 * 32 - user_bits == 26)
 

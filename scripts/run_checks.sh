@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# the checks of every landing, each a make target; prints one line a check and 'N passed, N failed'
+set -u
+build=${BUILD:-build}
+mkdir -p $build/checks
+passed=0
+failed=0
+failures=()
+
+check() {
+  local name=$1
+  shift
+  local log=$build/checks/$name.log
+  local start=$SECONDS
+  if "$@" > $log 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 $log | sed 's/^/    /'
+    failed=$((failed + 1))
+    failures+=($name)
+  fi
+}
+
+# a check that must fail on its deliberately bad input
+check_fails() {
+  local name=$1
+  shift
+  local log=$build/checks/$name.log
+  if "$@" > $log 2>&1; then
+    echo "FAIL $name: passed on a bad input"
+    failed=$((failed + 1))
+    failures+=($name)
+  else
+    echo "PASS $name (failed on its bad input, as it must)"
+    passed=$((passed + 1))
+  fi
+}
+
+for target in ${CHECKS:-plan-check check-cases model-check unit signoff-ci place check-floorplan equivalence signoff-early scan-shift reset-xcheck}; do
+  check $target make --no-print-directory $target BUILD=$build
+done
+for target in ${NEGATIVE_CHECKS:-scan-shift-cut reset-xcheck-no-reset}; do
+  check_fails $target make --no-print-directory $target BUILD=$build
+done
+
+echo "checks: $passed passed, $failed failed${failures:+ (${failures[*]})}"
+[ $failed -eq 0 ]
