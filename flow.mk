@@ -1,4 +1,4 @@
-# flow from RTL to placement; make BUILD=DIR keeps a run out of build/
+# flow from RTL to the final views; make BUILD=DIR keeps a run out of build/
 include tools/tools.mk
 
 BUILD ?= build
@@ -12,6 +12,9 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 LAYOUT_DIR = $(BUILD_DIR)/layout
 RESULTS_DIR = $(LAYOUT_DIR)/results/ihp-sg13g2/scppm_channel/base
 REPORTS_DIR = $(LAYOUT_DIR)/reports/ihp-sg13g2/scppm_channel/base
+LOG_DIR = $(LAYOUT_DIR)/logs/ihp-sg13g2/scppm_channel/base
+ECO_RESULTS_DIR = $(LAYOUT_DIR)/results/ihp-sg13g2/scppm_channel/eco
+ECO_REPORTS_DIR = $(LAYOUT_DIR)/reports/ihp-sg13g2/scppm_channel/eco
 
 # the stock flow with the synthesised netlist in place of its own synthesis
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -20,8 +23,9 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
 PLACE_STAGES = 2_1_floorplan 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
+STAGES = $(PLACE_STAGES) 4_1_cts 5_1_grt 5_2_route 6_report
 
-.PHONY: platform synth floorplan place check-floorplan early picture
+.PHONY: platform synth floorplan place cts route finish eco final views clock-report stages check-floorplan early picture
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -55,6 +59,61 @@ place: floorplan
 	cat $(foreach stage,$(PLACE_STAGES),$(REPORTS_DIR)/stage_slack_$(stage).txt) > $(LAYOUT_DIR)/stage_slack.txt
 	cp $(RESULTS_DIR)/3_6_place_repair_timing.def $(LAYOUT_DIR)/placed.def
 	cat $(LAYOUT_DIR)/stage_slack.txt
+
+# the tree starts from the setup-repaired placement, which the stock flow would skip
+cts: place
+	test $(RESULTS_DIR)/3_place.odb -nt $(RESULTS_DIR)/3_6_place_repair_timing.odb || \
+	    cp $(RESULTS_DIR)/3_6_place_repair_timing.odb $(RESULTS_DIR)/3_place.odb
+	$(LAYOUT_FLOW) $(RESULTS_DIR)/4_cts.odb
+	$(MAKE) --no-print-directory -f flow.mk stages
+
+route: cts
+	$(LAYOUT_FLOW) $(RESULTS_DIR)/5_route.odb
+	$(MAKE) --no-print-directory -f flow.mk stages
+
+finish: route
+	$(LAYOUT_FLOW) $(LOG_DIR)/6_report.log $(RESULTS_DIR)/6_1_fill.sdc $(RESULTS_DIR)/6_final.gds
+	$(MAKE) --no-print-directory -f flow.mk views FINAL_DIR=$(RESULTS_DIR)
+	$(MAKE) --no-print-directory -f flow.mk stages
+
+# final views for sign-off, from the flow or from the ECO
+FINAL_DIR ?= $(RESULTS_DIR)
+
+final: eco
+
+views:
+	cp $(FINAL_DIR)/6_final.def $(LAYOUT_DIR)/final.def
+	cp $(FINAL_DIR)/6_final.gds $(LAYOUT_DIR)/final.gds
+	cp $(FINAL_DIR)/6_final.v $(LAYOUT_DIR)/final.v
+	cp $(FINAL_DIR)/6_1_fill.sdc $(LAYOUT_DIR)/final.sdc
+	cp $(FINAL_DIR)/6_final.spef $(LAYOUT_DIR)/final.spef
+
+# scripted ECO on the routed database, in a flow variant of its own
+# ECO_PARASITICS=DIR takes the SPEF files of a sign-off run in place of the flow's extraction, and
+# ECO_SOURCE_DIR=$(ECO_RESULTS_DIR) starts a further round from the last one
+ECO_PARASITICS ?=
+ECO_SOURCE_DIR ?= $(RESULTS_DIR)
+ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco ECO_SOURCE=$(ECO_SOURCE_DIR)/6_final.odb ECO_SOURCE_SDC=$(ECO_SOURCE_DIR)/6_1_fill.sdc \
+    ECO_PARASITICS=$(ECO_PARASITICS)
+
+eco: finish
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ECO_FLOW) do-6_report do-gds
+	$(MAKE) --no-print-directory -f flow.mk views FINAL_DIR=$(ECO_RESULTS_DIR)
+	$(MAKE) --no-print-directory -f flow.mk stages
+
+stages:
+	for file in $(foreach stage,$(STAGES),$(REPORTS_DIR)/stage_slack_$(stage).txt) $(ECO_REPORTS_DIR)/stage_slack_6_eco.txt; do \
+	    if [ -f $$file ]; then cat $$file; fi; \
+	done > $(LAYOUT_DIR)/stage_slack.txt
+	cat $(LAYOUT_DIR)/stage_slack.txt
+
+CLOCK_REPORT_ODB ?= 6_final.odb
+
+clock-report:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	    CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_SDC=$(basename $(CLOCK_REPORT_ODB)).sdc \
+	    CLOCK_REPORT_FILE=$(LAYOUT_DIR)/clock_report.txt
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --floorplan-def $(RESULTS_DIR)/2_floorplan.def \

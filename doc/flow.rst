@@ -24,8 +24,24 @@ listed in ``tools/README.rst``.
      - ``scripts/check_floorplan.py`` on the placed design
    * - ``make early``
      - the sign-off command's early checks on ``build/layout/placed.def``
+   * - ``make cts``
+     - clock trees, SRAM clock taps, clock balance, port budgets from the tree, setup and hold repair
+       (``4_cts.odb``)
+   * - ``make route``
+     - global routing with repair, detailed routing, antenna repair and fill cells (``5_route.odb``)
+   * - ``make finish``
+     - extraction, final report, the GDS with the SRAM layout merged, and the final views in ``build/layout``
+       (``final.def``, ``final.gds``, ``final.v``, ``final.sdc``, ``final.spef``)
+   * - ``make eco``
+     - one ECO round on the routed database, which writes the final views again
+   * - ``make final``
+     - the whole flow through the ECO round, for sign-off
+   * - ``make stages``
+     - the stage slack record ``build/layout/stage_slack.txt``, from floorplan to ECO
+   * - ``make clock-report``
+     - insertion delay and skew of ``6_final.odb`` in ``build/layout/clock_report.txt``
    * - ``make picture``
-     - ``build/layout/placed.png``
+     - ``build/layout/placed.png``, or the picture of any DEF given as ``PICTURE_DEF``
 
 ``flow.mk`` takes ``BUILD=DIR`` to keep a run out of ``build/``. Synthesis and layout use six threads and the
 placer's seed is fixed, so a run repeats exactly.
@@ -396,6 +412,225 @@ the stage margins are set.
 The floorplan and global placement figures carry the unbuffered reset and scan-enable nets (one driver for
 some 17,000 pins), which design repair buffers. Margins are therefore set from design repair onwards. The
 placement figures use wires estimated from the placement with the kit's RC, and no clock tree.
+
+Clock tree
+----------
+
+Each clock gets its own tree, built by the tree builder from ``sg13g2_buf_4``, ``buf_8`` and ``buf_16`` with at
+most eight sinks on a net (``CLOCK_FANOUT``), which is the fanout limit of the Liberty files. The builder keeps the
+slew at the registers itself, so ``CTS_BUF_DISTANCE`` is set to 1,000 um, where it no longer binds. A shorter
+distance only made the tree deeper.
+
+.. list-table:: ``clk_core`` tree against the distance between its cells, slow corner, estimated wires
+   :header-rows: 1
+
+   * - ``CTS_BUF_DISTANCE``
+     - Levels
+     - Insertion delay (ns)
+   * - 151 um
+     - 22
+     - 2.79 to 2.92
+   * - 300 um
+     - 27
+     - 3.24 to 3.34
+   * - 600 um
+     - 16
+     - 2.22 to 2.34
+   * - 1,000 um or none
+     - 13
+     - 2.07 to 2.19
+
+``flow/pre_cts.tcl`` runs ahead of the builder. It removes the delay cells that setup repair after placement
+added against ideal clocks, so that hold is repaired once, on the real tree. It then takes the SRAM clock pins off
+``clk_core``, found by their Liberty clock attribute, so that the register tree is built without them.
+
+``flow/post_cts.tcl`` follows the builder with these steps:
+
+#. **SRAM taps.** Each SRAM clock pin gets a ``sg13g2_buf_8`` of its own, placed just beyond the halo in front of
+   the pin. Its input is tied to the tree net whose arrival brings the pin ``SRAM_CLOCK_LEAD`` (0.5 ns) ahead of
+   the mean arrival at the registers on the SRAM's ports, at the slow corner. The five best candidates with room
+   for one more load are tried and the closest is kept. The tap buffers are ``dont_touch``.
+#. **Clock balance.** ``clk_ctrl`` has only 85 registers and a tree of three levels, about 1.6 ns shorter than
+   ``clk_core``. Clock buffers are added in front of its tree, one at a time, until the mean arrival at the
+   ``clk_ctrl`` registers is closest to that at the ``clk_core`` registers that exchange data with them, taken as
+   the larger of the two corners' differences.
+#. **Port budgets.** ``::clock_tree_built`` is set and the functional SDC (``BLOCK_SDC``) is read again, so that
+   every port delay counts from the tree's mean arrival through a ``-reference_pin``.
+#. **Repair.** Setup is repaired with the delay cells barred, then hold at both corners with them free and a
+   hold margin of 0.1 ns (``HOLD_SLACK_MARGIN``), which the SRAM data and mask inputs need. Detailed placement
+   legalises the new cells.
+#. **Check.** ``flow/clock_check.tcl`` walks every clock net from its port and stops the flow if a net is driven
+   by a cell outside the platform's clock list, reaches anything but clock cells and clock pins, or has more than
+   ``CLOCK_FANOUT`` loads. The same check runs at the final report.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5, with Metal1 for pin access. Global routing runs with the capacity cuts of
+``flow/pre_global_route.tcl``, then repairs design rules and timing on the global routes and repairs antennas.
+The stock cuts (0.65 on Metal2, 0.5 on Metal3, 0.15 above) left 3,262 tracks of overflow, nearly all of it
+upright, in the 40 um gap between the two SRAM columns and along the east edge between channels K and L, where
+nets of both engines cross the SRAM rows.
+
+.. list-table:: First global route against the capacity cuts
+   :header-rows: 1
+
+   * - Metal2
+     - Metal3
+     - Metal4, Metal5
+     - Overflow (tracks)
+   * - 0.65
+     - 0.5
+     - 0.15
+     - 3,262
+   * - 0.5
+     - 0.5
+     - 0.15
+     - 2,355
+   * - 0.4
+     - 0.4
+     - 0.15
+     - 268
+   * - 0.4
+     - 0.4
+     - 0.1
+     - 4
+   * - 0.35
+     - 0.35
+     - 0.1
+     - 1
+
+The flow uses the last row. The same hook holds the nets of the SRAM outputs as placed. Note that the SRAM
+Liberty sets ``max_capacitance`` on ``A_DOUT`` to 6.4e-14 in pF, a limit that no wire across the 40 um halo
+meets. The router still buffers most of these nets during repair.
+
+Detailed routing is followed by antenna repair, with a further detailed route after each repair, up to five
+times. Fill cells are ``sg13g2_fill_1`` to ``fill_8`` only, because the decap cells break rule M1.b.
+
+Final views and ECO
+-------------------
+
+``make finish`` extracts the routed block with the kit's rules, reads the SPEF into both corners, records the
+stage and writes the clock report (``clock_6_final.txt``). KLayout streams the GDS from the final DEF with the
+SRAM's own GDS. The pins lie on the pin datatypes over drawn metal, so no copy is needed for the decks. The final
+views are copied to ``build/layout``, and ``build/synth/scppm_channel.v`` remains the synthesised netlist that
+sign-off reads.
+
+``make eco`` runs ``flow/eco.tcl`` on ``6_final.odb`` in the flow variant ``eco``. It reads the routed database
+and its extraction, removes the fill cells, and repairs setup (margin ``ECO_SETUP_MARGIN``) and hold (delay cells
+free) inside an incremental global route. Only new and resized cells move in detailed placement. Every net whose
+pins, cells or places changed loses its wires, and the incremental global route and detailed routing route them
+again, followed by antenna repair and fill. The database is then written as ``6_1_fill.odb`` of the variant, and
+the stock final report and GDS steps write the final views again. ``ECO_PARASITICS`` takes sign-off's SPEF files
+in place of the flow's extraction, and ``ECO_SOURCE_DIR`` starts a further round from the last one.
+
+The stage record continues through these stages. Each line after placement adds the hold WNS at the slow and fast
+corners, the delay cells and all hold cells (delay cells and the buffers that hold repair adds). Setup figures are
+those of the stage's own parasitics: estimated wires up to the tree, global routes at global routing, and
+extraction after detailed routing.
+
+.. list-table:: Back end on the present RTL (ns, slow corner for setup)
+   :header-rows: 1
+
+   * - Stage
+     - WNS
+     - TNS
+     - Hold WNS slow
+     - Hold WNS fast
+     - Cells
+     - Hold cells
+   * - clock tree
+     - +0.313
+     - 0
+     - +0.116
+     - +0.100
+     - 110,832
+     - 662
+   * - global route
+     - +0.614
+     - 0
+     - +0.124
+     - +0.100
+     - 111,864
+     - 840
+   * - detailed route
+     - +0.201
+     - 0
+     - -0.023
+     - +0.015
+     - 111,864
+     - 840
+   * - ECO, flow's extraction, setup margin 0.05 ns
+     - +0.192
+     - 0
+     - +0.297
+     - +0.113
+     - 112,446
+     - 1,422
+   * - second ECO, sign-off's parasitics
+     - +0.417
+     - 0
+     - +0.299
+     - +0.119
+     - 112,632
+     - 1,608
+   * - ECO, flow's extraction, setup margin 0.45 ns
+     - +0.423
+     - 0
+     - +0.297
+     - +0.115
+     - 112,446
+     - 1,422
+
+The flow's extraction uses the kit's nominal wire RC at both corners, while sign-off reads the slow corner with the
+rules' maximum RC. After an ECO with a setup margin of 0.05 ns, sign-off found setup 0.215 ns short at the slow
+corner on six endpoints of the outer engines, where the flow read +0.192 ns. A second round on sign-off's
+parasitics closed them (sign-off setup +0.087 ns, hold +0.118 ns). A single round with ``ECO_SETUP_MARGIN`` at
+0.45 ns, the flow's default, also passes, by 0.002 ns.
+
+.. list-table:: Clock tree after the ECO, extracted (ns, midway between early and late arrival)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Pins
+     - Mean insertion
+     - Skew
+   * - ``clk_core``
+     - slow
+     - 16,938 registers
+     - 1.960
+     - 0.302
+   * - ``clk_core``
+     - slow
+     - 10 SRAMs
+     - 1.498
+     - 0.142
+   * - ``clk_core``
+     - fast
+     - 16,938 registers
+     - 0.882
+     - 0.111
+   * - ``clk_core``
+     - fast
+     - 10 SRAMs
+     - 0.681
+     - 0.062
+   * - ``clk_ctrl``
+     - slow
+     - 85 registers
+     - 2.198
+     - 0.007
+   * - ``clk_ctrl``
+     - fast
+     - 85 registers
+     - 0.930
+     - 0.002
+
+The SRAMs lead the registers on their ports by 0.44 to 0.59 ns at the slow corner and 0.19 to 0.25 ns at the
+fast one. The clock balance was made on estimated wires, and extraction reads the long ``clk_core`` tree faster,
+so ``clk_ctrl`` now arrives 0.24 ns after the ``clk_core`` registers at the slow corner and 0.05 ns after them
+at the fast one. Hold still holds between the clocks.
 
 Floorplan check
 ---------------

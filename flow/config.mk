@@ -42,3 +42,34 @@ export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))post_global_place.tcl
 export POST_RESIZE_TCL = $(dir $(DESIGN_CONFIG))post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(dir $(DESIGN_CONFIG))post_detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(dir $(DESIGN_CONFIG))post_repair_timing.tcl
+
+# clock tree
+# The tree builder keeps slew and fanout itself; a shorter CTS_BUF_DISTANCE only deepened the tree here
+# (151 um: 22 levels and 2.9 ns of insertion; 1,000 um: 13 levels and 2.2 ns at the slow corner).
+export CLOCK_FANOUT = 8
+export CTS_CLUSTER_SIZE = $(CLOCK_FANOUT)
+export CTS_BUF_DISTANCE = 1000
+export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))pre_cts.tcl
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_SDC = $(SDC_FILE)
+export SRAM_CLOCK_LEAD = 0.5
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# fill cells only, because the decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export POST_FILLCELL_TCL = $(dir $(DESIGN_CONFIG))post_fill.tcl
+
+# final views
+export POST_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))post_final_report.tcl
+
+# ECO on the routed database
+# Sign-off reads the slow corner with the rules' maximum wire RC, which cost the worst path 0.42 ns against the
+# flow's nominal extraction, so the ECO repairs setup to that margin.
+export ECO_SETUP_MARGIN = 0.45

@@ -1,0 +1,96 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] stage_timing.tcl]
+
+# routed database and its extraction, from the flow's own results
+set source_dir [file dirname $::env(ECO_SOURCE)]
+load_design [file join .. [file tail $source_dir] [file tail $::env(ECO_SOURCE)]] \
+    [file join .. [file tail $source_dir] [file tail $::env(ECO_SOURCE_SDC)]]
+set_propagated_clock [all_clocks]
+
+# parasitics from sign-off's extraction where ECO_PARASITICS names its folder, else the flow's own
+foreach corner $::env(CORNERS) {
+    set spef [file rootname $::env(ECO_SOURCE)].spef
+    if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+        set library [lindex $::env([string toupper $corner]_LIB_FILES) 0]
+        set spef $::env(ECO_PARASITICS)/[regsub {^.*_((slow|fast|typ)_[^/]*)\.lib$} $library {\1}].spef
+    }
+    read_spef -corner $corner $spef
+}
+set block [ord::get_db_block]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns slow and %.3f ns fast" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+
+# pins, places and cells of every net and instance, to find what the repair touches
+proc layout_state {block} {
+    set state {}
+    foreach inst [$block getInsts] {
+        dict set state inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set state net [$net getName] [lsort [lmap iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]
+        }]]
+    }
+    return $state
+}
+
+remove_fillers
+set before [layout_state $block]
+global_route -start_incremental
+
+# setup, then hold with the delay cells freed
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+repair_timing_helper -setup
+unset_dont_use $::env(DELAY_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(DELAY_CELLS)
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before inst $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before inst $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# nets whose pins changed or moved lose their wires, and are routed again
+set after [layout_state $block]
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $before net $name] && [dict get $before net $name] eq [dict get $after net $name]} continue
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+}
+global_route -end_incremental
+puts "eco: [expr {[dict size [dict get $after inst]] - [dict size [dict get $before inst]]}] cells added, $touched nets rerouted"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed $::env(OR_SEED) \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+
+# long reroutes can break antenna rules again
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# figures from a fresh extraction, once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef }
+record_routed_stage 6_eco

@@ -1,0 +1,18 @@
+# Every cell is kept 40 um off the SRAMs, and wires from channel K to channel L pass the 40 um gap between the SRAM
+# columns or the die's edge. The stock cuts (Metal2 0.65, Metal3 0.5) left 3,262 tracks of overflow there.
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+
+# The SRAM's Liberty limits A_DOUT to 6.4e-14 in pF, so no wire past the halo meets it and repair would put a
+# buffer on every read bit. Those nets are held as placed.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+        incr held
+    }
+}
+puts "global route: $held SRAM output nets held"

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] stage_slack.tcl]
+
+# The placement record's line, with hold WNS at both corners, the delay cells and all hold cells appended.
+# Hold repair names its cells hold*, and it takes plain buffers where they serve.
+proc record_routed_stage {stage} {
+    record_stage $stage 0
+    set delay_cells 0
+    set hold_cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set delay [expr {[[$inst getMaster] getName] in $::env(DELAY_CELLS)}]
+        incr delay_cells $delay
+        incr hold_cells [expr {$delay || [string match hold* [$inst getName]]}]
+    }
+    set path $::env(REPORTS_DIR)/stage_slack_$stage.txt
+    set channel [open $path]
+    set line [string trimright [read $channel]]
+    close $channel
+    set line [format "%s %9.3f %9.3f %6d %6d" $line [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
+        $delay_cells $hold_cells]
+    set channel [open $path w]
+    puts $channel $line
+    close $channel
+    puts "stage hold: $line"
+}
