@@ -57,7 +57,26 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "scppm_tb",
+    "files": [
+      "tb/scppm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/channel"
+    ],
+    "seconds": 35,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=registers +seed=2",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
+      "+test=lock_loss +seed=4",
+      "+test=crc_errors +seed=5",
+      "+test=stall +seed=6",
+      "+test=iterations15 +seed=7"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/decoder.py",
   "macros": [

@@ -31,3 +31,12 @@ Runs
      - not run
      - not run
      - 887,207
+   * - 3 (first route)
+     - d01c216
+     - routed, filled, ECO round
+     - +0.438
+     - 0
+     - +0.116 (fast)
+     - none at global route
+     - 0
+     - 924,235

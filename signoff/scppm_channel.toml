@@ -63,3 +63,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ctrl_n"]
 modes = ["func"]
 reason = "each port reset is sampled by two registers of its own clock before it reaches any register"
+
+[decks]
+extra_rules = false
