@@ -64,7 +64,7 @@ foreach entry $::sram_clock_pins {
     set buffer [odb::dbInst_create $block [$db findMaster $tap_cell] "sram_clock_tap_$index"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "sram_clock_tap_$index"]
+    set net [odb::dbNet_create $block "sram_clock_tap_net_$index"]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     $iterm connect $net
