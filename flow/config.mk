@@ -55,6 +55,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC = $(SDC_FILE)
 export SRAM_CLOCK_LEAD = 0.5
 export HOLD_SLACK_MARGIN = 0.1
+# repair holds loads and slews this far inside their limits, since sign-off extracts at maximum RC (about 12% over nominal)
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))pre_global_route.tcl

@@ -40,7 +40,8 @@ remove_fillers
 set before [layout_state $block]
 global_route -start_incremental
 
-# setup, then hold with the delay cells freed
+# loads and slews first, then setup, then hold with the delay cells freed
+repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_timing_helper -setup
 unset_dont_use $::env(DELAY_CELLS)
