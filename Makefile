@@ -45,3 +45,4 @@ clean:
 -include flow.mk
 -include tools/tools.mk
 -include tools/scan.mk
+-include tools/equiv.mk

@@ -18,5 +18,7 @@ It turns photon time tags into checked SCPPM frames at 115 MHz.
    model
    flow
    verification
+   equivalence
+   scan
    integration
    design_review

@@ -41,7 +41,7 @@ check_fails() {
 for target in ${CHECKS:-plan-check check-cases model-check unit signoff-ci place check-floorplan equivalence signoff-early scan-shift reset-xcheck}; do
   check $target make --no-print-directory $target BUILD=$build
 done
-for target in ${NEGATIVE_CHECKS:-scan-shift-cut reset-xcheck-no-reset}; do
+for target in ${NEGATIVE_CHECKS:-scan-shift-cut reset-xcheck-no-reset equivalence-swap}; do
   check_fails $target make --no-print-directory $target BUILD=$build
 done
 
