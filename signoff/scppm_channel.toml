@@ -58,6 +58,11 @@ what = "constant_output"
 names = ["axil_bresp", "axil_rresp"]
 reason = "the register interface answers every access with OKAY, as the interface specification states"
 
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "registers are whole words, so byte address bits 1:0 are ignored, and no register has a writable bit above 27"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ctrl_n"]
