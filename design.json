@@ -66,7 +66,7 @@
     "data": [
       "tests/cases/channel"
     ],
-    "seconds": 35,
+    "seconds": 37,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=registers +seed=2",

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work.
 Each row gives a failing case found in the plan, its severity, the fix now in the design or the reason for none,
 and the testbench run or layout run that covers it.
-No run has been made yet, so the last column says how a case is covered, not that it passed.
+The last column names the testbench run, unit bench or layout run that covers each case; their results are in
+the verification chapter and in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -35,26 +36,26 @@ No run has been made yet, so the last column says how a case is covered, not tha
      - serious
      - Each reset is asserted and released through ``reset_sync`` in its own domain, and the settings are held in
        core registers (C3).
-     - reset_core, reset_ctrl, reset_both
+     - resets
    * - R4
      - A one-cycle core event that falls between two ``clk_ctrl`` edges is never counted, and a busy counter on
        ``clk_ctrl`` reads half the decode cycles, so ``decode_cycles`` would pass at half its value.
      - serious
      - Every counter counts on ``clk_core`` inside its unit, and a strobe from ``clk_ctrl`` acts once in the core.
-     - crc_errors, with events on both ``clk_ctrl`` phases; workload, comparing ``decode_cycles`` with the frame
-       latency
+     - crc_errors, with events on both ``clk_ctrl`` phases and ``decode_cycles`` compared with the latency at the
+       ports
    * - R5
      - Reading the flags of three different symbols per inner step needs 48 bits per two cycles from a 16-bit bus,
        so the step grows to three cycles and six iterations take 58,340 cycles.
      - serious
      - The inner engine reads the flags once with the a-priori values and keeps them in its window registers.
-     - workload, ``decode_cycles`` under 50,000 at six iterations
+     - workload, ``decode_cycles`` against the specification's goal on ``decode_cycles * engines / 2``
    * - R6
      - A register write during a decode acts part way through a codeword.
      - minor
      - ITERATIONS and SLOT_WEIGHT are taken at the start of a codeword, and the tracker settings at the start of a
        period or a search.
-     - registers
+     - iterations15, with both written during a decode
    * - R7
      - A short fade over one marker turns a decodable codeword into a placeholder.
      - minor
@@ -66,12 +67,12 @@ No run has been made yet, so the last column says how a case is covered, not tha
        the macro gives about 0.2 ns, on about 1,370 pins.
      - minor
      - The SRAM clock pins are tapped about 0.5 ns ahead of their registers, and delay cells repair the rest.
-     - clock tree run, with hold at both corners, the SRAM clock lead and the delay-cell count
+     - layout run 3 and later, with hold at both corners, the SRAM clock lead and the delay-cell count
    * - R9
      - The cell estimate left out the trees, hold delay cells and ties, so the outline would be sized too small.
      - minor
      - These cells are counted apart, and utilization at RTL freeze is taken from the placed area.
-     - first synthesis and placement run
+     - layout runs 1 and 2, with the synthesis, placement and implementation cell counts
    * - R10
      - The block's IR drop and the chip's add, and the plan did not say how the limit is split between them.
      - minor
@@ -85,7 +86,7 @@ No run has been made yet, so the last column says how a case is covered, not tha
      - On return of lock the slots since the last accepted marker are rounded to the nearest whole number of
        periods that agrees with the new marker's odd or even form, and exactly that many frames are sent for the
        interval.
-     - lock_loss, rate_offset
+     - lock_loss; slot tracker unit runs early and late, with lock returning 0.7 of a period early and late
    * - C2
      - Placeholders were marked per tracker period while the deinterleaver still held symbols from both sides of a
        search, so a codeword with missing symbols could be decoded or a complete one replaced.
@@ -99,21 +100,22 @@ No run has been made yet, so the last column says how a case is covered, not tha
      - serious
      - The settings are ``clk_core`` registers that only the core reset clears and only AXI4-Lite writes change.
        Writes are held while the core is in reset.
-     - reset_ctrl, reset_core
+     - resets, with non-default settings written before a control reset
    * - C4
      - While the sink stalls, placeholders come due both before and after the stored frame, and one count cannot
        tell which go first.
      - serious
      - Two counts, ahead of and behind the stored frame. The second moves into the first when the stored frame is
        released.
-     - stall, with a search while a frame is held
+     - stall; the frame reassembler unit bench, with frames 10 to 13 in the order case
    * - C5
      - With no tags (detector blanked, or across the wrap of the tag time) and no stated tag delay, the tracker
        cannot tell when a slot is complete, so periods stop counting.
      - serious
      - A tag reaches the port at most 32 cycles after the cycle that its bits 31:13 name. The block keeps its own
        time on ``clk_core`` and closes each slot after that delay.
-     - lock_loss, with blanking; workload, across tag-time wraps with tag delays up to 32 cycles
+     - lock_loss, with blanking; slot tracker unit run search, blanked for about nine periods across tag-time
+       wraps
    * - C6
      - The deadline abandoned an inner pass and ran the final outer pass on extrinsic values that were only partly
        updated.
@@ -121,7 +123,7 @@ No run has been made yet, so the last column says how a case is covered, not tha
      - No pass is abandoned. Before each outer pass the controller checks, from the symbols still due, whether this
        outer pass and one more inner pass fit before the next codeword completes, and otherwise makes this outer
        pass the final one.
-     - iterations15
+     - iterations15; decoder unit run deadline
 
 Arithmetic of the plan
 ----------------------

@@ -23,8 +23,10 @@ Clocks and resets
      - Active-low reset of the ``clk_ctrl`` domain. Minimum length 4 ``clk_ctrl`` cycles.
 
 Both clocks must run while either reset is asserted.
-Each reset is sampled by two registers of its own clock, so the internal reset asserts and releases two
-cycles of that clock after the port changes, always on a clock edge.
+Each reset is sampled by two registers of its own clock, so it changes only on an edge of that clock.
+The control domain's internal reset asserts and releases two ``clk_ctrl`` cycles after its port changes.
+The core's reset request follows its port two ``clk_core`` cycles later, and the core's internal reset two cycles
+after the request, so that the register port has stopped taking writes before the core resets.
 With ``scan_mode`` high the port resets act directly.
 
 Reset of the core domain alone
@@ -34,10 +36,10 @@ Reset of the core domain alone
   A frame in progress is abandoned: ``frm_tvalid`` falls in the cycle the internal reset asserts, and the next
   frame starts with sequence number 0.
   Tags are ignored while the core is in reset.
-  The AXI4-Lite interface keeps working: a write that arrives while the core is in reset is held
-  (``axil_awready`` and ``axil_wready`` stay low) until the core leaves reset; reads complete and return 0.
-  A write accepted in the ``clk_ctrl`` cycle in which the core's internal reset asserts completes on the bus
-  but does not reach the core.
+  The AXI4-Lite interface keeps working: from the core's reset request until the core leaves reset, writes are
+  held (``axil_awready`` and ``axil_wready`` stay low); reads complete and return 0.
+  A write accepted in the last ``clk_ctrl`` cycle before the request completes on the bus and is then cleared by
+  the reset.
 
 Reset of the control domain alone
   The AXI4-Lite interface returns to idle: ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``
@@ -125,7 +127,10 @@ Back-pressure
   The decoded bits of one codeword are held while its frame is sent.
   A codeword whose decoding ends while the held frame has not been sent completely becomes a placeholder,
   counted in DROPPED, and keeps its place in the sequence.
-  At full rate a stall of up to about 42,000 cycles costs no codeword.
+  A decoded frame's first beat is offered at most about 2,500 cycles after its last decision is written (the
+  CRC pass reads the decisions once before the frame is sent).
+  At the rated rate a stall of up to about 100,000 cycles costs no codeword (the next decode's final pass
+  starts about 112,000 cycles after the last one ended).
   Placeholders waiting behind a stalled frame are counted, so a stall of up to 65,535 codeword periods (about
   34 s) keeps every frame, in order.
 
@@ -143,7 +148,8 @@ accepted.
 A read is accepted with ``axil_arready`` for one cycle, and its data must be taken before the next read is
 accepted.
 ``axil_wstrb`` selects the bytes written.
-Writes to read-only or unused addresses are ignored, and reads of unused addresses return 0.
+Writes to read-only or unused addresses are ignored, reads of unused addresses return 0, and bits outside the
+fields below read 0.
 
 Requests that meet
   A write and a read of the same register accepted in the same ``clk_ctrl`` cycle: the read returns the
@@ -191,8 +197,8 @@ Registers
      - RW
      - 0x0000_0412
      - bits 4:0 marker threshold, the least number of the 24 marker pulses that must be detected (default 18);
-       bits 11:8 flywheel limit, the number of markers in a row that may be missed before the tracker returns
-       to search (default 4). Taken at the start of each codeword period.
+       bits 11:8 flywheel limit L: the L-th marker missed in a row returns the tracker to search (default 4; 0
+       acts as 1). Taken at the start of each codeword period.
    * - 0x14
      - ITERATIONS
      - RW

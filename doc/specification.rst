@@ -146,5 +146,6 @@ Registers between the clocks
   on its rising edge, so the write takes effect once.
   ``reg_rd_addr`` (word address) is a ``clk_ctrl`` register, and ``reg_rd_data`` a ``clk_core`` register that
   follows it one ``clk_core`` cycle later.
-  ``core_ready`` is a ``clk_core`` register that is low while the core is in reset.
+  ``core_ready`` is the core's synchronised reset request, a ``clk_core`` register that falls two cycles before
+  the core's internal reset asserts and rises two cycles before it releases.
   Paths between the clocks are timed as synchronous and need no synchroniser.

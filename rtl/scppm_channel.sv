@@ -41,12 +41,17 @@ module scppm_channel
 
   // resets
   logic core_rst_n;
+  logic core_request_n;
   logic ctrl_rst_n;
 
-  reset_sync u_core_reset (
+  // the core reset lags its request by two cycles, so that the register port stops taking writes before it acts
+  reset_sync #(
+    .DELAY_STAGES (2)
+  ) u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
+    .request_n (core_request_n),
     .rst_out_n (core_rst_n)
   );
 
@@ -54,6 +59,7 @@ module scppm_channel
     .clk       (clk_ctrl),
     .rst_in_n  (rst_ctrl_n),
     .scan_mode (scan_mode),
+    .request_n (),
     .rst_out_n (ctrl_rst_n)
   );
 
@@ -126,12 +132,16 @@ module scppm_channel
 
   // register interface between the clocks
   logic        core_ready;
+  logic        settings_ready;
   logic        reg_wr_valid;
   logic [5:0]  reg_wr_addr;
   logic [31:0] reg_wr_data;
   logic [3:0]  reg_wr_strb;
   logic [5:0]  reg_rd_addr;
   logic [31:0] reg_rd_data;
+
+  // writes are held once the core's reset is requested
+  assign core_ready = core_request_n;
 
   slot_tracker u_slot_tracker (
     .clk                  (clk_core),
@@ -254,7 +264,7 @@ module scppm_channel
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
     .test_en              (scan_en),
-    .core_ready           (core_ready),
+    .core_ready           (settings_ready),
     .reg_wr_valid         (reg_wr_valid),
     .reg_wr_addr          (reg_wr_addr),
     .reg_wr_data          (reg_wr_data),

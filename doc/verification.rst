@@ -1,0 +1,340 @@
+Verification
+============
+
+The block is verified at its ports by the self-checking testbench ``scppm_tb`` (``tb/scppm_tb.sv``).
+It places ``scppm_channel`` once, as ``dut``, turns the channel model's symbol streams into time tags, checks every
+frame against the expected user bits and drives the AXI4-Lite interface as a master.
+It reads nothing inside the block and is written from the interface and specification chapters only.
+Every run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and its reason, and a watchdog ends a run that stops making
+progress.
+
+Stimulus
+--------
+
+The channel model writes two pairs of files into ``tests/cases/channel``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``good_stream.hex``
+     - 12 channel codewords as sent, 3,804 symbol values each (marker, then 3,780 interleaved symbols), with the
+       interleaver starting from zeros
+   * - ``good_frames.hex``
+     - the 236 expected frame beats of each of the 12 codewords
+   * - ``crc_stream.hex``, ``crc_frames.hex``
+     - the same, with codewords 4 and 5 encoded with a wrong CRC field
+
+The bench plays the 12 channel codewords in a loop and numbers them from the start of the first pass, so channel
+codeword 12 is the first codeword of the second pass.
+A run starts 640 symbols before channel codeword 12 (about 10,000 cycles), which gives the tracker a stretch of
+signal before the first marker.
+Because the interleaver of the stream restarts from zeros at every pass, codewords 9, 10 and 11 of a pass are
+incomplete.
+Their frames may carry crc_error, but a frame that passes its CRC must still equal the expected user bits.
+
+Tags are made from the symbols as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - slot width
+     - in ``workload`` and ``crc_errors`` the reset value of SLOT_WIDTH, which is the rated rate (12,921.14 tag
+       units with one engine, one channel codeword per 120,000 cycles); in the other runs full rate (6,460.57 tag
+       units, one channel codeword per 60,000 cycles), written to SLOT_WIDTH before a RESTART, and 100 ppm
+       shorter in ``stall``
+   * - detections
+     - at most one per slot, with probability p_signal in the pulse slot and p_background in every other slot,
+       guard slots included
+   * - probabilities
+     - p_signal 0.9 and p_background 0.0005, with p_signal raised to 0.95 in ``crc_errors`` and ``lock_loss``,
+       which count markers exactly
+   * - detection time
+     - signal at the slot centre with a normal spread of 0.05 slot, background uniform inside the slot, both
+       rounded down to a tag unit and kept inside the slot
+   * - port cycle
+     - the cycle named by bits 31:13 plus a uniform delay of 0 to 32 cycles, raised where needed so that tags stay in
+       time order and at most two share a cycle, tag 0 the earlier
+   * - fade
+     - signal detections removed for a time window, background kept
+
+A period below means one channel codeword at that rate.
+Signal detections spread evenly over their slot would carry no timing at all for the slot loop, which measures
+each detection against the slot centre, so the bench follows the pulse shape of the reference model.
+``+seed=N`` seeds ``$urandom``.
+The bench drives every input 1 ns after the rising edge of ``clk_core`` and samples every output at the falling edge,
+so no check depends on the order in which a simulator runs processes at an edge.
+``clk_ctrl`` rises with every second rising edge of ``clk_core``, and ``+period_ns`` sets the ``clk_core`` period
+(8.695 ns by default).
+
+Power-on
+  Both reset ports are held high for 4 cycles, then low for 8 ``clk_core`` cycles (4 ``clk_ctrl`` cycles), then
+  released.
+  The first high interval gives the internal resets a falling edge in a two-state simulator that starts every
+  register at zero, where a reset held from time zero would never reach registers on gated clocks.
+
+Checks in every run
+-------------------
+
+Frames
+  Every beat stays unchanged until it is transferred.
+  ``frm_tuser`` is the same on all 236 beats, ``frm_tlast`` is set on beat 235 only, bits 25:0 of beat 235 and
+  bit 12 of ``frm_tuser`` are zero.
+  The erasure bit equals crc_error or placeholder, a placeholder carries no crc_error and only zero data.
+  Sequence numbers start at 0 after each core reset and rise by one a frame.
+
+Frames against codewords
+  After each core reset the first decoded frame is matched by its content to one of the eight codewords sent last.
+  The frame after the one for codeword k must then be for codeword k + 1.
+  A decoded frame without crc_error must equal the expected user bits exactly.
+  After the match a placeholder or a crc_error is a failure unless the run expects it for that codeword.
+  A run fails when eight frames after a reset bring no decoded frame that matches.
+
+AXI4-Lite
+  Responses are OKAY, ``axil_awready`` and ``axil_wready`` are high together, no handshake output is unknown after
+  power-on, and every ready and valid is low while the control domain is in reset.
+  No write is accepted while the core domain is in reset.
+
+Resets
+  The bench models each internal reset as two registers of its own clock, as the interface specifies.
+  ``frm_tvalid`` must be low in every cycle in which the core domain is in reset, which includes the cycle in which
+  the internal reset asserts.
+
+Registers
+  The bench keeps a model of the five read-write registers with their fields and write strobes and compares every
+  read against it.
+  Bits outside the fields that the interface gives must read 0.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 44 16
+
+   * - Run
+     - Plusargs
+     - What it checks
+     - Covers
+   * - workload
+     - ``+test=workload +seed=1``
+     - Four codewords at the rated rate, each frame exact. Prints ``FIGURE decode_cycles`` (DECODE_MAX) and
+       ``FIGURE engines`` (CONFIG bits 3:0). Fails on TRUNCATED above 0, on OVERRUNS or DROPPED above 0, and on
+       ``decode_cycles`` of 50,000 or more with two engines.
+     - throughput, R2, R5
+   * - registers
+     - ``+test=registers +seed=2``
+     - Reset value of every register, read and write of every RW register with four patterns, each write strobe,
+       address bits 1:0, writes to read-only and unused addresses, reads of unused addresses, RESTART loading
+       SLOT_WIDTH into RATE, a write and a read of one register accepted with the read 2 cycles before to 2 cycles
+       after the write, and two writes in a row.
+     - interface, registers
+   * - resets
+     - ``+test=resets +seed=3 +verilator+rand+reset+2``
+     - The run starts from a random state. Core, control and both resets at their minimum length are started at
+       each of 12 ``clk_core`` offsets against a write and against a read (4 cycles before the request to 7 after),
+       and an access follows in the first ``clk_ctrl`` cycle after each reset, at both phases of ``clk_ctrl``. In
+       traffic, a control reset with a frame and a read in progress leaves that frame whole and the settings
+       written before it in place. A core reset at beat 100 of a later decoded frame then returns settings and
+       counters to their reset values, the first write after it holds, and the next frame has sequence number 0.
+     - R3, interface resets
+   * - lock_loss
+     - ``+test=lock_loss +seed=4``
+     - A 50 us fade (5,750 cycles) is centred on the marker of codeword 13 at the default flywheel limit. The
+       tracker reports flywheel with MARKERS_MISSED 1 and relocks at the next marker, and codeword 12 decodes
+       exactly. At a flywheel limit of 1 the signal is then lost over the marker of codeword 16. The tracker searches
+       (LOCK_LOSSES 1, MARKERS_MISSED 2) and relocks at the next marker, at least one placeholder is sent, sequence
+       numbers and codeword order hold throughout, and codeword 17 decodes exactly.
+     - R7, lock loss
+   * - crc_errors
+     - ``+test=crc_errors +seed=5``
+     - ``crc_stream`` is played at the rated rate from codeword 16, so codewords 16 and 17 (positions 4 and 5)
+       arrive back to back with crc_error and their given data. DECODE_LAST of each decoded frame is checked against the
+       latency at the ports. The tags then stop after the next marker, and TAGS, MARKERS_FOUND, MARKERS_MISSED,
+       LOCK_LOSSES, PERIODS, OVERRUNS, DECODED, TRUNCATED, DROPPED, DECODE_MAX, FRAMES, CRC_ERRORS and PLACEHOLDERS
+       are checked exactly.
+     - R4, CRC failure
+   * - stall
+     - ``+test=stall +seed=6``
+     - With slots 100 ppm faster than SLOT_WIDTH, ``frm_tready`` held low for 2.25 periods from beat 100 of the
+       second decoded frame. STATUS shows the output stalled, and the mean of 40 RATE reads lies within 30 ppm of the sent
+       slot width.
+       The held frame completes exactly, the codewords whose decodes end during the stall are placeholders counted
+       in DROPPED, the next codeword decodes, and order and sequence numbers hold.
+     - R1, back-pressure, slot-rate offset
+   * - iterations15
+     - ``+test=iterations15 +seed=7``
+     - At ITERATIONS 15 and full rate the frames come in order and exact, and every decode is counted in
+       TRUNCATED. ITERATIONS 2 and SLOT_WEIGHT 0 are written once STATUS shows the second decode running. That
+       codeword still decodes with the old settings and is counted in TRUNCATED. The next is not counted, fails
+       its CRC and has a smaller DECODE_LAST than the codewords before and after it. With 6 and 24 restored, the
+       codeword after decodes exactly and is counted in TRUNCATED exactly when full rate is above the rated rate.
+     - R2, R6
+
+The sign-off command adds ``+period_ns=8.695`` to each run.
+Frames are sunk with ``frm_tready`` always high except in ``resets``, where it is high in 80% of cycles at random,
+and in the stall of ``stall``.
+
+Derived limits
+--------------
+
+Latency at the ports
+  The reference point of a codeword is the end of data slot 15 of the last channel symbol that carries one of its
+  symbols.
+  No frame can start before that symbol is known and the decode has run, so the latency from there to the first
+  beat is at least DECODE_LAST.
+  The specification does not state how long the reassembler takes to read and check the 237 decision words before
+  the first beat.
+  It does state that at full rate (60,000 cycles a codeword) a stall of about 42,000 cycles costs no codeword.
+  Since the decisions are held from the end of a decode until the frame's last beat, and the next decode ends a
+  period later, the first beat must follow the end of the decode within 60,000 - 42,000 - 236 cycles.
+  Less 32 cycles of tag latency, the bench allows DECODE_LAST plus 17,732 cycles.
+  This bound alone is loose, so ``crc_errors`` also times every decode through STATUS bit 4.
+  It reads STATUS back to back, which takes one read every 6 ``clk_core`` cycles, and requires the busy interval it
+  sees to match DECODE_LAST within 32 cycles.
+  A busy count at half rate, the case that R4 describes, fails both checks.
+
+PERIODS
+  The first frame after a core reset is for the fourth period that the tracker counts, and every period gives one
+  frame.
+  So after the frame of codeword k has been sent and while channel codeword c is being received, PERIODS equals
+  FRAMES + c - k.
+  ``crc_errors`` reads it 1,000 cycles after the marker of channel codeword c has ended, before codeword c - 3
+  completes.
+
+Dropped codewords
+  A codeword becomes a placeholder exactly when its decode ends while the held frame is unfinished.
+  The bench estimates each decode's end as the codeword's reference point plus the DECODE_LAST of the first frame,
+  and requires placeholders for the codewords whose estimate falls inside the stall.
+  An estimate within 3,000 cycles of either end of the stall fails the run as undecidable.
+
+Decode cycles and settings
+  Input faster than the rated rate is decoded with fewer iterations, and each such codeword is counted in
+  TRUNCATED.
+  At full rate 15 iterations never fit, 2 always do, and 6 fit only with two engines.
+  The deadline may end a decode before the next codeword is due, so the settings are written only once STATUS
+  shows the next decode running.
+  With SLOT_WEIGHT 0 every channel metric is zero, so the decoded bits fail the CRC.
+
+Transfers that meet a reset edge
+  A write accepted on the ``clk_core`` edge at which the core reset asserts is cleared by that reset.
+  A write accepted on the ``clk_ctrl`` edge at which the control reset asserts may be applied or lost, since the
+  interface does not order the two, and the bench takes either value.
+  A read that meets a core reset may return 0, the value before or the reset value.
+  An access that starts after a reset has ended must complete normally.
+
+RATE
+  RATE moves with every detection.
+  With the default gains (phase shift 4, rate shift 16), a model of the slot loop gives RATE a spread of about
+  13 ppm, and the mean of 40 reads taken 2,500 cycles apart a spread of about 2 ppm, even with detections spread
+  evenly over their slots.
+  ``stall`` requires that mean within 30 ppm of the sent slot width, which lies 100 ppm from SLOT_WIDTH, so the
+  check shows that the rate loop has followed the offset.
+  The bound must be derived again if the default gains change.
+
+Rates
+  ``workload`` runs at the rated rate, at which every codeword must decode at six iterations, and ``crc_errors``
+  too, because only there does every decode end before the next one starts, which the busy timing needs.
+  The other runs play at full rate to keep the runs short. Where full rate is above the rated rate, their decodes
+  are cut short and counted in TRUNCATED, and every frame must still be exact.
+  After a core reset SLOT_WIDTH returns to the rated rate, so ``resets`` writes the full-rate value again.
+
+Flywheel limit
+  The bench reads the flywheel limit as the number of missed markers in a row that returns the tracker to search,
+  so a limit of 1 gives up at the first miss, and it uses no limit below 1.
+
+Register reset values
+  PERIODS may read 1 right after reset, since the tracker may count its first search period at once.
+
+Running
+-------
+
+``tb/bench.f`` lists the package, the RTL, the SRAM models, the clock-gate model and the bench, with
+``+define+FUNCTIONAL``.
+With Verilator::
+
+    verilator --binary --timing -j 2 -f tb/bench.f --top-module scppm_tb -Wno-fatal --Mdir BUILD -o bench
+    BUILD/bench +test=workload +seed=1 +period_ns=8.695
+
+With the four-state simulator of ``tools/``, the same file list and plusargs apply.
+Both are run from the project's root, where the bench finds ``tests/cases/channel``.
+A few plusargs help in diagnosis and are used by no run.
+``+cases=DIR`` reads the channel files from another folder, ``+lead=N`` sets the lead-in in symbols,
+``+tag_delay=N`` sets the largest tag delay, and ``+p_signal=P`` and ``+p_background=P`` override the probabilities.
+
+Qualification of the bench
+--------------------------
+
+Every run passes, in both simulators and from random start states, on a behavioural model of the block that follows
+this manual and is kept outside the repository.
+With one fault put into that model at a time, the runs below fail as shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Message
+   * - one data bit of codeword 14 inverted
+     - workload
+     - ``frame 3 (codeword 14), beat 17: 0xc5b49897, expected 0xc5b498b7``
+   * - sequence number 3 skipped
+     - workload
+     - ``frame sequence number 4, expected 3``
+   * - DECODE_LAST at half its value
+     - crc_errors
+     - ``decoder busy for about 94000 cycles in STATUS, DECODE_LAST 47000``
+   * - decisions of a stalled frame overwritten
+     - stall
+     - ``frame 3 (codeword 14) should be a placeholder``
+   * - stream file cut short
+     - workload
+     - ``good_stream.hex has no symbol 45149``
+
+Status
+------
+
+The runs were last made on the RTL with one decoder engine, in Verilator and in the four-state simulator, with
+the same outcome in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Verilator CPU time in the sign-off command
+   * - workload
+     - pass, ``decode_cycles`` 91,458, ``engines`` 1
+     - 7.9 s
+   * - registers
+     - pass
+     - 0.0 s
+   * - resets
+     - fail
+     - not measured
+   * - lock_loss
+     - pass
+     - 7.3 s
+   * - crc_errors
+     - pass, busy in STATUS 91,464 cycles against DECODE_LAST 91,458
+     - 5.9 s
+   * - stall
+     - pass, mean RATE 0.1 ppm from the sent slot width
+     - 6.3 s
+   * - iterations15
+     - pass, DECODE_LAST 60,972 at 15 and at 6 iterations, 30,486 at 2
+     - 3.6 s
+
+``resets`` fails in ``axil_regs``, which accepts a write while the core domain is in reset.
+``rst_core_n`` fell at cycle 418, the internal core reset asserted at 420, and ``axil_awready`` and
+``axil_wready`` were still high in cycles 420 and 421, because they follow ``core_ready`` as sampled one
+``clk_ctrl`` cycle earlier, so the write was accepted at 422 and lost.
+With a random start state the run first stops on the assertions in ``period_output``, which are armed while the
+reset synchroniser still holds a random or unknown value.
+The four-state simulator reports the same assertions in the first four cycles of every run.
+With ``axil_regs`` changed to gate both readies with ``core_ready``, in a copy outside the repository and
+without the random start, the whole of ``resets`` passes.
+The CPU time of ``resets`` is expected at about 6 s, which brings the runs to about 37 s of the 40 s allowed.
