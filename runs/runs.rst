@@ -40,3 +40,12 @@ Runs
      - none at global route
      - 0
      - 924,235
+   * - 4 (margins on loads)
+     - 3176b88
+     - routed, filled, ECO round; sign-off layout groups
+     - +0.469 (sign-off +0.418)
+     - 0
+     - +0.116 (sign-off +0.099)
+     - none at global route
+     - 0 (run 3's DRC deck: 0)
+     - 928,198
