@@ -3,7 +3,7 @@ BUILD ?= build
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/scppm_channel.toml
 
-.PHONY: all test cases check-cases model-check plan-check unit signoff-ci signoff signoff-early clean
+.PHONY: all test cases check-cases model-check plan-check unit signoff-ci signoff signoff-early scan-shift-final equivalence-final clean
 
 all: place
 
@@ -32,9 +32,23 @@ unit:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
 
-# the whole sign-off, from a clean checkout to GDS
+# the whole sign-off, from a clean checkout to GDS, then the project's own checks of the final layout
+SIGNOFF_OWN_CHECKS ?= scan-shift-final reset-xcheck clock-report check-floorplan equivalence-final
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	CHECKS="$(SIGNOFF_OWN_CHECKS)" NEGATIVE_CHECKS="" BUILD=$(BUILD) bash scripts/run_checks.sh || status=1; \
+	exit $$status
+
+# scan shift and reset checks on the routed netlist, and its equivalence with the RTL
+FINAL_ODB = $(abspath $(BUILD))/layout/results/ihp-sg13g2/scppm_channel/eco/6_final.odb
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FINAL_ODB) SCAN_DIR=$(abspath $(BUILD))/scan_final
+
+equivalence-final:
+	$(MAKE) --no-print-directory equivalence EQUIV_DATABASE=$(FINAL_ODB)
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/placed.def --out $(BUILD)/signoff/early
