@@ -108,11 +108,13 @@ stages:
 	done > $(LAYOUT_DIR)/stage_slack.txt
 	cat $(LAYOUT_DIR)/stage_slack.txt
 
-CLOCK_REPORT_ODB ?= 6_final.odb
+# the final layout is the ECO round's, in its own flow variant
+CLOCK_REPORT_ODB ?= ../eco/6_final.odb
+CLOCK_REPORT_SDC ?= ../eco/6_1_fill.sdc
 
 clock-report:
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
-	    CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_SDC=$(basename $(CLOCK_REPORT_ODB)).sdc \
+	    CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC) \
 	    CLOCK_REPORT_FILE=$(LAYOUT_DIR)/clock_report.txt
 
 check-floorplan:
