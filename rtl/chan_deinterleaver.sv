@@ -79,8 +79,8 @@ module chan_deinterleaver
   logic        accept;
   logic        last_symbol;
   logic        symbol_done;
-  logic        issue_done;
-  logic        issue_placeholder;
+  logic        emit_done;
+  logic        emit_placeholder;
   logic        write_enable;
 
   assign period_full = ~lead & (out_index == FIRST_INDEX);
@@ -99,15 +99,15 @@ module chan_deinterleaver
   assign write_enable = lead ? (age == 2'd3) : (age >= 2'd2);
 
   always_comb begin
-    issue_done = 1'b0;
-    issue_placeholder = 1'b1;
+    emit_done = 1'b0;
+    emit_placeholder = 1'b1;
     if (per_start) begin
-      issue_done = close_done | open_done;
+      emit_done = close_done | open_done;
     end else if (done_pending) begin
-      issue_done = 1'b1;
+      emit_done = 1'b1;
     end else if (symbol_done) begin
-      issue_done = 1'b1;
-      issue_placeholder = |bad_history;
+      emit_done = 1'b1;
+      emit_placeholder = |bad_history;
     end
   end
 
@@ -144,7 +144,7 @@ module chan_deinterleaver
           end
         end
       end
-      if (issue_done) begin
+      if (emit_done) begin
         write_half <= ~write_half;
       end
     end
@@ -210,9 +210,9 @@ module chan_deinterleaver
       done_placeholder <= '0;
     end else begin
       symbol_valid <= {symbol_valid[2:0], accept};
-      done_valid <= {done_valid[2:0], issue_done};
+      done_valid <= {done_valid[2:0], emit_done};
       done_half <= {done_half[2:0], write_half};
-      done_placeholder <= {done_placeholder[2:0], issue_placeholder};
+      done_placeholder <= {done_placeholder[2:0], emit_placeholder};
     end
   end
 
