@@ -30,7 +30,7 @@ unit:
 
 # sign-off groups that need only the sources
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # the whole sign-off, from a clean checkout to GDS, then the project's own checks of the final layout
 SIGNOFF_OWN_CHECKS ?= scan-shift-final reset-xcheck clock-report check-floorplan equivalence-final
