@@ -25,7 +25,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PLACE_STAGES = 2_1_floorplan 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
 STAGES = $(PLACE_STAGES) 4_1_cts 5_1_grt 5_2_route 6_report
 
-.PHONY: platform synth floorplan place cts route finish eco final views clock-report stages check-floorplan early picture
+.PHONY: outline-from-synthesis platform synth floorplan place cts route finish eco final views clock-report stages check-floorplan early picture
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -39,9 +39,15 @@ $(SYNTH_DIR)/scppm_channel.v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/s
 	$(RUN_SYNTHESIS) $(SYNTH_DIR) $(PLATFORM_DIR) constraints/scppm_channel_func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1
 	cat $(SYNTH_DIR)/summary.txt
 
-$(LAYOUT_DIR)/outline.mk: $(SYNTH_DIR)/scppm_channel.v flow/outline.tcl
+# the outline was frozen with the RTL, from the synthesised area of the frozen RTL; outline-from-synthesis sizes it anew
+$(LAYOUT_DIR)/outline.mk: flow/outline.mk
 	mkdir -p $(LAYOUT_DIR)
-	tclsh flow/outline.tcl $(SYNTH_DIR)/summary.txt $@ $(CELL_AREA)
+	cp $< $@
+
+outline-from-synthesis: $(SYNTH_DIR)/scppm_channel.v flow/outline.tcl
+	mkdir -p $(LAYOUT_DIR)
+	tclsh flow/outline.tcl $(SYNTH_DIR)/summary.txt $(LAYOUT_DIR)/outline_from_synthesis.mk $(CELL_AREA)
+	cat $(LAYOUT_DIR)/outline_from_synthesis.mk
 
 $(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_DIR)/scppm_channel.v
 	mkdir -p $(RESULTS_DIR)
