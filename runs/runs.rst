@@ -49,3 +49,12 @@ Runs
      - none at global route
      - 0 (run 3's DRC deck: 0)
      - 928,198
+   * - 5 (full sign-off, RTL freeze)
+     - f191d66
+     - final views; full sign-off, 28 checks passed
+     - +0.476 (sign-off +0.460)
+     - 0
+     - +0.119 (sign-off +0.108)
+     - none at global route
+     - 0
+     - 928,184
