@@ -95,7 +95,7 @@ The eight surviving mutants of the full draw, all of which wait for better tests
 ``signoff/pending``.
 The kit's extra DRC rules were not run (``[decks] extra_rules = false``, as at a release of a block over 10,000
 cells), and density was not checked.
-The own checks of this layout passed: the scan shift simulation of the routed netlist (four chains of 2,180 to
-2,181 flops), the four-state reset check of that netlist, its equivalence with the RTL, and the clock report
+The own checks of this layout passed: the scan shift simulation of the routed netlist (four chains of 2,181 to
+2,182 flops), the four-state reset check of that netlist, its equivalence with the RTL, and the clock report
 (SRAM clock pins 0.49 to 0.54 ns ahead of their registers at the slow corner).
 RTL freeze was declared on this RTL.
