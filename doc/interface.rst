@@ -131,6 +131,8 @@ Back-pressure
   CRC pass reads the decisions once before the frame is sent).
   At the rated rate a stall of up to about 100,000 cycles costs no codeword (the next decode's final pass
   starts about 112,000 cycles after the last one ended).
+  A placeholder frame is sent and stalled like any other frame, and codewords that complete while it waits queue
+  behind it in the same way.
   Placeholders waiting behind a stalled frame are counted, so a stall of up to 65,535 codeword periods (about
   34 s) keeps every frame, in order.
 

@@ -91,6 +91,26 @@ Its verdict was SIGNOFF FAIL with 28 checks passed; the one failure is the mutan
      - 48,315
      - 567 / 2,307
 
+.. list-table:: Placed cells by kind (review R9), from the final DEF, fill aside
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - logic from synthesis
+     - 26,923
+   * - registers (scan flops)
+     - 8,726
+   * - repair buffers (reset, clock-gate enable and scan_en trees, loads, slews, setup)
+     - 7,280
+   * - hold cells (567 of them delay cells)
+     - 2,307
+   * - clock tree buffers and the ten SRAM clock taps
+     - 1,638
+   * - tie cells (registers without a reset, SRAM inputs tied off)
+     - 1,451
+   * - SRAMs
+     - 10
+
 The eight surviving mutants of the full draw, all of which wait for better tests, are listed in
 ``signoff/pending``.
 The kit's extra DRC rules were not run (``[decks] extra_rules = false``, as at a release of a block over 10,000
