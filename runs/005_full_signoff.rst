@@ -97,7 +97,7 @@ Its verdict was SIGNOFF FAIL with 28 checks passed; the one failure is the mutan
    * - Kind
      - Cells
    * - logic from synthesis
-     - 26,923
+     - 26,913
    * - registers (scan flops)
      - 8,726
    * - repair buffers (reset, clock-gate enable and scan_en trees, loads, slews, setup)
