@@ -33,7 +33,7 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # the whole sign-off, from a clean checkout to GDS, then the project's own checks of the final layout
-SIGNOFF_OWN_CHECKS ?= scan-shift-final reset-xcheck clock-report check-floorplan equivalence-final
+SIGNOFF_OWN_CHECKS ?= unit scan-shift-final reset-xcheck clock-report check-floorplan equivalence-final stage-margins rc-correlation
 
 signoff: final
 	status=0; \
@@ -57,6 +57,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 -include flow.mk
+-include scripts/rc.mk
 -include tools/tools.mk
 -include tools/scan.mk
 -include tools/equiv.mk

@@ -19,6 +19,7 @@ It turns photon time tags into checked SCPPM frames at 115 MHz.
    flow
    verification
    equivalence
+   rc_and_margins
    scan
    integration
    design_review

@@ -1,0 +1,192 @@
+Wire RC and stage margins
+=========================
+
+Before routing, the flow times the block with wire resistance and capacitance estimated from placement and from
+global routes. Those estimates use the per-layer figures in the platform's ``setRC.tcl``, which
+``platform/make_platform.tcl`` writes from ``platform/rc_fit.tcl``, a fit to OpenRCX extraction of this block.
+Where the fit has no figure for a layer or via, the kit's own figures stand, and the first line of ``setRC.tcl``
+names the source of each. Every stage from synthesis through detailed route is then held to a setup margin of its
+own, so that losses further down the flow are covered early.
+
+Wire RC fit
+-----------
+
+``make rc-fit`` extracts the routed block with OpenRCX in a fresh OpenROAD session, with the platform's
+``rcx_patterns.rules`` at nominal, as at sign-off but with one segment a wire shape
+(``extract_parasitics -max_res 0``). For each routed signal and clock net it records the centre-line length and the
+via count on each layer, and the extracted capacitance (ground and coupling) of each segment by the segment's
+layer. ``scripts/fit_rc.py`` then fits:
+
+* capacitance per um for each layer, as the least-squares slope of each net's capacitance on that layer against its
+  length there, weighted by the inverse of that length, which is the ratio of the layer's sums;
+* resistance per um for each layer and per cut for each via, by least squares of each net's total extracted
+  resistance against its lengths and via counts.
+
+A least-squares fit of the nets' total capacitance alone put Metal3 8% high and Metal4 5% low, because most nets
+use both, so capacitance is fitted layer by layer.
+The committed fit comes from the routed block of commit ``3176b88`` after its ECO round (``layout/final.def``,
+48,920 routed nets). The flow files of that run are unchanged up to ``07dbdfb``.
+
+.. list-table:: Fitted figures against the kit's
+   :header-rows: 1
+
+   * - Layer
+     - Routed length (um)
+     - Resistance, fit (ohm/um)
+     - Resistance, kit (ohm/um)
+     - Capacitance, fit (fF/um)
+     - Capacitance, kit (fF/um)
+   * - Metal2
+     - 684,778
+     - 0.439
+     - 2.535
+     - 0.134
+     - 0.169
+   * - Metal3
+     - 928,567
+     - 0.443
+     - 1.543
+     - 0.155
+     - 0.183
+   * - Metal4
+     - 502,867
+     - 0.432
+     - 0.631
+     - 0.134
+     - 0.166
+   * - Metal5
+     - 619,776
+     - 0.441
+     - 0.684
+     - 0.147
+     - 0.086
+
+Via1 to Via4 fit at 20.0 to 20.1 ohm a cut, against the kit's 2 ohm, and match the technology LEF's 20 ohm.
+No signal wire runs on Metal1 and no signal via reaches TopVia1, so those keep the kit's figures.
+On a single net over 50 um the fitted capacitance is off by 20% rms, because coupling varies with the neighbours,
+and the resistance by 2.4 ohm rms.
+
+RC correlation
+--------------
+
+``make rc-correlation`` compares the flow's estimate with extraction on the routed block, at the slow corner
+(1.08 V, 125 C, nominal RC), and fails on any miss or on anything that cannot run:
+
+* capacitance, on nets with over 50 um of routed wire: for each layer, the fitted capacitance per um times the
+  routed length on that layer, summed over the nets, must be within 5% of the extracted capacitance of the same
+  segments;
+* slack, on the 200 worst setup and recovery paths with extracted parasitics: the same start and end points are
+  timed again after the wires are removed, the block is routed globally with the flow's layer settings
+  (``flow/fastroute.tcl``, ``flow/pre_global_route.tcl``) and ``estimate_parasitics -global_routing`` runs on
+  ``setRC.tcl``. Each path's slack must be within 0.26 ns (3% of the 8.695 ns period).
+
+The SDC is read after the extracted SPEF, as at sign-off, because the port budgets take their reference pins from
+the clock arrivals.
+
+.. list-table:: Correlation on the routed block of ``3176b88``
+   :header-rows: 1
+
+   * - Item
+     - Kit figures
+     - Fitted figures
+   * - Metal2 capacitance, estimated over extracted
+     - 1.235
+     - 0.982
+   * - Metal3
+     - 1.194
+     - 1.010
+   * - Metal4
+     - 1.245
+     - 1.000
+   * - Metal5
+     - 0.581
+     - 0.999
+   * - Slack, estimated minus extracted, mean (ns)
+     - -0.421
+     - -0.240
+   * - Slack difference, range (ns)
+     - -1.517 to +0.459
+     - -0.883 to +0.230
+   * - Paths outside 0.26 ns
+     - 106 of 200
+     - 85 of 200
+
+The extracted WNS of this block is +0.497 ns (the flow's own figure after the ECO round is +0.469 ns).
+With the fit, capacitance by layer passes, and the slack check still fails. The global routes are 3.67 m long
+against 2.74 m of detailed wire (34% more), so the global-route estimate is pessimistic by about 0.24 ns on average
+and by up to 0.88 ns on long arithmetic paths (``u_decoder.g_engine[0].u_outer.total``,
+``u_slot_tracker.u_loop_filter.phase_correction``). The clock nets are not the cause: with the clock nets taken
+from extraction and the rest estimated, 85 paths still miss. The check was seen to fail on a bad input, a
+``setRC.tcl`` with Metal3 capacitance doubled (Metal3 ratio 2.019).
+
+Note that the capacitance check on the layout that the fit came from shows only that the fit is applied as
+intended. On later layouts it is a real check.
+
+Stage margins
+-------------
+
+``flow/stage_margins.txt`` gives each stage the setup WNS it must reach, at the slow corner, for detailed route to
+land at or above 0 ns. Each margin is the largest loss of WNS from that stage to detailed route over the two
+routed runs, rounded up to 10 ps, and ``scripts/check_stage_margins.py --derive`` writes the file from the runs'
+stage records. The stage figures are those of ``build/layout/stage_slack.txt`` (placement estimates through
+the clock tree, global-route estimates at global route, the flow's extraction at detailed route) and the
+synthesis estimate in ``build/synth/wns.rpt``.
+Floorplan and global placement have no margin. Their WNS (-359 and -633 ns) is set by the reset, clock-gate
+enable and ``scan_en`` nets, which have no buffer tree until design repair, so the first stage held to a margin
+after synthesis is design repair.
+
+.. list-table:: Setup WNS by stage and the derived margins (ns)
+   :header-rows: 1
+
+   * - Stage
+     - ``d01c216``
+     - ``3176b88``
+     - Worst loss to detailed route
+     - Margin
+   * - synthesis
+     - -1.883
+     - -1.883
+     - -2.132
+     - -2.13
+   * - design repair (``3_4_place_resized``)
+     - -2.152
+     - -2.152
+     - -2.401
+     - -2.40
+   * - detailed placement (``3_5_place_dp``)
+     - -2.229
+     - -2.243
+     - -2.492
+     - -2.49
+   * - placement repair (``3_6_place_repair_timing``)
+     - +0.148
+     - +0.104
+     - -0.145
+     - -0.14
+   * - clock tree (``4_1_cts``)
+     - +0.122
+     - +0.388
+     - +0.139
+     - +0.14
+   * - global route (``5_1_grt``)
+     - +0.747
+     - +0.484
+     - +0.306
+     - +0.31
+   * - detailed route (``5_2_route``)
+     - +0.441
+     - +0.249
+     - 0
+     - 0.00
+
+A negative margin allows the stage to be that far short, because the later repairs gained that much in both runs.
+The detailed-route margin is 0 ns at the flow's nominal extraction. The further loss to sign-off, which takes
+the slow corner at maximum RC, is covered by the ECO round's own margin (``ECO_SETUP_MARGIN``), not by this one.
+``make stage-margins`` passes on ``3176b88`` with at least 0.17 ns to spare at every stage. Run ``d01c216`` misses
+the clock-tree margin by 18 ps, which shows that the margins take the worse of the two runs at every stage.
+The check was also seen to fail on a stage record with an unreadable line and on a missing synthesis report.
+
+The margins were measured with the kit's wire figures. Once ``setRC.tcl`` takes the fit, the placement and
+clock-tree estimates change, and the margins must be derived again from runs with the fitted figures::
+
+    python3 scripts/check_stage_margins.py --derive LABEL:build/layout/stage_slack.txt:build/synth/wns.rpt ...

@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] rc_net_table.tcl]
+set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
+set platform $::env(RC_PLATFORM)
+set work $::env(RC_WORK)
+
+# slow corner, routed block
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set channel [open $platform/config.mk]
+regexp {SRAM_SLOW_LIB = \$\(PLATFORM_DIR\)/(\S+)} [read $channel] -> sram_lib
+close $channel
+read_liberty $platform/$sram_lib
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef [glob -nocomplain $platform/lef/RM_IHPSG13_*.lef] { read_lef $lef }
+read_def $::env(RC_DEF)
+
+# extraction, one segment a shape
+define_process_corner -ext_model_index 0 X
+extract_parasitics -max_res 0 -ext_model_file $platform/rcx_patterns.rules
+write_net_table $work/nets.tsv
+write_spef $work/extracted.spef
+read_spef $work/extracted.spef
+
+# The port budgets take their reference pins from the clock arrivals that the SDC finds, so it is read once the
+# wires are annotated, as at sign-off. Recovery counts with setup, as in the flow's stage figures.
+set ::clock_tree_built 1
+read_sdc $::env(RC_SDC)
+set_propagated_clock [all_clocks]
+sta::set_recovery_removal_checks_enabled 1
+
+# worst setup paths, extracted
+set path_count $::env(RC_PATHS)
+set paths {}
+foreach end [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1] {
+    lappend paths [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+        [get_property $end slack]]
+}
+set paths [lrange [lsort -real -index 2 $paths] 0 [expr {$path_count - 1}]]
+
+# global route afresh with the flow's settings, then estimate from the flow's wire RC
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+source $flow_dir/fastroute.tcl
+source $flow_dir/pre_global_route.tcl
+global_route -congestion_iterations 30 -verbose
+source $::env(RC_SETRC)
+estimate_parasitics -global_routing
+
+set channel [open $work/paths.tsv w]
+puts $channel [join {startpoint endpoint extracted estimated} \t]
+foreach path $paths {
+    lassign $path start end extracted
+    set estimated [get_property [lindex [find_timing_paths -path_delay max -from $start -to $end] 0] slack]
+    puts $channel [join [list $start $end [format %.4f $extracted] [format %.4f $estimated]] \t]
+}
+close $channel
