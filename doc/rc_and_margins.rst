@@ -186,7 +186,40 @@ the slow corner at maximum RC, is covered by the ECO round's own margin (``ECO_S
 the clock-tree margin by 18 ps, which shows that the margins take the worse of the two runs at every stage.
 The check was also seen to fail on a stage record with an unreadable line and on a missing synthesis report.
 
-The margins were measured with the kit's wire figures. Once ``setRC.tcl`` takes the fit, the placement and
-clock-tree estimates change, and the margins must be derived again from runs with the fitted figures::
+The margins above were measured with the kit's wire figures, and the estimator changed when ``setRC.tcl`` took the
+fit, so ``flow/stage_margins.txt`` now holds margins derived again from the first run with the fitted figures
+(run 6 in ``runs/``, commit ``f8bc640``)::
 
-    python3 scripts/check_stage_margins.py --derive LABEL:build/layout/stage_slack.txt:build/synth/wns.rpt ...
+    python3 scripts/check_stage_margins.py --derive f8bc640:build/layout/stage_slack.txt:build/synth/wns.rpt
+
+.. list-table:: Setup WNS of run 6 and the margins now in force (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Run 6
+     - Margin
+   * - synthesis
+     - -1.821
+     - -2.16
+   * - design repair
+     - -2.169
+     - -2.51
+   * - detailed placement
+     - -1.982
+     - -2.32
+   * - placement repair
+     - +0.420
+     - +0.08
+   * - clock tree
+     - +0.390
+     - +0.05
+   * - global route
+     - +0.142
+     - -0.20
+   * - detailed route
+     - +0.346
+     - 0.00
+
+With the fitted figures the global-route estimate reads pessimistic (the global routes are longer than the detailed
+wire), so detailed route gained 0.20 ns over it and the global-route margin is negative.
+These margins rest on one run; each later run with the same figures should be added to the derivation.
