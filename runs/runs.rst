@@ -58,3 +58,12 @@ Runs
      - none at global route
      - 0
      - 928,184
+   * - 6 (fitted wire RC)
+     - f8bc640
+     - final views
+     - +0.450
+     - 0
+     - +0.125 (fast)
+     - none at global route
+     - not run
+     - 927,960
