@@ -66,7 +66,7 @@
     "data": [
       "tests/cases/channel"
     ],
-    "seconds": 37,
+    "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=registers +seed=2",
@@ -74,7 +74,9 @@
       "+test=lock_loss +seed=4",
       "+test=crc_errors +seed=5",
       "+test=stall +seed=6",
-      "+test=iterations15 +seed=7"
+      "+test=iterations15 +seed=7",
+      "+test=weak_channel +seed=8",
+      "+test=late_seat +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,20 +44,32 @@ Tags are made from the symbols as follows.
    * - slot width
      - in ``workload`` and ``crc_errors`` the reset value of SLOT_WIDTH, which is the rated rate (12,921.14 tag
        units with one engine, one channel codeword per 120,000 cycles); in the other runs full rate (6,460.57 tag
-       units, one channel codeword per 60,000 cycles), written to SLOT_WIDTH before a RESTART, and 100 ppm
-       shorter in ``stall``
+       units, one channel codeword per 60,000 cycles), written to SLOT_WIDTH before a RESTART, 100 ppm
+       shorter in ``stall``, and 6,472.30 tag units (SLOT_WIDTH 0x0019_484C, 32 cycles over 40.5 slots) in
+       ``late_seat``
    * - detections
      - at most one per slot, with probability p_signal in the pulse slot and p_background in every other slot,
        guard slots included
    * - probabilities
      - p_signal 0.9 and p_background 0.0005, with p_signal raised to 0.95 in ``crc_errors`` and ``lock_loss``,
-       which count markers exactly
+       which count markers exactly, p_background raised to 0.002 in ``weak_channel`` and set to 0 in
+       ``late_seat``
    * - detection time
      - signal at the slot centre with a normal spread of 0.05 slot, background uniform inside the slot, both
        rounded down to a tag unit and kept inside the slot
    * - port cycle
      - the cycle named by bits 31:13 plus a uniform delay of 0 to 32 cycles, raised where needed so that tags stay in
        time order and at most two share a cycle, tag 0 the earlier
+   * - lone tags
+     - a tag alone in its cycle is driven as tag 0, or in ``weak_channel`` and ``late_seat`` as tag 1 in half of
+       the cycles at random
+   * - lane mark
+     - in ``weak_channel``, a detection added in slot 11 of every symbol that the codeword buffer keeps in lane 3
+       of a word of its upper macro (codeword symbol s >= 1,890 with (s - 1,890) mod 4 = 3, found through the
+       channel interleaver)
+   * - late seat
+     - in ``late_seat``, the first detection is placed at its slot centre and reaches the port 32 cycles late,
+       no detection is sent before it is due, and every later tag has no delay
    * - fade
      - signal detections removed for a time window, background kept
 
@@ -173,6 +185,17 @@ Runs
        its CRC and has a smaller DECODE_LAST than the codewords before and after it. With 6 and 24 restored, the
        codeword after decodes exactly and is counted in TRUNCATED exactly when full rate is above the rated rate.
      - R2, R6
+   * - weak_channel
+     - ``+test=weak_channel +seed=8``
+     - Full rate at ITERATIONS 2, SLOT_WEIGHT 1 and a marker threshold of 10, p_signal 0.9 with lone tags on
+       either lane and the lane mark. Codewords 12 to 15 must all decode exactly, codeword 12 first.
+     - decoder metrics, binner of tag 1, codeword buffer lanes
+   * - late_seat
+     - ``+test=late_seat +seed=9``
+     - Right after power-on, with LOOP 0x0000_1F1F (both shifts 31) and the slot width of the run written before a
+       RESTART, the time base is seated by a tag 32 cycles late and the next tag is on time. The first marker,
+       200 symbols later, must be found (STATUS locked, MARKERS_FOUND 1, MARKERS_MISSED 0).
+     - time base jump, binner of tag 1
 
 The sign-off command adds ``+period_ns=8.695`` to each run.
 Frames are sunk with ``frm_tready`` always high except in ``resets``, where it is high in 80% of cycles at random,
@@ -249,6 +272,24 @@ Flywheel limit
 Register reset values
   PERIODS may read 1 right after reset, since the tracker may count its first search period at once.
 
+Weak channel
+  With SLOT_WEIGHT 1 a detection is worth one unit of metric, so an error of one unit in any state or branch
+  metric is as large as a detection, and two iterations leave the decoder little to spare.
+  At p_signal 0.9 these settings still decode every codeword of the run, while p_signal 0.85 already costs
+  codewords at the run's seed.
+  The lane mark gives the real design one doubtful symbol in eight of each upper macro, and a write mask that
+  lets a lane 3 write reach lane 2 doubles that.
+  The marker threshold is lowered so that the run judges the decoder and not the tracker.
+
+Late seat
+  A tag 32 cycles late seats ``now`` 32 cycles behind the tagger, and the next tag, on time, pulls it forward by
+  exactly 32 cycles, which the NCO must add to its slack.
+  At 6,472.30 tag units a slot, 32 cycles are 40.50 slots.
+  At shifts of 31 the loop corrections round to zero for any error below 2^22 tag units, so the slot grid stays
+  where the seat put it, centred on the detections.
+  If the jump were lost, every detection would lie within 0.15 slot of a slot boundary and the marker would
+  stay far below its threshold of 18.
+
 Running
 -------
 
@@ -294,11 +335,68 @@ With one fault put into that model at a time, the runs below fail as shown.
      - workload
      - ``good_stream.hex has no symbol 45149``
 
+Mutant check
+~~~~~~~~~~~~
+
+The mutant check of the sign-off command left the survivors below with the seven earlier runs.
+Each of the two later runs was first made on the mutant alone, both in the sign-off command's mutated netlist and
+with the change written by hand into a copy of the RTL outside the repository, and failed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - ``u_inner.u_beta_metric.gamma[157]`` bit 3 inverted (``inner_branch_metric.sv``)
+     - weak_channel (watchdog, no frame matches)
+   * - ``u_outer.u_beta_state.value[42]`` inverted (``gated_register.sv``)
+     - weak_channel (watchdog; by hand, an assertion in ``siso_outer``)
+   * - ``u_cb1`` write mask bit of lane 2 stuck at 1 (``sram_512x64.sv``)
+     - weak_channel (``first decoded codeword 13, expected 12``)
+   * - ``u_binner1.base1[4]`` stuck at 0 (``tag_binner.sv``)
+     - weak_channel and late_seat (``tracker state 0 after the first marker, expected locked``)
+   * - bit 5 of ``jump`` stuck at 0 (``tag_input.sv``)
+     - late_seat (``tracker state 0 after the first marker, expected locked``)
+
+The following survivors change nothing that the ports can show.
+
+``read_symbol`` never reset (``decoder.sv``)
+  The register is loaded with 8 in cycle 1 of every inner pass, in the same cycle that sets ``read_active``, and
+  is used only while ``read_active`` is set, so its value before the first pass is never read.
+
+Bit 0 of the first operand stuck at 0 in ``x - y`` of ``metric_max`` (``siso_outer.sv``)
+  Only the sign of the 14-bit difference is used.
+  Clearing bit 0 of an odd x changes that sign only when x - y is 0, where both choices give the same value, or
+  8,192, where the modulo comparison that the design relies on would already be wrong.
+
+``write_seen`` never reset (``core_regs.sv``)
+  The flag is loaded from ``reg_wr_valid`` on every ``clk_core`` edge, so the mutant can differ only on the first
+  edge after the core's reset, and only if ``reg_wr_valid`` is high there.
+  ``axil_awready`` follows the core's reset request, which releases two cycles before the core's reset, so the
+  first write after a core reset is accepted no earlier than three cycles after the request and reaches
+  ``reg_wr_valid`` one cycle after the reset has ended.
+  A write accepted before the request is over before the core leaves a reset of the minimum length.
+  With ``scan_mode`` high the two would have to meet within a reset shorter than the minimum.
+
+``u_count_tags.u_gate.enable`` stuck at 1 (``tracker_counter.sv``)
+  With the clock gate always open the counter loads its own value plus an increment of zero, which it already
+  holds.
+
+``g_half[1].port_write`` never reset (``cw_buffer.sv``)
+  The macros of a half are enabled only by ``port_enable``, which is reset, and ``port_enable`` is set only on an
+  edge at which the gated port clock also loads ``port_write``.
+  The start value of ``port_write`` therefore reaches the macro pins only while they are idle.
+
+With all nine runs the check catches 27 of the 30 mutants drawn over all modules and 16 of the 20 drawn in
+control logic.
+Two further survivors in control logic have no test yet: an inverted bit of the slot place in the marker end
+condition of ``found_event`` (``slot_framer.sv``), and the inverted ``settings_load`` condition of the
+``flywheel_limit`` register (``slot_tracker.sv``).
+
 Status
 ------
 
-The runs were last made on the RTL with one decoder engine, in Verilator and in the four-state simulator, with
-the same outcome in both.
+The runs were last made on the RTL with one decoder engine, in Verilator in the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -308,33 +406,30 @@ the same outcome in both.
      - Verilator CPU time in the sign-off command
    * - workload
      - pass, ``decode_cycles`` 91,458, ``engines`` 1
-     - 7.9 s
+     - 5.9 s
    * - registers
      - pass
      - 0.0 s
    * - resets
-     - fail
-     - not measured
+     - pass
+     - 3.2 s
    * - lock_loss
      - pass
-     - 7.3 s
+     - 4.0 s
    * - crc_errors
      - pass, busy in STATUS 91,464 cycles against DECODE_LAST 91,458
-     - 5.9 s
+     - 5.1 s
    * - stall
      - pass, mean RATE 0.1 ppm from the sent slot width
-     - 6.3 s
+     - 3.5 s
    * - iterations15
      - pass, DECODE_LAST 60,972 at 15 and at 6 iterations, 30,486 at 2
-     - 3.6 s
+     - 3.2 s
+   * - weak_channel
+     - pass
+     - 3.0 s
+   * - late_seat
+     - pass
+     - 0.0 s
 
-``resets`` fails in ``axil_regs``, which accepts a write while the core domain is in reset.
-``rst_core_n`` fell at cycle 418, the internal core reset asserted at 420, and ``axil_awready`` and
-``axil_wready`` were still high in cycles 420 and 421, because they follow ``core_ready`` as sampled one
-``clk_ctrl`` cycle earlier, so the write was accepted at 422 and lost.
-With a random start state the run first stops on the assertions in ``period_output``, which are armed while the
-reset synchroniser still holds a random or unknown value.
-The four-state simulator reports the same assertions in the first four cycles of every run.
-With ``axil_regs`` changed to gate both readies with ``core_ready``, in a copy outside the repository and
-without the random start, the whole of ``resets`` passes.
-The CPU time of ``resets`` is expected at about 6 s, which brings the runs to about 37 s of the 40 s allowed.
+Together the nine runs take 28.0 s of CPU time, of the 40 s allowed.
