@@ -259,8 +259,21 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set listing [open $::env(RESULTS_DIR)/scan_order.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lindex $chains $chain]
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous_place [centre [lindex [expr {$chain == $ctrl_chain ? $ctrl_order : $members}] 0]]
+
+    # every port that switches has a buffer of its own, which no later repair may count on
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set inset [expr {round(10 * $units)}]
+    set pin_place [list \
+        [expr {max([$core xMin], min(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMax] - $inset))}] \
+        [expr {max([$core yMin], min(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMax] - $inset))}]]
+    set input_buffer [new_cell sg13g2_buf_2 "scan_in_buffer_$chain" $pin_place]
+    [$input_buffer findITerm A] connect [$port getNet]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$input_buffer findITerm X] connect $previous
+    $input_buffer setDoNotTouch 1
     set wire 0
     set lockup ""
 
