@@ -442,7 +442,7 @@ module slot_tracker_tb;
     drive_tags();
   end
 
-  // scenario helpers
+  // scenario tasks
   task automatic run_until_codeword(input longint codeword, input real fraction);
     longint target;
     target = cycle_of(codeword_start(codeword) + fraction * slot_units * real'(PERIOD_SLOTS));
