@@ -56,12 +56,17 @@ Units
      - none
      - 1,500
 
-ENGINES is the one sizing parameter, 2 in this design.
-At two engines synthesis is estimated at about 33,000 cells, of which about 5,400 are registers.
+ENGINES is the one sizing parameter.
+The plan estimated about 33,000 cells at two engines, of which about 5,400 registers.
+The first synthesis gave 55,195 cells at two engines and 35,532 at one, because each engine came out near
+19,600 cells, so ENGINES is 1, the count nearest the planned size, and the block is rated at half the full rate
+(run 1 in ``runs/``).
+At the frozen RTL synthesis gives 37,086 cells with 8,738 registers.
 Implementation adds cells that synthesis does not count: clock, reset and ``scan_en`` trees under the fanout limit
 of 8 (about 2,300), hold delay cells on SRAM inputs (about 1,370, derived in the clocking chapter) and tie cells for
 the SRAMs' unused inputs (about 180).
-These figures are estimates until the first synthesis and placement run.
+These were estimates; the placed counts of run 5 are 7,280 repair buffers (the reset, enable and ``scan_en``
+trees among them), 1,628 clock-tree buffers, 2,307 hold cells and 1,451 tie cells.
 
 Memories
 --------
@@ -128,6 +133,8 @@ An outer step handles one trellis step per engine in one cycle.
      - about 47,000 of 60,000
 
 Seven iterations fit a period at two engines and three at one.
+With the one engine built, a pass takes twice the cycles, six iterations take 91,458 cycles (decoder unit bench and
+workload run), and the rated period is 120,000 cycles, in which six iterations fit.
 The decoder's busy count of each codeword is kept in DECODE_LAST and DECODE_MAX, and the workload run reports the
 largest as ``decode_cycles``.
 The specification's limit is 60,000 cycles at two engines, scaled by ENGINES / 2, and the design aims at 50,000 at

@@ -7,6 +7,11 @@ Every pair of SRAM rows faces one channel with its pins, and the units sit in th
 Tags enter on the west edge, frames leave on the east edge, and the clocks, resets, AXI4-Lite and scan ports are on
 the north edge above the west column.
 
+The sizes below were derived from the plan's area estimate.
+The outline frozen with the RTL comes from the measured synthesised area of one engine (823,271 um2 with scan
+flops) and is 2,372.64 x 1,787.94 um, 56.0% at the floorplan (``flow/outline.mk``); the floorplan script places the
+rows and channels in it by the same rules.
+
 ::
 
                  north: clocks, resets, AXI4-Lite, scan
