@@ -67,3 +67,12 @@ Runs
      - none at global route
      - not run
      - 927,960
+   * - 7 (make signoff)
+     - bb93537
+     - GDS; SIGNOFF PASS, RC slack correlation open
+     - +0.527 (sign-off +0.473)
+     - 0
+     - +0.118 (sign-off +0.090)
+     - none at global route
+     - 0
+     - 920,737
