@@ -61,3 +61,4 @@ clean:
 -include tools/tools.mk
 -include tools/scan.mk
 -include tools/equiv.mk
+-include tools/handoff.mk

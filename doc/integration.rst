@@ -70,25 +70,86 @@ The block's estimate is well under 1 mV, and 12 mV if it were fed at its north a
 chapter).
 The measured figure will come from the block's sign-off IR analysis, which has not yet been run.
 
-Views
------
+Hand-off views
+--------------
+
+The views are built by ``make handoff`` from the final layout of the ECO round, once ``make final`` has run.
+They are written to ``build/handoff/``, together with ``manifest.txt``, which names the source of every file.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - File
+     - Contents and origin
    * - GDS
-     - the block layout, merged with the kit's cells and SRAMs
+     - ``scppm_channel.gds``
+     - the block layout, merged with the kit's cells and SRAMs (the flow's final GDS)
    * - LEF
-     - the abstract: outline, pins on Metal3, Metal4 and TopMetal1, obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners
+     - ``scppm_channel.lef``
+     - abstract of the routed database (``write_abstract_lef -bloat_occupied_layers``): outline, signal pins on
+       Metal2 and Metal3 with antenna areas, supply pins on TopMetal1, and every layer from Metal1 to TopMetal1
+       obstructed over the die
    * - netlist
-     - the routed block in Verilog
-   * - SPEF
-     - extracted parasitics of the routed block
+     - ``scppm_channel.v``
+     - the routed block in Verilog, as the flow writes it
    * - SDC
-     - the block's clocks, port delays and modes
+     - ``scppm_channel.sdc``
+     - the block's clocks, port delays and modes, as written by the flow after fill
+   * - SPEF
+     - ``scppm_channel_slow.spef``, ``scppm_channel_fast.spef``
+     - the flow's extraction with the capacitance scaled for each corner
+   * - Liberty
+     - ``scppm_channel_slow.lib``, ``scppm_channel_fast.lib``
+     - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners (``write_timing_model``)
 
-The generated platform (cell lists, fitted RC and stage margins) goes with the views, for use by the next block.
+The flow extracts with the kit's rules, which hold a single nominal model.
+Sign-off reads the slow corner at 1.12 times the nominal capacitance and the fast corner at 0.88 times, so the two
+SPEF files carry those factors in their ``C_UNIT`` line.
+Resistance is nominal in both.
+
+Each timing model is written in a session of its own, with only that corner's cell and SRAM Liberty loaded and its
+own SPEF read.
+With both corners loaded, the fast model would get the slow corner's clock-to-output delays.
+The SDC written by the flow names the slow library in its ``set_driving_cell`` lines, and the model would count
+that driver into every arc, so the models are written from a copy of the SDC without those lines
+(``build/handoff/work/timing_model.sdc``).
+The delivered SDC keeps them.
+The models contain the clock insertion delay of the block, and its constant outputs (``axil_bresp``, ``axil_rresp``)
+have no timing arcs.
+
+The generated platform is copied to ``build/handoff/platform/`` with its cell lists (``cells/``), the fitted wire
+RC (``setRC.tcl``, made from ``rc_fit.tcl``, which is copied beside it) and its ``config.mk``.
+The stage margins of the flow are copied as ``stage_margins.txt``.
+
+Checks
+~~~~~~
+
+The target ends with ``tools/handoff_check.tcl`` and exits non-zero if any check fails.
+
+* Every file of the manifest must exist and must not be empty.
+* The LEF ``SIZE`` must equal the die area of the final DEF, to 0.5 nm.
+* The LEF's signal pins must be exactly the ports of the netlist, bit by bit.
+* On every clock-to-output arc (late arc, first table point) the fast model must be faster than the slow one.
+
+On the final layout of the ECO round the checks gave the following figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - LEF outline
+     - 2372.64 by 1787.94 um, equal to the die
+   * - LEF pins
+     - 229 signal pins for 229 ports, none missing or extra, supply pins VDD and VSS
+   * - slow model
+     - clock-to-output 2.293 to 3.446 ns over 91 arcs, worst ``scan_out[3]`` from ``clk_core``
+   * - fast model
+     - clock-to-output 0.974 to 1.365 ns over 91 arcs, worst ``scan_out[3]`` from ``clk_core``
+   * - corners
+     - fast below slow on 91 of 91 arcs
+
+Not checked by the target: the GDS against the LEF or the netlist (sign-off's DRC and LVS judge the GDS), the
+content of the SPEF files, the models against flat timing of a top that places the block, and whether the SDC
+reads cleanly at the top.
