@@ -64,17 +64,21 @@ Each port is active low, may change at any time relative to its clock, and passe
 ``reset_sync`` of its own clock.
 Both the assertion and the release follow the clock, so a register of one domain sees the other domain's reset
 change only on a clock edge, and both clocks must run while either reset is asserted.
-The internal reset repeats the port's value two cycles later.
+The control domain's internal reset repeats the port's value two cycles later.
+In the core the two synchronizer registers give the reset request, and two more registers delay the internal
+reset behind it, so the core's internal reset follows the port four cycles later.
 Because the port is asynchronous, the first edge that samples it low may be lost to the synchronizer's setup window,
 so a port pulse of 4 cycles gives at least 3 cycles of internal reset.
 
 Three cycles are what the core needs.
 The deepest pipeline that is cleared by shifting rather than by a reset on every stage is the codeword buffer read
 (CB_READ_LATENCY, 3 cycles), and every unit must be idle after 3 cycles of internal reset.
-The core reset also drives ``core_ready`` low, and ``axil_regs`` samples it only on ``clk_ctrl`` edges, which fall
-on every second core edge.
-Three core cycles guarantee at least one such sample, so ``axil_regs`` sees every core reset and holds a write
-that arrives during it.
+The core's reset request is ``core_ready``, which ``axil_regs`` samples on ``clk_ctrl`` edges, every second core
+edge.
+A write is offered on one ``clk_ctrl`` edge and accepted on the next, two core cycles later, so the request must
+lead the internal reset by two core cycles for no write to be accepted once the core is in reset.
+The two delay registers give that lead, and a write accepted just before the request is cleared by the reset that
+follows.
 The control domain clears all its handshake state in one cycle, and the same 4-cycle rule is kept for its port so
 that both resets have one rule.
 
