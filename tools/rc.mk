@@ -1,0 +1,10 @@
+# slack correlation takes the flow's own global-route database, which only the layout engine reads
+RC_ESTIMATE_DB ?= $(RESULTS_DIR)/5_1_grt.odb
+
+.PHONY: rc-correlation
+
+rc-correlation:
+	$(PYTHON) scripts/rc_correlation.py --def $(RC_DEF) --platform $(PLATFORM_DIR) \
+	    --sdc constraints/scppm_channel_func.sdc --setrc $(PLATFORM_DIR)/setRC.tcl \
+	    --estimate-db $(RC_ESTIMATE_DB) --estimator $(LAYOUT_ENGINE) --estimate-script tools/rc_estimate.tcl \
+	    --stage-slack $(LAYOUT_DIR)/stage_slack.txt --work $(RC_WORK)/correlation --threads $(RC_THREADS)
