@@ -59,6 +59,7 @@ clean:
 -include flow.mk
 -include scripts/rc.mk
 -include tools/tools.mk
+-include tools/rc.mk
 -include tools/scan.mk
 -include tools/equiv.mk
 -include tools/handoff.mk

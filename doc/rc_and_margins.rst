@@ -69,55 +69,69 @@ and the resistance by 2.4 ohm rms.
 RC correlation
 --------------
 
-``make rc-correlation`` compares the flow's estimate with extraction on the routed block, at the slow corner
-(1.08 V, 125 C, nominal RC), and fails on any miss or on anything that cannot run:
+``make rc-correlation`` compares the flow's estimate with extraction of the final routed block (``layout/final.def``,
+after the ECO round) at the slow corner (1.08 V, 125 C, nominal RC), and fails on any miss or on anything that
+cannot run:
 
 * capacitance, on nets with over 50 um of routed wire: for each layer, the fitted capacitance per um times the
   routed length on that layer, summed over the nets, must be within 5% of the extracted capacitance of the same
   segments;
 * slack, on the 200 worst setup and recovery paths with extracted parasitics: the same start and end points are
-  timed again after the wires are removed, the block is routed globally with the flow's layer settings
-  (``flow/fastroute.tcl``, ``flow/pre_global_route.tcl``) and ``estimate_parasitics -global_routing`` runs on
-  ``setRC.tcl``. Each path's slack must be within 0.26 ns (3% of the 8.695 ns period).
+  timed in the flow's own global-route database (``5_1_grt.odb``), by the layout engine that wrote it, with
+  ``estimate_parasitics -global_routing`` on the global routes stored there and on ``setRC.tcl``. Each path's slack
+  must be within 0.261 ns (3% of the 8.695 ns period).
 
-The SDC is read after the extracted SPEF, as at sign-off, because the port budgets take their reference pins from
-the clock arrivals.
+The global-route estimate is the one compared because it is the last estimate that the flow relies on before
+detailed routing. The global-route stage repairs timing on it, and its stage margin is measured on it. The check
+also requires the worst slack of that estimate to equal the flow's own record for ``5_1_grt`` in
+``stage_slack.txt``, so that a change of database, wire RC or estimator is seen. Extraction runs in OpenROAD with
+OpenRCX on the DEF, and the estimate runs in the layout engine (``tools/rc.mk``, ``tools/rc_estimate.tcl``), because
+OpenROAD cannot read that database. The SDC is read after the parasitics on both sides, as at sign-off, because
+the port budgets take their reference pins from the clock arrivals. The flow's own ``5_1_grt.sdc`` gives the same
+figures.
 
-.. list-table:: Correlation on the routed block of ``3176b88``
+An earlier form of the check routed the block globally again in OpenROAD and estimated from those routes.
+It read 0.16 ns pessimistic on average, and 60 of the 200 paths missed, while the flow's own estimate read
++0.592 ns against +0.526 ns after detailed routing.
+
+.. list-table:: Correlation on run 7 (commit ``bb93537``), fitted figures
    :header-rows: 1
 
    * - Item
-     - Kit figures
-     - Fitted figures
+     - Result
    * - Metal2 capacitance, estimated over extracted
-     - 1.235
-     - 0.982
+     - 0.995
    * - Metal3
-     - 1.194
-     - 1.010
+     - 1.049
    * - Metal4
-     - 1.245
-     - 1.000
+     - 0.984
    * - Metal5
-     - 0.581
-     - 0.999
-   * - Slack, estimated minus extracted, mean (ns)
-     - -0.421
-     - -0.240
-   * - Slack difference, range (ns)
-     - -1.517 to +0.459
-     - -0.883 to +0.230
-   * - Paths outside 0.26 ns
-     - 106 of 200
-     - 85 of 200
+     - 1.032
+   * - Estimate WNS (flow's record at global route)
+     - +0.592 ns (+0.592 ns)
+   * - Extracted WNS of the 200 paths
+     - +0.623 ns
+   * - Slack, estimated minus extracted, mean
+     - -0.004 ns
+   * - Slack difference, range
+     - -0.272 to +0.252 ns
+   * - Paths outside 0.261 ns
+     - 2 of 200
 
-The extracted WNS of this block is +0.497 ns (the flow's own figure after the ECO round is +0.469 ns).
-With the fit, capacitance by layer passes, and the slack check still fails. The global routes are 3.67 m long
-against 2.74 m of detailed wire (34% more), so the global-route estimate is pessimistic by about 0.24 ns on average
-and by up to 0.88 ns on long arithmetic paths (``u_decoder.g_engine[0].u_outer.total``,
-``u_slot_tracker.u_loop_filter.phase_correction``). The clock nets are not the cause: with the clock nets taken
-from extraction and the rest estimated, 85 paths still miss. The check was seen to fail on a bad input, a
-``setRC.tcl`` with Metal3 capacitance doubled (Metal3 ratio 2.019).
+The capacitance check passes and the slack check fails on two paths, both from
+``u_decoder.g_engine[0].u_outer.parity_q`` (to ``total[97]``, -0.272 ns, and ``total[54]``, -0.266 ns).
+The next two paths are 5 and 6 ps inside the limit. The cells of both routes to ``total[97]`` have the same masters in both
+databases, and no ECO cell lies on them. The estimate takes a different worst route between the same points
+than extraction does, through ``remap9554`` (a ``sg13g2_nand4_1``). On that route the extracted slack is +1.172 ns
+against +0.806 ns estimated. Its 29 nets have 3,211 um of global route against 2,699 um of detailed wire (19% more),
+almost all on Metal2 and Metal3. The short nets are counted at one or two 14.4 um gcells where the detailed wire is
+5 to 15 um, and the longer ones take detours (``net4411`` 310 um against 250 um, ``net8389`` 187 um against
+145 um, ``net8498`` 130 um against 90 um). The clock tree adds 0.10 ns of estimated launch latency, of which the
+capture side takes back 0.08 ns.
+
+The check was seen to fail on a bad input, a ``setRC.tcl`` with every layer's capacitance doubled (ratios 1.97 to
+2.10, estimate WNS -2.901 ns against the recorded +0.592 ns, 189 paths outside), and the estimate step was seen
+to exit 1 on a missing database. The run takes one minute on four threads.
 
 Note that the capacitance check on the layout that the fit came from shows only that the fit is applied as
 intended. On later layouts it is a real check.

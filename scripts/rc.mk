@@ -1,10 +1,10 @@
-# wire RC fitted to extraction, its correlation with the flow's estimate, and the stage margins
+# wire RC fitted to extraction and the stage margins; the correlation target is in tools/rc.mk
 RC_DEF ?= $(LAYOUT_DIR)/final.def
 RC_RUN ?= the routed block of commit $(shell git rev-parse --short HEAD) (layout/final.def)
 RC_WORK = $(BUILD_DIR)/rc
 RC_THREADS = 4
 
-.PHONY: rc-fit rc-correlation stage-margins
+.PHONY: rc-fit stage-margins
 
 # the platform's setRC.tcl takes the fit where one is committed
 $(PLATFORM_DIR)/config.mk: $(wildcard platform/rc_fit.tcl)
@@ -12,11 +12,6 @@ $(PLATFORM_DIR)/config.mk: $(wildcard platform/rc_fit.tcl)
 rc-fit:
 	$(PYTHON) scripts/fit_rc.py --def $(RC_DEF) --platform $(PLATFORM_DIR) --run "$(RC_RUN)" \
 	    --work $(RC_WORK)/fit --threads $(RC_THREADS) --output platform/rc_fit.tcl
-
-rc-correlation:
-	$(PYTHON) scripts/rc_correlation.py --def $(RC_DEF) --platform $(PLATFORM_DIR) \
-	    --sdc constraints/scppm_channel_func.sdc --setrc $(PLATFORM_DIR)/setRC.tcl \
-	    --work $(RC_WORK)/correlation --threads $(RC_THREADS)
 
 stage-margins:
 	$(PYTHON) scripts/check_stage_margins.py --stage-slack $(LAYOUT_DIR)/stage_slack.txt --synth-wns $(SYNTH_DIR)/wns.rpt

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Estimated against extracted parasitics on the routed block: capacitance by layer, and slack on the worst setup paths."""
+"""Estimated against extracted parasitics: capacitance by layer on the routed block, and the flow's global-route
+estimate of slack against extraction on the worst setup paths."""
 import argparse
 import csv
 import os
@@ -24,20 +25,28 @@ def layer_capacitance(setrc):
     return values
 
 
+def run_step(name, command, env, work, timeout, output):
+    try:
+        with open(work / f"{name}.log", "w") as log:
+            status = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise SystemExit(f"rc_correlation: {name} did not run: {error}")
+    if status or not (work / output).exists():
+        raise SystemExit(f"rc_correlation: {name} failed (exit {status}); see {work / (name + '.log')}")
+
+
 def run_analysis(args, work):
-    for name in ("nets.tsv", "paths.tsv"):
+    for name in ("nets.tsv", "extracted.tsv", "estimated.tsv", "estimate_wns.txt"):
         (work / name).unlink(missing_ok=True)
     env = dict(os.environ, RC_PLATFORM=str(Path(args.platform).resolve()), RC_DEF=str(Path(args.def_file).resolve()),
-               RC_SDC=str(Path(args.sdc).resolve()), RC_SETRC=str(Path(args.setrc).resolve()), RC_WORK=str(work),
-               RC_PATHS=str(args.paths))
-    command = ["openroad", "-threads", str(args.threads), "-no_init", "-exit", str(HERE / "rc_correlation.tcl")]
-    try:
-        with open(work / "rc_correlation.log", "w") as log:
-            status = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
-        raise SystemExit(f"rc_correlation: analysis timed out after {args.timeout} s")
-    if status or not (work / "paths.tsv").exists():
-        raise SystemExit(f"rc_correlation: analysis failed (exit {status}); see {work / 'rc_correlation.log'}")
+               RC_DB=str(Path(args.estimate_db).resolve()), RC_SDC=str(Path(args.sdc).resolve()),
+               RC_SETRC=str(Path(args.setrc).resolve()), RC_WORK=str(work), RC_PATHS=str(args.paths))
+
+    # extraction of the routed block, then the flow's estimate on the same paths
+    run_step("extraction", ["openroad", "-threads", str(args.threads), "-no_init", "-exit", str(HERE / "rc_correlation.tcl")],
+             env, work, args.timeout, "extracted.tsv")
+    run_step("estimate", [args.estimator, "-threads", str(args.threads), "-no_init", "-exit", str(Path(args.estimate_script).resolve())],
+             env, work, args.timeout, "estimated.tsv")
 
 
 def read_rows(path):
@@ -47,7 +56,11 @@ def read_rows(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, extracted")
+    parser.add_argument("--estimate-db", required=True, help="the flow's database after global route")
+    parser.add_argument("--estimator", required=True, help="layout engine that reads --estimate-db")
+    parser.add_argument("--estimate-script", required=True, help="its Tcl script for the estimate")
+    parser.add_argument("--stage-slack", help="the flow's stage record, whose global-route WNS the estimate must repeat")
     parser.add_argument("--platform", required=True, help="generated platform folder")
     parser.add_argument("--sdc", required=True, help="functional constraints")
     parser.add_argument("--setrc", required=True, help="the wire RC that the flow estimates with")
@@ -57,6 +70,7 @@ def main():
     parser.add_argument("--paths", type=int, default=200)
     parser.add_argument("--period", type=float, default=8.695)
     parser.add_argument("--slack-limit", type=float, default=3.0, help="percent of the period")
+    parser.add_argument("--stage", default="5_1_grt", help="the stage whose database is --estimate-db")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--reuse", action="store_true", help="take the tables of an earlier run in --work")
@@ -68,8 +82,16 @@ def main():
     if not args.reuse:
         run_analysis(args, work)
     nets = read_rows(work / "nets.tsv")
-    paths = read_rows(work / "paths.tsv")
+    extracted = read_rows(work / "extracted.tsv")
+    estimated = {(row["startpoint"], row["endpoint"]): row["estimated"] for row in read_rows(work / "estimated.tsv")}
     failures = []
+    paths = []
+    for row in extracted:
+        key = (row["startpoint"], row["endpoint"])
+        if key not in estimated:
+            failures.append(f"no estimate from {key[0]} to {key[1]}")
+            continue
+        paths.append(dict(row, estimated=estimated[key]))
 
     # capacitance by layer on long nets
     long_nets = [net for net in nets if sum(float(net[f"length_{layer}"]) for layer in LAYERS) > args.min_length]
@@ -90,10 +112,28 @@ def main():
     vias = sum(float(net["cap_vias"]) for net in long_nets)
     print(f"{'vias':8} {'':>11} {'':>11} {vias:11.1f}")
 
+    # the estimate must be the flow's own
+    estimate_wns = float((work / "estimate_wns.txt").read_text())
+    if args.stage_slack:
+        recorded = None
+        for line in Path(args.stage_slack).read_text().splitlines():
+            fields = line.split()
+            if fields and fields[0] == args.stage:
+                recorded = float(fields[1])
+        if recorded is None:
+            failures.append(f"no {args.stage} line in {args.stage_slack}")
+        elif abs(recorded - estimate_wns) > 0.0015:
+            failures.append(f"estimate WNS {estimate_wns:+.3f} ns, the flow recorded {recorded:+.3f} ns at {args.stage}")
+        else:
+            print(f"Estimate WNS {estimate_wns:+.3f} ns, as the flow recorded at {args.stage}\n")
+
     # slack on the worst setup paths
     limit = args.period * args.slack_limit / 100
     if len(paths) < args.paths:
-        failures.append(f"{len(paths)} paths found, {args.paths} asked")
+        failures.append(f"{len(paths)} paths compared, {args.paths} asked")
+    if not paths:
+        print("RC correlation FAIL: " + "; ".join(failures))
+        sys.exit(1)
     differences = [float(path["estimated"]) - float(path["extracted"]) for path in paths]
     worst = sorted(range(len(paths)), key=lambda index: -abs(differences[index]))
     print(f"\nSetup slack on the {len(paths)} worst paths, slow corner (ns); limit {limit:.3f} ns")

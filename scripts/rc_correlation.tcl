@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] rc_net_table.tcl]
-set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
 set platform $::env(RC_PLATFORM)
 set work $::env(RC_WORK)
 
@@ -37,23 +36,10 @@ foreach end [find_timing_paths -path_delay max -group_path_count $path_count -en
 }
 set paths [lrange [lsort -real -index 2 $paths] 0 [expr {$path_count - 1}]]
 
-# global route afresh with the flow's settings, then estimate from the flow's wire RC
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-source $flow_dir/fastroute.tcl
-source $flow_dir/pre_global_route.tcl
-global_route -congestion_iterations 30 -verbose
-source $::env(RC_SETRC)
-estimate_parasitics -global_routing
-
-set channel [open $work/paths.tsv w]
-puts $channel [join {startpoint endpoint extracted estimated} \t]
+set channel [open $work/extracted.tsv w]
+puts $channel [join {startpoint endpoint extracted} \t]
 foreach path $paths {
     lassign $path start end extracted
-    set estimated [get_property [lindex [find_timing_paths -path_delay max -from $start -to $end] 0] slack]
-    puts $channel [join [list $start $end [format %.4f $extracted] [format %.4f $estimated]] \t]
+    puts $channel [join [list $start $end [format %.4f $extracted]] \t]
 }
 close $channel
