@@ -3,7 +3,7 @@ BUILD ?= build
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/scppm_channel.toml
 
-.PHONY: all test cases check-cases model-check plan-check unit signoff-ci signoff signoff-early scan-shift-final equivalence-final clean
+.PHONY: all test cases check-cases model-check plan-check unit signoff-ci signoff signoff-early scan-shift-final equivalence-final check-placement clean
 
 all: place
 
@@ -40,6 +40,11 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	CHECKS="$(SIGNOFF_OWN_CHECKS)" NEGATIVE_CHECKS="" BUILD=$(BUILD) bash scripts/run_checks.sh || status=1; \
 	exit $$status
+
+# constraints, supplies and SRAM placement of the placed block
+check-placement:
+	PLATFORM_DIR=$(abspath $(BUILD))/platform PLACED_DEF=$(abspath $(BUILD))/layout/placed.def \
+	    openroad -exit -no_init scripts/check_placement.tcl
 
 # scan shift and reset checks on the routed netlist, and its equivalence with the RTL
 FINAL_ODB = $(abspath $(BUILD))/layout/results/ihp-sg13g2/scppm_channel/eco/6_final.odb

@@ -338,3 +338,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 close $listing
+
+# the buffers, lockup latch and tie cells added here get their supplies
+global_connect
