@@ -78,7 +78,7 @@ The mutant check passes with the two new bench runs (27 of 30 over all modules, 
      - passed, 0.200 ns or more to spare at every stage
    * - RC correlation
      - capacitance within 5% on every layer (Metal3 +4.9%); slack FAIL, 60 of 200 paths outside 0.261 ns, estimate
-       minus extraction from -0.902 to +0.277 ns
+       minus extraction from -0.902 to +0.277 ns, with the estimate from a global route of the script's own
 
 .. list-table:: Run 7 by stage, flow analysis
    :header-rows: 1
@@ -118,3 +118,14 @@ The three mutants of the full draw that no run catches were read and found unabl
 loaded in the cycle that enables its reader, a bit that only the sign of a difference uses, and a flag reloaded on
 every edge); the verification chapter gives the reasoning, which no proof has backed.
 The kit's extra DRC rules and the density rules were not run.
+
+The slack correlation was then changed to take the flow's own global-route database and estimate, the one that the
+global-route stage repairs on and whose WNS (+0.592 ns) the stage record holds, in place of a global route that the
+script ran again (commit ``18ec969``).
+On run 7's layout it gives an estimate minus extraction of -0.272 to +0.252 ns (mean -0.004 ns), and 2 of the 200
+paths miss the 0.261 ns bound, both from ``u_decoder.g_engine[0].u_outer.parity_q`` to the outer engine's
+``total`` registers, where the global routes of Metal2 and Metal3 are 19% longer than the detailed wires.
+
+A placement check added to the landing checks afterwards (``make check-placement``) found that the cells that the
+scan stitch adds (scan input and output buffers, the lockup latch and its tie) were off the supply nets until a
+later stage connected them; run 7's placed DEF fails it on those 20 pins, and the stitch now connects them.
