@@ -4,8 +4,8 @@ set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
-# The SRAM's Liberty limits A_DOUT to 6.4e-14 in pF, so no wire past the halo meets it and repair would put a
-# buffer on every read bit. Those nets are held as placed.
+# The SRAM's Liberty limits each A_DOUT pin to 64 fF, and repair here buffered nearly every read bit against
+# the global-route estimate. Those nets are held as placed, where repair already kept them inside the limit.
 set held 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
