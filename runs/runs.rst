@@ -76,3 +76,12 @@ Runs
      - none at global route
      - 0
      - 920,737
+   * - 8 (make signoff, final commit)
+     - 9371c02
+     - GDS; SIGNOFF PASS, RC slack correlation 2 of 200 open
+     - +0.527 (sign-off +0.473)
+     - 0
+     - +0.118 (sign-off +0.090)
+     - none at global route
+     - 0
+     - 920,737

@@ -42,7 +42,7 @@ check_fails() {
 for target in ${CHECKS:-plan-check check-cases model-check unit signoff-ci place check-placement check-floorplan equivalence signoff-early scan-shift reset-xcheck scan-shift-cut reset-xcheck-no-reset}; do
   check $target make --no-print-directory $target BUILD=$build
 done
-for target in ${NEGATIVE_CHECKS:-equivalence-swap}; do
+for target in ${NEGATIVE_CHECKS-equivalence-swap}; do
   check_fails $target make --no-print-directory $target BUILD=$build
 done
 
