@@ -1,7 +1,9 @@
 # Every cell is kept 40 um off the SRAMs, and wires from channel K to channel L pass the 40 um gap between the SRAM
 # columns or the die's edge. The stock cuts (Metal2 0.65, Metal3 0.5) left 3,262 tracks of overflow there.
-set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.35
+# At 0.35 the global routes of the outer engine's adder nets detoured on Metal2 and Metal3, 19% longer than their
+# detailed wires, so the estimate before routing read up to 0.27 ns short; 0.25 still routes clean.
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 # The SRAM's Liberty limits each A_DOUT pin to 64 fF, and repair here buffered nearly every read bit against
