@@ -85,3 +85,12 @@ Runs
      - none at global route
      - 0
      - 920,737
+   * - 9 (global-route capacity)
+     - 9d881e0
+     - GDS; SIGNOFF PASS, RC slack correlation 1 of 200 open
+     - +0.560 (sign-off +0.456)
+     - 0
+     - +0.118 (sign-off +0.095)
+     - none at global route
+     - 0
+     - 920,686
