@@ -237,3 +237,10 @@ fit, so ``flow/stage_margins.txt`` now holds margins derived again from the firs
 With the fitted figures the global-route estimate reads pessimistic (the global routes are longer than the detailed
 wire), so detailed route gained 0.20 ns over it and the global-route margin is negative.
 These margins rest on one run; each later run with the same figures should be added to the derivation.
+
+A third attempt lowered the global-route capacity cut on Metal2 and Metal3 from 0.35 to 0.25, since the missing
+paths' global routes had detoured on those layers (run 9 in ``runs/``, commit ``9d881e0``).
+The outer engine's paths then agree, and 1 of the 200 paths stays outside the bound, a codeword buffer read whose
+estimate reads 0.262 ns optimistic against the 0.261 ns allowed; capacitance stays within 5% on every layer
+(Metal2 0.990, Metal3 1.044, Metal4 0.987, Metal5 1.025).
+
