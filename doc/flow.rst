@@ -500,9 +500,12 @@ nets of both engines cross the SRAM rows.
      - 0.1
      - 1
 
-The flow uses the last row. The same hook holds the nets of the SRAM outputs as placed. Note that the SRAM
-Liberty sets ``max_capacitance`` on ``A_DOUT`` to 6.4e-14 in pF, a limit that no wire across the 40 um halo
-meets. The router still buffers most of these nets during repair.
+The flow first used the last row. On the final design the global routes of the outer engine's adder nets then
+detoured on Metal2 and Metal3, so the estimate before routing read short of extraction on two paths, and the cut on
+those two layers is now 0.25, which still routes with no violation (runs 8 and 9 in ``runs/``).
+The same hook holds the nets of the SRAM outputs as placed: the SRAM Liberty limits ``A_DOUT`` to 64 fF, and
+repair at global route buffered most of these nets against the estimate, while placement repair already keeps them
+inside the limit with margin.
 
 Detailed routing is followed by antenna repair, with a further detailed route after each repair, up to five
 times. Fill cells are ``sg13g2_fill_1`` to ``fill_8`` only, because the decap cells break rule M1.b.
