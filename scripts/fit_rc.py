@@ -40,7 +40,8 @@ def read_table(path):
     lengths = numpy.column_stack([column(f"length_{layer}") for layer in LAYERS])
     vias = numpy.column_stack([column(f"vias_{cut}") for cut in CUTS])
     caps = numpy.column_stack([column(f"cap_{layer}") for layer in LAYERS])
-    return lengths, vias, caps, column("cap_total"), column("res_total")
+    clock = numpy.array([row["type"] == "CLOCK" for row in rows])
+    return lengths, vias, caps, column("cap_total"), column("res_total"), clock
 
 
 def main():
@@ -57,12 +58,13 @@ def main():
     if not args.table and not (args.def_file and args.platform):
         parser.error("give --def and --platform, or --table")
 
-    lengths, vias, caps, cap_total, res_total = read_table(net_table(args))
+    lengths, vias, caps, cap_total, res_total, clock = read_table(net_table(args))
     nets = len(cap_total)
 
     # Capacitance: for each layer, the least-squares slope of each net's extracted capacitance on that layer
     # against its length there, weighted by 1/length, which is the ratio of the sums. A fit of the nets' totals
-    # alone was pulled apart by layers that share nets.
+    # alone was pulled apart by layers that share nets. Clock nets count too, because the estimate on global
+    # routes takes the layer figures for every net.
     layer_length = lengths.sum(axis=0)
     used = [index for index, layer in enumerate(LAYERS) if layer_length[index] > 0]
     capacitance = {LAYERS[index]: caps[:, index].sum() / layer_length[index] for index in used}
@@ -93,6 +95,15 @@ def main():
     for index in used_cuts:
         cut = CUTS[index]
         lines.append(f"via {cut} resistance {resistance[cut] / 1000:.4e} count {int(vias[:, index].sum())}")
+
+    # Clock nets are routed with wider spacing and read less capacitance per um than signal nets on every layer,
+    # so the estimate from placement, which the tree builder uses, takes figures of their own for them.
+    if clock.any():
+        clock_length = lengths[clock][:, used].sum()
+        clock_cap = caps[clock][:, used].sum() / clock_length
+        via_res = vias[clock][:, used_cuts] @ numpy.array([resistance[CUTS[index]] for index in used_cuts])
+        clock_res = (res_total[clock] - via_res).sum() / clock_length
+        lines.append(f"clock resistance {clock_res / 1000:.4e} capacitance {clock_cap / 1000:.4e} length_um {clock_length:.0f}")
     Path(args.output).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     missing = [LAYERS[index] for index in range(len(LAYERS)) if index not in used] + \
