@@ -92,7 +92,9 @@ views:
 	cp $(FINAL_DIR)/6_final.gds $(LAYOUT_DIR)/final.gds
 	cp $(FINAL_DIR)/6_final.v $(LAYOUT_DIR)/final.v
 	cp $(FINAL_DIR)/6_1_fill.sdc $(LAYOUT_DIR)/final.sdc
-	cp $(FINAL_DIR)/6_final.spef $(LAYOUT_DIR)/final.spef
+	cp $(FINAL_DIR)/6_final_extracted.spef $(LAYOUT_DIR)/final.spef
+	cp $(FINAL_DIR)/6_final_extracted_slow.spef $(LAYOUT_DIR)/final_slow.spef
+	cp $(FINAL_DIR)/6_final_extracted_fast.spef $(LAYOUT_DIR)/final_fast.spef
 
 # scripted ECO on the routed database, in a flow variant of its own
 # ECO_PARASITICS=DIR takes the SPEF files of a sign-off run in place of the flow's extraction, and

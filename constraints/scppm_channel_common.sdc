@@ -11,6 +11,10 @@ set_timing_derate -late 1.05 -net_delay
 # design rules
 set_max_fanout 8 [current_design]
 
+# A weak cell on a long wire makes the path's slack follow the wire's coupling, which the estimate before
+# routing cannot know (up to 0.26 ns on the SRAM read paths), so transitions are held to 0.5 ns.
+set_max_transition 0.5 [current_design]
+
 # drive and load at every port
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -39,6 +39,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))post_global_place.tcl
+export PRE_RESIZE_TCL = $(dir $(DESIGN_CONFIG))pre_resize.tcl
 export POST_RESIZE_TCL = $(dir $(DESIGN_CONFIG))post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(dir $(DESIGN_CONFIG))post_detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(dir $(DESIGN_CONFIG))post_repair_timing.tcl
@@ -53,8 +54,14 @@ export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))pre_cts.tcl
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC = $(SDC_FILE)
-export SRAM_CLOCK_LEAD = 0.5
-export HOLD_SLACK_MARGIN = 0.1
+export SRAM_CLOCK_LEAD = 0.75
+
+# Hold repair after the tree keeps 0.05 ns in hand, and the SRAM inputs 0.06 ns more (flow/sram_hold_margin.tcl):
+# in run 9 the other endpoints lost up to 0.08 ns from the tree's estimate to sign-off and the SRAM inputs 0.14 ns.
+# Global route mends only misses, and the ECO round, on sign-off's parasitics, repairs what is left.
+export HOLD_SLACK_MARGIN = 0.05
+export SRAM_HOLD_MARGIN = 0.06
+export SDC_HOLD_UNCERTAINTY = 0.05
 # repair holds loads and slews this far inside their limits, since sign-off extracts at maximum RC (about 12% over nominal)
 export CAP_MARGIN = 25
 export SLEW_MARGIN = 20
@@ -62,6 +69,7 @@ export SLEW_MARGIN = 20
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))pre_detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
@@ -72,7 +80,11 @@ export POST_FILLCELL_TCL = $(dir $(DESIGN_CONFIG))post_fill.tcl
 # final views
 export POST_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))post_final_report.tcl
 
+# parasitics of the routed stages, extracted as sign-off does, with its capacitance scale at each corner
+export CAP_SCALE_SLOW = 1.12
+export CAP_SCALE_FAST = 0.88
+
 # ECO on the routed database
-# Sign-off reads the slow corner with the rules' maximum wire RC, which cost the worst path 0.42 ns against the
-# flow's nominal extraction, so the ECO repairs setup to that margin.
-export ECO_SETUP_MARGIN = 0.45
+# The routed stages time on sign-off's parasitics, so the ECO's margins cover only what its own rerouting changes.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.02

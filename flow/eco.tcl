@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] stage_timing.tcl]
+source [file join [file dirname [info script]] corner_parasitics.tcl]
 
 # routed database and its extraction, from the flow's own results
 set source_dir [file dirname $::env(ECO_SOURCE)]
@@ -7,15 +8,16 @@ load_design [file join .. [file tail $source_dir] [file tail $::env(ECO_SOURCE)]
     [file join .. [file tail $source_dir] [file tail $::env(ECO_SOURCE_SDC)]]
 set_propagated_clock [all_clocks]
 
-# parasitics from sign-off's extraction where ECO_PARASITICS names its folder, else the flow's own
-foreach corner $::env(CORNERS) {
-    set spef [file rootname $::env(ECO_SOURCE)].spef
-    if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+# parasitics at each corner as sign-off reads them, or sign-off's own files where ECO_PARASITICS names their folder
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+    foreach corner $::env(CORNERS) {
         set library [lindex $::env([string toupper $corner]_LIB_FILES) 0]
-        set spef $::env(ECO_PARASITICS)/[regsub {^.*_((slow|fast|typ)_[^/]*)\.lib$} $library {\1}].spef
+        read_spef -corner $corner $::env(ECO_PARASITICS)/[regsub {^.*_((slow|fast|typ)_[^/]*)\.lib$} $library {\1}].spef
     }
-    read_spef -corner $corner $spef
+} else {
+    read_corner_parasitics [file rootname $::env(ECO_SOURCE)]_extracted.spef
 }
+read_block_sdc
 set block [ord::get_db_block]
 puts [format "eco: before, setup %.3f ns, hold %.3f ns slow and %.3f ns fast" \
     [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
@@ -41,8 +43,12 @@ set before [layout_state $block]
 global_route -start_incremental
 
 # loads and slews first, then setup, then hold with the delay cells freed
+source [file join [file dirname [info script]] test_inputs.tcl]
+free_scan_enable 1
 repair_design_helper
+free_scan_enable 0
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_timing_helper -setup
 unset_dont_use $::env(DELAY_CELLS)
 repair_timing_helper -hold
@@ -90,8 +96,6 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # figures from a fresh extraction, once the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
-foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef }
+extract_corner_parasitics $::env(RESULTS_DIR)/6_eco
+read_block_sdc
 record_routed_stage 6_eco

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] clock_arrival.tcl]
 source [file join [file dirname [info script]] stage_timing.tcl]
+source [file join [file dirname [info script]] sram_hold_margin.tcl]
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -148,7 +149,9 @@ estimate_parasitics -placement
 # setup, then hold with the delay cells freed
 repair_timing_helper -setup
 unset_dont_use $::env(DELAY_CELLS)
+sram_hold_margin 1
 repair_timing_helper -hold
+sram_hold_margin 0
 set_dont_use $::env(DELAY_CELLS)
 detailed_placement
 check_placement -verbose

@@ -1,2 +1,2 @@
-source [file join [file dirname [info script]] stage_timing.tcl]
-record_routed_stage 5_1_grt
+source [file join [file dirname [info script]] test_inputs.tcl]
+free_scan_enable 0

@@ -18,3 +18,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "global route: $held SRAM output nets held"
+
+# Hold is repaired with margin after the tree and again in the ECO on sign-off's parasitics, where delay cells
+# are free. Here they are not, and each hold fix is a chain of buffers, so repair mends only real misses.
+set ::env(HOLD_SLACK_MARGIN) 0
+
+# the scan-enable tree is repaired here too, and its case analysis set again in post_global_route.tcl
+source [file join [file dirname [info script]] test_inputs.tcl]
+free_scan_enable 1

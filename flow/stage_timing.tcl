@@ -1,5 +1,13 @@
 source [file join [file dirname [info script]] stage_slack.tcl]
 
+# Port budgets take their reference register from the clock arrivals when the SDC is read, so each routed stage
+# reads it again on its own parasitics, as sign-off does.
+proc read_block_sdc {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(BLOCK_SDC)
+    set_propagated_clock [all_clocks]
+}
+
 # The placement record's line, with hold WNS at both corners, the delay cells and all hold cells appended.
 # Hold repair names its cells hold*, and it takes plain buffers where they serve.
 proc record_routed_stage {stage} {
