@@ -20,8 +20,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "global route: $held SRAM output nets held"
 
 # Hold is repaired with margin after the tree and again in the ECO on sign-off's parasitics, where delay cells
-# are free. Here they are not, and each hold fix is a chain of buffers, so repair mends only real misses.
-set ::env(HOLD_SLACK_MARGIN) 0
+# are free. Here they are not, and each hold fix is a chain of buffers, so repair mends only real misses. With a
+# margin of 0 the repair still pads endpoints that meet hold narrowly (434 buffers in run 13), and a margin just
+# below 0 leaves that to the ECO.
+set ::env(HOLD_SLACK_MARGIN) -0.001
 
 # the scan-enable tree is repaired here too, and its case analysis set again in post_global_route.tcl
 source [file join [file dirname [info script]] test_inputs.tcl]
