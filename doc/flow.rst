@@ -4,7 +4,7 @@ Implementation flow
 The block is implemented flat, from one synthesised netlist, by the OpenROAD-flow-scripts Makefile with the
 block's own hooks in ``flow/``. The platform is generated from the installed kit at build time, and the
 constraints in ``constraints/`` serve synthesis, layout and sign-off alike. The tools that run each step are
-listed in ``tools/README.rst``.
+listed in the tools' README (Tools).
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +114,9 @@ rules, drive, load and port budgets.
    * - fanout
      - 8
      - 8
+   * - transition
+     - 0.5 ns
+     - 0.5 ns
    * - drive and load
      - sg13g2_buf_2 at every input, 20 fF at every output
      - the same
@@ -164,7 +167,14 @@ The exceptions, and the reason for each:
   the direct reset path that ``scan_mode`` selects is idle.
 
 The flow reads the func SDC. Shift-mode hold, which needs ``scan_en`` free in the flow, is repaired after the
-clock tree.
+clock tree. Design repair after placement and at global route runs with the case analysis on ``scan_en`` lifted
+(``flow/test_inputs.tcl``), because a constant net carries no transition and its buffer tree would otherwise be
+left out of the transition limit.
+
+The transition limit of 0.5 ns keeps weak cells off long wires. On the SRAM read paths of run 9, ``sg13g2_buf_1``
+and ``sg13g2_a22oi_1`` cells drove up to 150 fF of read-data wire bundled on Metal5, where coupling raised the
+capacitance per um to 1.8 times the layer's mean. The slack of such a path follows a coupling that no estimate
+before routing knows ("Wire RC and stage margins").
 
 Synthesis
 ---------
@@ -447,7 +457,7 @@ added against ideal clocks, so that hold is repaired once, on the real tree. It 
 ``flow/post_cts.tcl`` follows the builder with these steps:
 
 #. **SRAM taps.** Each SRAM clock pin gets a ``sg13g2_buf_8`` of its own, placed just beyond the halo in front of
-   the pin. Its input is tied to the tree net whose arrival brings the pin ``SRAM_CLOCK_LEAD`` (0.5 ns) ahead of
+   the pin. Its input is tied to the tree net whose arrival brings the pin ``SRAM_CLOCK_LEAD`` (0.75 ns) ahead of
    the mean arrival at the registers on the SRAM's ports, at the slow corner. The five best candidates with room
    for one more load are tried and the closest is kept. The tap buffers are ``dont_touch``.
 #. **Clock balance.** ``clk_ctrl`` has only 85 registers and a tree of three levels, about 1.6 ns shorter than
@@ -456,9 +466,10 @@ added against ideal clocks, so that hold is repaired once, on the real tree. It 
    the larger of the two corners' differences.
 #. **Port budgets.** ``::clock_tree_built`` is set and the functional SDC (``BLOCK_SDC``) is read again, so that
    every port delay counts from the tree's mean arrival through a ``-reference_pin``.
-#. **Repair.** Setup is repaired with the delay cells barred, then hold at both corners with them free and a
-   hold margin of 0.1 ns (``HOLD_SLACK_MARGIN``), which the SRAM data and mask inputs need. Detailed placement
-   legalises the new cells.
+#. **Repair.** Setup is repaired with the delay cells barred, then hold at both corners with them free, a hold
+   margin of 0.05 ns (``HOLD_SLACK_MARGIN``) and 0.06 ns more at the SRAM inputs (``SRAM_HOLD_MARGIN``, a hold
+   uncertainty on the SRAM clock pins that is taken off again after the repair). Detailed placement legalises
+   the new cells.
 #. **Check.** ``flow/clock_check.tcl`` walks every clock net from its port and stops the flow if a net is driven
    by a cell outside the platform's clock list, reaches anything but clock cells and clock pins, or has more than
    ``CLOCK_FANOUT`` loads. The same check runs at the final report.
@@ -513,85 +524,120 @@ times. Fill cells are ``sg13g2_fill_1`` to ``fill_8`` only, because the decap ce
 Final views and ECO
 -------------------
 
-``make finish`` extracts the routed block with the kit's rules, reads the SPEF into both corners, records the
-stage and writes the clock report (``clock_6_final.txt``). KLayout streams the GDS from the final DEF with the
-SRAM's own GDS. The pins lie on the pin datatypes over drawn metal, so no copy is needed for the decks. The final
-views are copied to ``build/layout``, and ``build/synth/scppm_channel.v`` remains the synthesised netlist that
-sign-off reads.
+Every routed stage times on the parasitics that sign-off reads. ``flow/corner_parasitics.tcl`` writes the DEF,
+extracts it in OpenROAD with the kit's rules as sign-off does (``flow/extract.tcl``), and reads the SPEF at the
+slow corner with its capacitance scaled by 1.12 and at the fast corner by 0.88 (``CAP_SCALE_SLOW``,
+``CAP_SCALE_FAST``), with the resistance at nominal. The layout engine's own extraction of run 9's DEF read 4%
+more capacitance than sign-off's on average and up to 30% more on single nets, so the flow's final setup sat up to
+0.14 ns below sign-off's on the same layout. Each routed stage then reads the SDC again, so that the port budgets
+take their reference register from that stage's own clock arrivals, as sign-off does.
+
+``make finish`` records the routed stage in this way, writes the clock report (``clock_6_final.txt``) and the worst
+setup and hold slack of every endpoint (``endpoint_slack_6_report.tsv``). KLayout streams the GDS from the final DEF
+with the SRAM's own GDS. The final views, ``final.spef`` with its corner copies ``final_slow.spef`` and
+``final_fast.spef`` among them, are copied to ``build/layout``.
 
 ``make eco`` runs ``flow/eco.tcl`` on ``6_final.odb`` in the flow variant ``eco``. It reads the routed database
-and its extraction, removes the fill cells, and repairs setup (margin ``ECO_SETUP_MARGIN``) and hold (delay cells
-free) inside an incremental global route. Only new and resized cells move in detailed placement. Every net whose
-pins, cells or places changed loses its wires, and the incremental global route and detailed routing route them
-again, followed by antenna repair and fill. The database is then written as ``6_1_fill.odb`` of the variant, and
-the stock final report and GDS steps write the final views again. ``ECO_PARASITICS`` takes sign-off's SPEF files
-in place of the flow's extraction, and ``ECO_SOURCE_DIR`` starts a further round from the last one.
+with the same corner parasitics, removes the fill cells, and repairs design rules, setup (margin
+``ECO_SETUP_MARGIN``) and hold (margin ``ECO_HOLD_MARGIN``, delay cells free) inside an incremental global route.
+Only new and resized cells move in detailed placement. Every net whose pins, cells or places changed loses its
+wires, and the incremental global route and detailed routing route them again, followed by antenna repair and
+fill. The database is then written as ``6_1_fill.odb`` of the variant, and the stock final report and GDS steps
+write the final views again. ``ECO_PARASITICS`` takes sign-off's SPEF files in place of the flow's extraction, and
+``ECO_SOURCE_DIR`` starts a further round from the last one.
+
+The ECO margins cover only what the round's own rerouting changes, since the flow's slack before it is already
+sign-off's. On the same layouts the flow's final setup WNS and sign-off's differed by at most 1 ps (runs 11, 13
+and 14), and the hold WNS by at most 0.6 ps. Setup is repaired to 0.05 ns and hold to 0.02 ns. Before these
+changes the ECO kept 0.45 ns of setup and 0.1 ns of hold in hand on every endpoint, for an extraction that read
+nominal wires at both corners.
+
+Hold is repaired in two places. After the tree, on estimated wires, every endpoint gets 0.05 ns and the SRAM inputs
+0.11 ns, from what each class lost between the tree's estimate and sign-off in run 9 (up to 0.08 ns elsewhere and
+0.14 ns at the SRAM inputs, whose library hold time is 0.35 ns at the fast corner). Global route repairs only real
+misses, with a margin just below zero, because delay cells are barred there and each fix would be a chain of
+buffers. The ECO round repairs the rest on sign-off's parasitics. The SRAM clock lead of 0.75 ns gives the SRAM
+inputs 0.22 to 0.35 ns of lead at the fast corner, against 0.15 to 0.25 ns with the earlier 0.5 ns.
 
 The stage record continues through these stages. Each line after placement adds the hold WNS at the slow and fast
 corners, the delay cells and all hold cells (delay cells and the buffers that hold repair adds). Setup figures are
-those of the stage's own parasitics: estimated wires up to the tree, global routes at global routing, and
-extraction after detailed routing.
+those of the stage's own parasitics: estimated wires up to the tree, global routes at global routing (from the
+written database, in ``flow/pre_detail_route.tcl``), and sign-off's extraction after detailed routing.
 
-.. list-table:: Back end on the present RTL (ns, slow corner for setup)
+.. list-table:: Back end of run 14 (ns, slow corner for setup)
    :header-rows: 1
 
    * - Stage
      - WNS
-     - TNS
      - Hold WNS slow
      - Hold WNS fast
      - Cells
-     - Hold cells
+     - Hold cells (delay cells)
    * - clock tree
-     - +0.313
-     - 0
-     - +0.116
-     - +0.100
-     - 110,832
-     - 662
+     - +0.686
+     - +0.148
+     - +0.050
+     - 46,927
+     - 820 (383)
    * - global route
-     - +0.614
-     - 0
-     - +0.124
-     - +0.100
-     - 111,864
-     - 840
+     - +0.519
+     - +0.125
+     - +0.003
+     - 47,285
+     - 820 (383)
    * - detailed route
-     - +0.201
-     - 0
-     - -0.023
-     - +0.015
-     - 111,864
-     - 840
-   * - ECO, flow's extraction, setup margin 0.05 ns
-     - +0.192
-     - 0
-     - +0.297
-     - +0.113
-     - 112,446
-     - 1,422
-   * - second ECO, sign-off's parasitics
-     - +0.417
-     - 0
-     - +0.299
-     - +0.119
-     - 112,632
-     - 1,608
-   * - ECO, flow's extraction, setup margin 0.45 ns
-     - +0.423
-     - 0
-     - +0.297
-     - +0.115
-     - 112,446
-     - 1,422
+     - +0.468
+     - +0.112
+     - +0.017
+     - 47,285
+     - 820 (383)
+   * - ECO round
+     - +0.468
+     - +0.196
+     - +0.066
+     - 47,569
+     - 1,079 (383)
 
-The flow's extraction uses the kit's nominal wire RC at both corners, while sign-off reads the slow corner with the
-rules' maximum RC. After an ECO with a setup margin of 0.05 ns, sign-off found setup 0.215 ns short at the slow
-corner on six endpoints of the outer engines, where the flow read +0.192 ns. A second round on sign-off's
-parasitics closed them (sign-off setup +0.087 ns, hold +0.118 ns). A single round with ``ECO_SETUP_MARGIN`` at
-0.45 ns, the flow's default, also passes, by 0.002 ns.
+Sign-off read +0.469 ns of setup and +0.065 ns of hold on the same layout.
 
-.. list-table:: Clock tree after the ECO, extracted (ns, midway between early and late arrival)
+.. list-table:: Hold cells by the endpoints they serve, with area and power at the workload
+   :header-rows: 1
+
+   * - Class
+     - Run 9 cells (delay)
+     - Run 9 area (um2), power (uW)
+     - Run 14 cells (delay)
+     - Run 14 area (um2), power (uW)
+   * - scan shift paths
+     - 818 (14)
+     - 6,047, 19.9
+     - 219 (1)
+     - 1,597, 2.4
+   * - SRAM inputs
+     - 970 (461)
+     - 11,122, 169.2
+     - 695 (381)
+     - 8,009, 107.6
+   * - ports
+     - 41 (13)
+     - 392, 0.1
+     - 0 (0)
+     - 0, 0.0
+   * - other
+     - 457 (87)
+     - 4,039, 4.8
+     - 165 (1)
+     - 1,205, 1.3
+   * - total
+     - 2,286 (575)
+     - 21,600, 194.0
+     - 1,079 (383)
+     - 10,810, 111.3
+
+``scripts/hold_cells.py`` classes a hold cell by the ends of its chain: a scan-in pin or a scan port, an SRAM pin,
+a port, or anything else. Power is sign-off's per-instance figure at the workload.
+
+.. list-table:: Clock tree after the ECO of run 14, sign-off's parasitics (ns, midway between early and late arrival)
    :header-rows: 1
 
    * - Clock
@@ -601,39 +647,39 @@ parasitics closed them (sign-off setup +0.087 ns, hold +0.118 ns). A single roun
      - Skew
    * - ``clk_core``
      - slow
-     - 16,938 registers
-     - 1.960
-     - 0.302
+     - 8,641 registers
+     - 1.783
+     - 0.295
    * - ``clk_core``
      - slow
      - 10 SRAMs
-     - 1.498
-     - 0.142
+     - 1.131
+     - 0.279
    * - ``clk_core``
      - fast
-     - 16,938 registers
-     - 0.882
-     - 0.111
+     - 8,641 registers
+     - 0.764
+     - 0.190
    * - ``clk_core``
      - fast
      - 10 SRAMs
-     - 0.681
-     - 0.062
+     - 0.500
+     - 0.130
    * - ``clk_ctrl``
      - slow
      - 85 registers
-     - 2.198
+     - 1.784
      - 0.007
    * - ``clk_ctrl``
      - fast
      - 85 registers
-     - 0.930
-     - 0.002
+     - 0.759
+     - 0.008
 
-The SRAMs lead the registers on their ports by 0.44 to 0.59 ns at the slow corner and 0.19 to 0.25 ns at the
-fast one. The clock balance was made on estimated wires, and extraction reads the long ``clk_core`` tree faster,
-so ``clk_ctrl`` now arrives 0.24 ns after the ``clk_core`` registers at the slow corner and 0.05 ns after them
-at the fast one. Hold still holds between the clocks.
+The SRAMs lead the registers on their ports by 0.56 to 0.84 ns at the slow corner and 0.22 to 0.35 ns at the fast
+one. A lead of 1.0 ns (run 10b) halved the SRAM hold cells, but the taps then hung on nets near the root of the
+tree, which doubled the register skew at the fast corner (0.112 to 0.225 ns) and cost 760 hold cells on scan shift
+paths, so the lead stays at 0.75 ns.
 
 Floorplan check
 ---------------

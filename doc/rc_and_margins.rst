@@ -6,7 +6,8 @@ global routes. Those estimates use the per-layer figures in the platform's ``set
 ``platform/make_platform.tcl`` writes from ``platform/rc_fit.tcl``, a fit to OpenRCX extraction of this block.
 Where the fit has no figure for a layer or via, the kit's own figures stand, and the first line of ``setRC.tcl``
 names the source of each. Every stage from synthesis through detailed route is then held to a setup margin of its
-own, so that losses further down the flow are covered early.
+own, so that losses further down the flow are covered early. From detailed routing on, the flow times on the
+parasitics that sign-off reads ("Implementation flow", Final views and ECO).
 
 Wire RC fit
 -----------
@@ -18,14 +19,18 @@ via count on each layer, and the extracted capacitance (ground and coupling) of 
 layer. ``scripts/fit_rc.py`` then fits:
 
 * capacitance per um for each layer, as the least-squares slope of each net's capacitance on that layer against its
-  length there, weighted by the inverse of that length, which is the ratio of the layer's sums;
+  length there, weighted by the inverse of that length, which is the ratio of the layer's sums, over signal and
+  clock nets, because the estimate on global routes takes the layer figures for every net;
 * resistance per um for each layer and per cut for each via, by least squares of each net's total extracted
-  resistance against its lengths and via counts.
+  resistance against its lengths and via counts;
+* one resistance and capacitance per um for clock nets, over all their layers, for the estimate from placement
+  that the tree builder uses (``set_wire_rc -clock``). Clock nets are routed with wider spacing and read 15 to 30%
+  less capacitance per um than signal nets on every layer.
 
 A least-squares fit of the nets' total capacitance alone put Metal3 8% high and Metal4 5% low, because most nets
 use both, so capacitance is fitted layer by layer.
-The committed fit comes from the routed block of commit ``3176b88`` after its ECO round (``layout/final.def``,
-48,920 routed nets). The flow files of that run are unchanged up to ``07dbdfb``.
+The committed fit comes from the routed block of run 9 (commit ``9d881e0``, ``layout/final.def``, 48,509 routed
+nets, taken with ``--table`` from the correlation's net table of that run).
 
 .. list-table:: Fitted figures against the kit's
    :header-rows: 1
@@ -37,34 +42,40 @@ The committed fit comes from the routed block of commit ``3176b88`` after its EC
      - Capacitance, fit (fF/um)
      - Capacitance, kit (fF/um)
    * - Metal2
-     - 684,778
+     - 709,726
      - 0.439
      - 2.535
-     - 0.134
+     - 0.135
      - 0.169
    * - Metal3
-     - 928,567
-     - 0.443
+     - 966,459
+     - 0.441
      - 1.543
-     - 0.155
+     - 0.151
      - 0.183
    * - Metal4
-     - 502,867
-     - 0.432
+     - 479,159
+     - 0.434
      - 0.631
-     - 0.134
+     - 0.135
      - 0.166
    * - Metal5
-     - 619,776
+     - 567,864
      - 0.441
      - 0.684
-     - 0.147
+     - 0.144
      - 0.086
+   * - clock nets, all layers
+     - 228,802
+     - 0.438
+     - the layers' own
+     - 0.118
+     - the layers' own
 
-Via1 to Via4 fit at 20.0 to 20.1 ohm a cut, against the kit's 2 ohm, and match the technology LEF's 20 ohm.
+Via1 to Via4 fit at 20.1 ohm a cut, against the kit's 2 ohm, and match the technology LEF's 20 ohm.
 No signal wire runs on Metal1 and no signal via reaches TopVia1, so those keep the kit's figures.
-On a single net over 50 um the fitted capacitance is off by 20% rms, because coupling varies with the neighbours,
-and the resistance by 2.4 ohm rms.
+On a single net over 50 um the fitted capacitance is off by 19% rms, because coupling varies with the neighbours,
+and the resistance by 2.3 ohm rms.
 
 RC correlation
 --------------
@@ -82,165 +93,227 @@ cannot run:
   must be within 0.261 ns (3% of the 8.695 ns period).
 
 The global-route estimate is the one compared because it is the last estimate that the flow relies on before
-detailed routing. The global-route stage repairs timing on it, and its stage margin is measured on it. The check
-also requires the worst slack of that estimate to equal the flow's own record for ``5_1_grt`` in
-``stage_slack.txt``, so that a change of database, wire RC or estimator is seen. Extraction runs in OpenROAD with
-OpenRCX on the DEF, and the estimate runs in the layout engine (``tools/rc.mk``, ``tools/rc_estimate.tcl``), because
-OpenROAD cannot read that database. The SDC is read after the parasitics on both sides, as at sign-off, because
-the port budgets take their reference pins from the clock arrivals. The flow's own ``5_1_grt.sdc`` gives the same
-figures.
+detailed routing. The check also requires the worst slack of that estimate to equal the flow's own record for
+``5_1_grt`` within 1.5 ps, so that a change of database, wire RC or estimator is seen. The flow takes that record
+from the written database at the start of detailed routing, because repair at global route leaves the routes in
+memory a little apart from the stored ones (3 ps of WNS on run 11). Extraction runs in OpenROAD with OpenRCX on the
+DEF, and the estimate in the layout engine (``tools/rc.mk``, ``tools/rc_estimate.tcl``), because OpenROAD cannot
+read that database. The SDC is read after the parasitics on both sides, as at sign-off.
 
-An earlier form of the check routed the block globally again in OpenROAD and estimated from those routes.
-It read 0.16 ns pessimistic on average, and 60 of the 200 paths missed, while the flow's own estimate read
-+0.592 ns against +0.526 ns after detailed routing.
+``make rc-path-breakdown`` then times the ten paths at each end of the comparison stage by stage in both databases
+(``scripts/rc_path_breakdown.py``, ``scripts/rc_paths_extracted.tcl``, ``tools/rc_paths_estimated.tcl``). For each
+path it gives the difference of the launch and capture clocks, of the SRAM's clock-to-output delay and of the data
+cells, and for the three stages that differ most the edge, load, slew and delay on both sides, with the net's
+global-route and detailed length by layer.
 
-.. list-table:: Correlation on run 7 (commit ``bb93537``), fitted figures
+Cause of the earlier misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 9 left one path outside the bound, the codeword buffer read from ``u_cw_buffer.u_cb0.u_macro/A_DOUT[10]`` into
+``u_cw_buffer.g_half[0].lower_symbol[10]`` (0.923 ns estimated, 0.661 ns extracted). Its breakdown:
+
+.. list-table:: Run 9's failing path, estimated against extracted (slow corner)
+   :header-rows: 1
+
+   * - Part
+     - Estimated
+     - Extracted
+     - Slack effect (ns)
+   * - launch clock to ``A_CLK``, capture clock
+     - later on both
+     - 0.099 and 0.127 ns earlier
+     - -0.028
+   * - ``A_DOUT[10]`` clock-to-output, 6.7 and 6.8 fF (the pin drives a ``sg13g2_buf_1`` 42 um away)
+     - 6.769 ns, rising
+     - 6.649 ns, falling
+     - +0.120
+   * - ``_46491_`` (``sg13g2_a22oi_1``) on net ``_18291_``, 43 um Metal3 and 202 um Metal5 of global route, 62 um
+       Metal3 and 161 um Metal5 of wire
+     - 44.2 fF, slew 0.451 ns, 0.508 ns, falling
+     - 58.8 fF, slew 0.793 ns, 0.743 ns, rising
+     - -0.235
+   * - ``_46494_`` (``sg13g2_nand2_1``), driven by that slew
+     - 0.167 ns
+     - 0.231 ns
+     - -0.064
+   * - other stages and the setup time
+     -
+     -
+     - -0.055
+
+The SRAM's output was not the cause: each ``A_DOUT`` pin drove 5 to 9 fF on both sides. The 262 ps came from weak
+cells on long read-data nets. The 161 um of Metal5 on ``_18291_`` extracted at 0.264 fF/um against the fitted
+0.144 fF/um, because the read-data bits of the codeword buffer run there as a bundle at minimum spacing, and an
+``a22oi_1`` rising through 59 fF moves by about 16 ps for each fF. Of the ten paths at each end, eighteen were SRAM
+reads of this kind, with a ``sg13g2_buf_1`` or ``a22oi_1`` driving 30 to 150 fF, in both directions, and the clock
+parts took back or added no more than 0.03 ns on any of them. The global-route estimate also counted clock nets at
+the signal figures, which the capture and launch clocks cancel on these paths.
+
+The fix is in the layout: the SDC's transition limit of 0.5 ns, which design repair meets with 20% margin, so that
+no weak cell drives such a net ("Implementation flow", Constraints). The fit was taken again on run 9 with the clock nets'
+own figures for the tree builder's estimate.
+
+.. list-table:: Correlation before and after
    :header-rows: 1
 
    * - Item
-     - Result
-   * - Metal2 capacitance, estimated over extracted
-     - 0.995
-   * - Metal3
-     - 1.049
-   * - Metal4
-     - 0.984
-   * - Metal5
-     - 1.032
-   * - Estimate WNS (flow's record at global route)
-     - +0.592 ns (+0.592 ns)
-   * - Extracted WNS of the 200 paths
-     - +0.623 ns
-   * - Slack, estimated minus extracted, mean
-     - -0.004 ns
-   * - Slack difference, range
-     - -0.272 to +0.252 ns
-   * - Paths outside 0.261 ns
-     - 2 of 200
+     - Run 9 (``9d881e0``)
+     - Run 14 (``d6b511a`` layout)
+   * - Metal2, Metal3, Metal4, Metal5 capacitance, estimated over extracted
+     - 0.990, 1.044, 0.987, 1.025
+     - 1.002, 1.048, 0.994, 1.003
+   * - estimate WNS (flow's record at global route)
+     - +0.609 ns (+0.609 ns)
+     - +0.519 ns (+0.519 ns)
+   * - extracted WNS of the 200 paths, path 200
+     - +0.456 ns, n/a
+     - +0.595 ns, +1.363 ns
+   * - slack, estimated minus extracted, mean
+     - -0.002 ns
+     - -0.033 ns
+   * - slack difference, range
+     - -0.236 to +0.262 ns
+     - -0.181 to +0.159 ns
+   * - paths outside 0.261 ns
+     - 1 of 200
+     - 0 of 200
 
-The capacitance check passes and the slack check fails on two paths, both from
-``u_decoder.g_engine[0].u_outer.parity_q`` (to ``total[97]``, -0.272 ns, and ``total[54]``, -0.266 ns).
-The next two paths are 5 and 6 ps inside the limit. The cells of both routes to ``total[97]`` have the same masters in both
-databases, and no ECO cell lies on them. The estimate takes a different worst route between the same points
-than extraction does, through ``remap9554`` (a ``sg13g2_nand4_1``). On that route the extracted slack is +1.172 ns
-against +0.806 ns estimated. Its 29 nets have 3,211 um of global route against 2,699 um of detailed wire (19% more),
-almost all on Metal2 and Metal3. The short nets are counted at one or two 14.4 um gcells where the detailed wire is
-5 to 15 um, and the longer ones take detours (``net4411`` 310 um against 250 um, ``net8389`` 187 um against
-145 um, ``net8498`` 130 um against 90 um). The clock tree adds 0.10 ns of estimated launch latency, of which the
-capture side takes back 0.08 ns.
+On run 14 the ten paths at the pessimistic end are mostly codeword buffer reads and the inner engine's
+``start_best`` registers, each with several stages 10 to 80 ps slower in the estimate, where the global routes
+are longer than the wires. The ten at the optimistic end are reads of the deinterleaver and codeword SRAMs.
+No path is nearer than 80 ps to the bound, so the result does not hang on a single path.
 
 The check was seen to fail on a bad input, a ``setRC.tcl`` with every layer's capacitance doubled (ratios 1.97 to
-2.10, estimate WNS -2.901 ns against the recorded +0.592 ns, 189 paths outside), and the estimate step was seen
-to exit 1 on a missing database. The run takes one minute on four threads.
-
-Note that the capacitance check on the layout that the fit came from shows only that the fit is applied as
-intended. On later layouts it is a real check.
+2.10, 189 paths outside), and on run 10, whose layer fit had left the clock nets out (Metal3 1.059), and the
+estimate step was seen to exit 1 on a missing database. The run takes one minute on four threads.
 
 Stage margins
 -------------
 
-``flow/stage_margins.txt`` gives each stage the setup WNS it must reach, at the slow corner, for detailed route to
-land at or above 0 ns. Each margin is the largest loss of WNS from that stage to detailed route over the two
-routed runs, rounded up to 10 ps, and ``scripts/check_stage_margins.py --derive`` writes the file from the runs'
-stage records. The stage figures are those of ``build/layout/stage_slack.txt`` (placement estimates through
-the clock tree, global-route estimates at global route, the flow's extraction at detailed route) and the
-synthesis estimate in ``build/synth/wns.rpt``.
-Floorplan and global placement have no margin. Their WNS (-359 and -633 ns) is set by the reset, clock-gate
-enable and ``scan_en`` nets, which have no buffer tree until design repair, so the first stage held to a margin
-after synthesis is design repair.
+``flow/stage_margins.txt`` gives each stage the setup WNS it must reach, at the slow corner, for sign-off to land
+at or above 0 ns. Each margin is the largest loss of WNS from that stage to sign-off's setup WNS over the routed
+runs with the fitted RC, rounded up to 10 ps, and ``scripts/check_stage_margins.py --derive`` writes the file from
+the runs' stage records and sign-off reports. The stage figures are those of ``build/layout/stage_slack.txt``
+(placement estimates through the clock tree, global-route estimates at global route, sign-off's parasitics from
+detailed route on) and the synthesis estimate in ``build/synth/wns.rpt``. Floorplan and global placement have no
+margin. Their WNS (-359 and -530 ns) is set by the reset, clock-gate enable and ``scan_en`` nets, which have no
+buffer tree until design repair.
 
-.. list-table:: Setup WNS by stage and the derived margins (ns)
+Runs 6 to 9 were made before the routed stages moved to sign-off's parasitics, so they count for the stages up to
+global route only::
+
+    python3 scripts/check_stage_margins.py --derive RUN:STAGE_SLACK:SYNTH_WNS:SIGNOFF_REPORT[:LAST_STAGE] ...
+
+.. list-table:: Loss to sign-off's setup WNS by run, and the margins (ns)
    :header-rows: 1
 
    * - Stage
-     - ``d01c216``
-     - ``3176b88``
-     - Worst loss to detailed route
+     - 6
+     - 7, 8
+     - 9
+     - 10
+     - 10b
+     - 11
+     - 12
+     - 13
+     - 14
      - Margin
    * - synthesis
-     - -1.883
-     - -1.883
-     - -2.132
-     - -2.13
-   * - design repair (``3_4_place_resized``)
-     - -2.152
-     - -2.152
-     - -2.401
-     - -2.40
-   * - detailed placement (``3_5_place_dp``)
-     - -2.229
-     - -2.243
-     - -2.492
-     - -2.49
-   * - placement repair (``3_6_place_repair_timing``)
-     - +0.148
-     - +0.104
-     - -0.145
-     - -0.14
-   * - clock tree (``4_1_cts``)
-     - +0.122
-     - +0.388
-     - +0.139
-     - +0.14
-   * - global route (``5_1_grt``)
-     - +0.747
-     - +0.484
-     - +0.306
-     - +0.31
-   * - detailed route (``5_2_route``)
-     - +0.441
-     - +0.249
-     - 0
-     - 0.00
-
-A negative margin allows the stage to be that far short, because the later repairs gained that much in both runs.
-The detailed-route margin is 0 ns at the flow's nominal extraction. The further loss to sign-off, which takes
-the slow corner at maximum RC, is covered by the ECO round's own margin (``ECO_SETUP_MARGIN``), not by this one.
-``make stage-margins`` passes on ``3176b88`` with at least 0.17 ns to spare at every stage. Run ``d01c216`` misses
-the clock-tree margin by 18 ps, which shows that the margins take the worse of the two runs at every stage.
-The check was also seen to fail on a stage record with an unreadable line and on a missing synthesis report.
-
-The margins above were measured with the kit's wire figures, and the estimator changed when ``setRC.tcl`` took the
-fit, so ``flow/stage_margins.txt`` now holds margins derived again from the first run with the fitted figures
-(run 6 in ``runs/``, commit ``f8bc640``)::
-
-    python3 scripts/check_stage_margins.py --derive f8bc640:build/layout/stage_slack.txt:build/synth/wns.rpt
-
-.. list-table:: Setup WNS of run 6 and the margins now in force (ns)
-   :header-rows: 1
-
-   * - Stage
-     - Run 6
-     - Margin
-   * - synthesis
-     - -1.821
-     - -2.16
+     - -2.175
+     - -2.294
+     - -2.277
+     - -2.084
+     - -2.296
+     - -2.317
+     - -2.256
+     - -2.275
+     - -2.258
+     - -2.08
    * - design repair
-     - -2.169
-     - -2.51
+     - -2.523
+     - -2.642
+     - -2.625
+     - -0.517
+     - -0.730
+     - -0.718
+     - -0.658
+     - -0.677
+     - -0.659
+     - -0.51
    * - detailed placement
-     - -1.982
-     - -2.32
+     - -2.336
+     - -2.453
+     - -2.436
+     - -0.347
+     - -0.560
+     - -0.620
+     - -0.560
+     - -0.579
+     - -0.561
+     - -0.34
    * - placement repair
-     - +0.420
-     - +0.08
+     - +0.066
+     - -0.193
+     - -0.176
+     - +0.132
+     - -0.081
+     - -0.083
+     - -0.023
+     - -0.042
+     - -0.024
+     - +0.14
    * - clock tree
-     - +0.390
-     - +0.05
+     - +0.036
+     - +0.100
+     - +0.117
+     - +0.085
+     - -0.046
+     - +0.177
+     - +0.218
+     - +0.199
+     - +0.217
+     - +0.22
    * - global route
-     - +0.142
-     - -0.20
+     - -0.212
+     - +0.119
+     - +0.153
+     - +0.064
+     - +0.144
+     - +0.153
+     - +0.055
+     - +0.032
+     - +0.050
+     - +0.16
    * - detailed route
-     - +0.346
-     - 0.00
+     -
+     -
+     -
+     - -0.012
+     - +0.054
+     - -0.001
+     - -0.001
+     - -0.000
+     - -0.001
+     - +0.06
+   * - ECO round
+     -
+     -
+     -
+     - -0.012
+     - +0.054
+     - -0.001
+     - -0.001
+     - -0.000
+     - -0.001
+     - +0.06
 
-With the fitted figures the global-route estimate reads pessimistic (the global routes are longer than the detailed
-wire), so detailed route gained 0.20 ns over it and the global-route margin is negative.
-These margins rest on one run; each later run with the same figures should be added to the derivation.
+A negative margin allows the stage to be that far short, because the later repairs gained at least that much in
+every run. Since the transition limit, design repair gives up 1.8 ns less than before (-0.19 against -2.17 ns WNS),
+so its margin rose from -2.51 to -0.51 ns. Detailed route and the ECO lose nothing to sign-off now except on run
+10b, whose port budgets kept the reference registers chosen at the tree (+0.054 ns), before each routed stage read
+the SDC again. Sign-off figures of runs 10 to 14 come from runs of the sign-off command on each layout's own
+folders, limited to its layout and timing checks.
 
-A third attempt lowered the global-route capacity cut on Metal2 and Metal3 from 0.35 to 0.25, since the missing
-paths' global routes had detoured on those layers (run 9 in ``runs/``, commit ``9d881e0``).
-The outer engine's paths then agree, and 1 of the 200 paths stays outside the bound, a codeword buffer read whose
-estimate reads 0.262 ns optimistic against the 0.261 ns allowed; capacitance stays within 5% on every layer
-(Metal2 0.990, Metal3 1.044, Metal4 0.987, Metal5 1.025).
-
+``make stage-margins`` passes on run 14 with at least 0.25 ns to spare at every stage. The check was seen to fail
+on a margin file that asks more of the clock tree than run 14 reached, on a stage record with an unreadable line,
+on a missing synthesis report and, in ``--derive``, on a sign-off report without a setup figure.

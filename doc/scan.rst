@@ -150,7 +150,7 @@ Checks
        reset; it passes only if the check fails
 
 ``SCAN_NETLIST=FILE`` runs the shift check on another netlist of the same layout, such as the routed one. The
-simulator and the layout tool are named in ``tools/scan.mk``, and ``tools/README.rst`` lists them.
+simulator and the layout tool are named in ``tools/scan.mk``, and the tools' README (Tools) lists them.
 
 Shift simulation
 ~~~~~~~~~~~~~~~~

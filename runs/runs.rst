@@ -94,3 +94,69 @@ Runs
      - none at global route
      - 0
      - 920,686
+   * - 10 (sign-off parasitics)
+     - working tree after ae759cc
+     - GDS; electrical fails on the scan_en tree
+     - sign-off +0.295
+     - 0
+     - sign-off +0.053
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 10b (SRAM clock lead 1.0 ns)
+     - working tree after ae759cc
+     - GDS, from run 10's placement
+     - sign-off +0.508
+     - 0
+     - sign-off +0.054
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 11 (scan_en repaired)
+     - working tree after 7521525
+     - GDS; layout and timing checks pass
+     - sign-off +0.528
+     - 0
+     - sign-off +0.067
+     - not recorded
+     - 0
+     - not recorded
+   * - 12 (SRAM clock lead 0.75 ns)
+     - working tree after 7521525
+     - GDS, from run 11's placement
+     - sign-off +0.468
+     - 0
+     - sign-off +0.067
+     - not recorded
+     - 0
+     - not recorded
+   * - 13 (global-route hold margin 0)
+     - working tree after c848220
+     - GDS, from run 11's placement
+     - sign-off +0.487
+     - 0
+     - sign-off +0.066
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 14 (global-route hold margin below 0)
+     - ef8c69b
+     - GDS; layout and timing checks pass, extra DRC rules clean
+     - +0.468 (sign-off +0.469)
+     - 0
+     - +0.066 (sign-off +0.065)
+     - none at global route
+     - 0
+     - 928,793
+   * - 15 (make signoff, clean checkout)
+     - d6b511a
+     - GDS; SIGNOFF PASS and every project check
+     - +0.468 (sign-off +0.469)
+     - 0
+     - +0.066 (sign-off +0.065)
+     - none at global route
+     - 0
+     - 928,793
+
+Runs 10 to 15 are recorded in "Runs 10 to 15: sign-off's parasitics in the flow"; for runs 10 to 13 only the sign-off command's
+slack figures were kept, and their overflow, DRC and cell area were not recorded.

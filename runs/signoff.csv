@@ -1,17 +1,17 @@
 name,figure,value
 scppm_channel,bench_decode_cycles,91458
 scppm_channel,bench_engines,1
-scppm_channel,cell_area_um2,928184
+scppm_channel,cell_area_um2,928793
 scppm_channel,core_area_um2,4.15274e+06
 scppm_channel,decode_cycles_two_engines,45729
 scppm_channel,die_area_um2,4.24214e+06
 scppm_channel,excepted_endpoints,10
 scppm_channel,exceptions,10
-scppm_channel,hold_slack_ns,0.108027
+scppm_channel,hold_slack_ns,0.065458
 scppm_channel,max_delays_ns,26.085
 scppm_channel,period_ns,8.695
-scppm_channel,power_mw,45.1155
-scppm_channel,setup_slack_ns,0.460312
-scppm_channel,synth_cells,37086
+scppm_channel,power_mw,45.3403
+scppm_channel,setup_slack_ns,0.469441
+scppm_channel,synth_cells,37143
 scppm_channel,timed_endpoints,46751
-scppm_channel,wire_length_um,2.75616e+06
+scppm_channel,wire_length_um,2.75263e+06
