@@ -76,7 +76,8 @@
       "+test=stall +seed=6",
       "+test=iterations15 +seed=7",
       "+test=weak_channel +seed=8",
-      "+test=late_seat +seed=9"
+      "+test=late_seat +seed=9",
+      "+test=marker_pairs +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

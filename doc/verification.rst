@@ -51,8 +51,8 @@ Tags are made from the symbols as follows.
      - at most one per slot, with probability p_signal in the pulse slot and p_background in every other slot,
        guard slots included
    * - probabilities
-     - p_signal 0.9 and p_background 0.0005, with p_signal raised to 0.95 in ``crc_errors`` and ``lock_loss``,
-       which count markers exactly, p_background raised to 0.002 in ``weak_channel`` and set to 0 in
+     - p_signal 0.9 and p_background 0.0005, with p_signal raised to 0.95 in ``crc_errors``, ``lock_loss`` and
+       ``marker_pairs``, which count markers exactly, p_background raised to 0.002 in ``weak_channel`` and set to 0 in
        ``late_seat``
    * - detection time
      - signal at the slot centre with a normal spread of 0.05 slot, background uniform inside the slot, both
@@ -155,9 +155,11 @@ Runs
      - R3, interface resets
    * - lock_loss
      - ``+test=lock_loss +seed=4``
-     - A 50 us fade (5,750 cycles) is centred on the marker of codeword 13 at the default flywheel limit. The
-       tracker reports flywheel with MARKERS_MISSED 1 and relocks at the next marker, and codeword 12 decodes
-       exactly. At a flywheel limit of 1 the signal is then lost over the marker of codeword 16. The tracker searches
+     - A 50 us fade (5,750 cycles) is centred on the marker of codeword 13 at the default flywheel limit. A
+       flywheel limit of 1 is written at the centre of the fade, after that period has begun, so the miss still
+       counts against the default. The tracker reports flywheel with MARKERS_MISSED 1 and relocks at the next
+       marker, and codeword 12 decodes exactly. At the limit of 1 the signal is then lost over the marker of
+       codeword 16. The tracker searches
        (LOCK_LOSSES 1, MARKERS_MISSED 2) and relocks at the next marker, at least one placeholder is sent, sequence
        numbers and codeword order hold throughout, and codeword 17 decodes exactly.
      - R7, lock loss
@@ -196,6 +198,13 @@ Runs
        RESTART, the time base is seated by a tag 32 cycles late and the next tag is on time. The first marker,
        200 symbols later, must be found (STATUS locked, MARKERS_FOUND 1, MARKERS_MISSED 0).
      - time base jump, binner of tag 1
+   * - marker_pairs
+     - ``+test=marker_pairs +seed=10``
+     - Full rate, with the stream placed so that the last slot of every marker ends 7,326 tag units into its
+       ``clk_core`` cycle, in the same cycle as the slot before it. The tags stop 1,000 cycles after the marker of
+       codeword 14, and the tracker must be locked with MARKERS_FOUND equal to the three markers sent and
+       MARKERS_MISSED 0.
+     - marker found in the second slot of a cycle
 
 The sign-off command adds ``+period_ns=8.695`` to each run.
 Frames are sunk with ``frm_tready`` always high except in ``resets``, where it is high in 80% of cycles at random,
@@ -281,6 +290,12 @@ Weak channel
   lets a lane 3 write reach lane 2 doubles that.
   The marker threshold is lowered so that the run judges the decoder and not the tracker.
 
+Marker pairs
+  At full rate a codeword period is exactly 60,000 cycles, so every marker ends at the same place in its cycle.
+  A full-rate slot is 6,460.57 tag units, so a slot that ends 6,460.57 to 8,191 units into a cycle shares that
+  cycle with the slot before it, and the tracker takes both in one cycle.
+  The run places the marker end at 7,326 units, in the middle of that range.
+
 Late seat
   A tag 32 cycles late seats ``now`` 32 cycles behind the tagger, and the next tag, on time, pulls it forward by
   exactly 32 cycles, which the NCO must add to its slack.
@@ -358,16 +373,93 @@ with the change written by hand into a copy of the RTL outside the repository, a
    * - bit 5 of ``jump`` stuck at 0 (``tag_input.sv``)
      - late_seat (``tracker state 0 after the first marker, expected locked``)
 
-The following survivors change nothing that the ports can show.
+The last full sign-off run, with nine runs, left seven survivors: three of the 30 mutants drawn over all modules
+and four of the 20 drawn in control logic.
+Two of them are now caught by the bench and two are proved to change no output.
+The other three remain survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - ``settings_load`` inverted as the condition of the ``flywheel_limit`` register (``slot_tracker.sv``)
+     - caught by lock_loss (``tracker state 0 after a faded marker, expected flywheel``), because the limit of 1
+       written during the faded marker acts at once
+   * - bit 5 of the slot place inverted in the marker end condition of ``found_event`` (``slot_framer.sv``)
+     - caught by marker_pairs (``MARKERS_FOUND: register 0x2c reads 0x00000001, expected 0x00000003``), because
+       a marker that ends in the second slot of a cycle is not counted
+   * - ``u_count_tags.u_gate.enable`` stuck at 1 (``tracker_counter.sv``)
+     - proved equivalent at the ports of ``tracker_counter``
+   * - ``g_half[1].port_write`` never reset (``cw_buffer.sv``)
+     - proved equivalent at the ports of ``cw_buffer``
+   * - ``read_symbol`` never reset (``decoder.sv``)
+     - survivor, the proof is inconclusive
+   * - ``write_seen`` never reset (``core_regs.sv``)
+     - survivor, the proof is inconclusive
+   * - bit 0 of the first operand stuck at 0 in ``x - y`` of ``metric_max`` (``siso_outer.sv``)
+     - survivor, the proof is inconclusive
+
+Both catches were made on the sign-off command's mutated netlist, and the lock_loss catch also with the change
+written by hand into a copy of the RTL outside the repository.
+Both runs pass on the RTL and on the mutated netlist with no mutant on.
+
+Proofs
+^^^^^^
+
+``make mutant-proofs`` runs the proofs listed in ``tests/equivalence/mutants/proofs.json`` and fails unless
+every one is proved.
+For each proof, ``tests/equivalence/mutants/mutate.py`` copies the RTL file into the build folder and makes the
+listed change there, and every change must match the text exactly once.
+Synthesis builds the original module with its registers kept by name.
+The equivalence checker then makes two comparisons, each from a reset followed by free inputs:
+
+* the mutated RTL against that netlist, for any power-up of either, and
+* the original RTL against the same netlist.
+
+A proof passes only when both comparisons are proved, and an inconclusive or timed-out comparison fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Module compared
+     - Reset
+     - Result
+   * - count_tags_gate
+     - ``tracker_counter``
+     - ``rst_n`` low for one cycle
+     - proved, under a second
+   * - port_write_reset
+     - ``cw_buffer``, with its macros replaced as in ``sram_idle.sv``
+     - ``rst_n`` low for one cycle
+     - proved, about a second
+
+``sram_idle.sv`` stands in for the SRAM macro.
+It passes the write, address, data and mask pins to a black box only while A_MEN is high, and 0 otherwise,
+because the kit's behavioural model neither reads nor writes while A_MEN is low and holds A_DOUT.
+The box pins are compared, and A_DOUT is an input common to both designs.
+
+``make mutant-proofs-bad`` runs two wrong changes of ``tracker_counter`` from ``bad_proofs.json`` (the upper
+bit of the increment lost, and ``count`` never reset), so it must fail.
+It failed, with both mutated modules found not equivalent.
+
+Survivors
+^^^^^^^^^
+
+``make mutant-proofs-open`` runs the attempts in ``open_proofs.json``.
+None of them is proved, so the target fails.
+The arguments below are reasoning, not proof, and the three mutants stay survivors.
 
 ``read_symbol`` never reset (``decoder.sv``)
   The register is loaded with 8 in cycle 1 of every inner pass, in the same cycle that sets ``read_active``, and
   is used only while ``read_active`` is set, so its value before the first pass is never read.
-
-Bit 0 of the first operand stuck at 0 in ``x - y`` of ``metric_max`` (``siso_outer.sv``)
-  Only the sign of the 14-bit difference is used.
-  Clearing bit 0 of an odd x changes that sign only when x - y is 0, where both choices give the same value, or
-  8,192, where the modulo comparison that the design relies on would already be wrong.
+  The attempt compares ``decoder_buffer.sv``, the decoder with the codeword buffer that ``cbr_index`` drives,
+  wired as in the top, with the SRAMs as in ``sram_idle.sv`` and ``test_en`` held at 0.
+  The original RTL is proved against its netlist.
+  For the mutant the checker finds no relation between the registers, because the two ``read_symbol`` registers
+  agree only while ``read_active`` is set, and it ends inconclusive when its search has used its share of the
+  900 s budget (after 638 s).
 
 ``write_seen`` never reset (``core_regs.sv``)
   The flag is loaded from ``reg_wr_valid`` on every ``clk_core`` edge, so the mutant can differ only on the first
@@ -377,21 +469,35 @@ Bit 0 of the first operand stuck at 0 in ``x - y`` of ``metric_max`` (``siso_out
   ``reg_wr_valid`` one cycle after the reset has ended.
   A write accepted before the request is over before the core leaves a reset of the minimum length.
   With ``scan_mode`` high the two would have to meet within a reset shorter than the minimum.
+  The attempt compares ``register_port.sv``, which holds the reset synchronizers, ``axil_regs`` and
+  ``core_regs`` wired as in the top, with ``clk_ctrl`` made from every second ``clk_core`` edge by a clock gate
+  and a phase register that has no reset, and with ``scan_en`` and ``scan_mode`` held at 0.
+  When a clock edge may act as the clear that it releases ends, the checker reports a difference, which a
+  four-state simulation of its inputs does not show.
+  A case that gives such a difference is a core reset one cycle long, with ``axil_awready`` raised on the
+  ``clk_ctrl`` edge before the request and the write accepted on the next one, so that ``reg_wr_valid`` rises
+  one edge before ``core_rst_n`` is released.
+  If that edge acts, the design drops the write and the mutant applies it.
+  The case needs a reset shorter than the minimum and an edge that acts as the reset is released, which the
+  removal check of timing rules out.
+  With the releasing edge taken as still in reset (``reset_release`` in ``open_proofs.json``), the checker finds no
+  difference but no relation between the registers either, and ends inconclusive after 748 s of search.
 
-``u_count_tags.u_gate.enable`` stuck at 1 (``tracker_counter.sv``)
-  With the clock gate always open the counter loads its own value plus an increment of zero, which it already
-  holds.
+Bit 0 of the first operand stuck at 0 in ``x - y`` of ``metric_max`` (``siso_outer.sv``)
+  The sign-off command names the mutated cell only as one subtraction in the logic of ``u_beta_start.data``, and
+  the attempt mutates the comparison for state 3 of the beta recursion as one such case.
+  Only the sign of the 14-bit difference is used.
+  Clearing bit 0 of an odd x changes that sign only when x - y is 0, where both choices give the same value, or
+  8,192, where the modulo comparison that the design relies on would already be wrong.
+  The beta metrics start from 0, from the acquisition or from the terminating values, and their spread stays far
+  below 8,192, but a proof needs that bound on the spread as an invariant, which the checker does not find.
+  The attempt compares ``decoder_buffer.sv`` as for ``read_symbol``.
+  The original RTL is proved against its netlist, and the mutant ends inconclusive after 752 s of search, with no
+  relation between the registers found.
 
-``g_half[1].port_write`` never reset (``cw_buffer.sv``)
-  The macros of a half are enabled only by ``port_enable``, which is reset, and ``port_enable`` is set only on an
-  edge at which the gated port clock also loads ``port_write``.
-  The start value of ``port_write`` therefore reaches the macro pins only while they are idle.
-
-With all nine runs the check catches 27 of the 30 mutants drawn over all modules and 16 of the 20 drawn in
-control logic.
-Two further survivors in control logic have no test yet: an inverted bit of the slot place in the marker end
-condition of ``found_event`` (``slot_framer.sv``), and the inverted ``settings_load`` condition of the
-``flywheel_limit`` register (``slot_tracker.sv``).
+With the ten runs the check catches 27 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control
+logic (``signoff run signoff/scppm_channel.toml --only bench,mutants``).
+The sign-off command does not read the proofs above, so it still lists the two proved mutants as survivors.
 
 Status
 ------
@@ -406,7 +512,7 @@ The runs were last made on the RTL with one decoder engine, in Verilator in the 
      - Verilator CPU time in the sign-off command
    * - workload
      - pass, ``decode_cycles`` 91,458, ``engines`` 1
-     - 5.9 s
+     - 5.5 s
    * - registers
      - pass
      - 0.0 s
@@ -415,21 +521,24 @@ The runs were last made on the RTL with one decoder engine, in Verilator in the 
      - 3.2 s
    * - lock_loss
      - pass
-     - 4.0 s
+     - 3.7 s
    * - crc_errors
      - pass, busy in STATUS 91,464 cycles against DECODE_LAST 91,458
-     - 5.1 s
+     - 4.8 s
    * - stall
      - pass, mean RATE 0.1 ppm from the sent slot width
-     - 3.5 s
+     - 3.4 s
    * - iterations15
      - pass, DECODE_LAST 60,972 at 15 and at 6 iterations, 30,486 at 2
-     - 3.2 s
+     - 3.0 s
    * - weak_channel
      - pass
-     - 3.0 s
+     - 2.8 s
    * - late_seat
      - pass
      - 0.0 s
+   * - marker_pairs
+     - pass, weakest marker 20 of 24 pulses
+     - 0.9 s
 
-Together the nine runs take 28.0 s of CPU time, of the 40 s allowed.
+Together the ten runs take 27.4 s of CPU time, of the 40 s allowed.
