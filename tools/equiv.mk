@@ -22,3 +22,19 @@ equivalence-synth: $(SYNTH_DIR)/scppm_channel.v
 # the same check with the inputs of one gate swapped in a copy of the netlist, which must fail
 equivalence-swap: $(EQUIV_NETLIST)
 	$(EQUIV_RUN) --swap sg13g2_nor2b_1 A B_N $(EQUIV_DIR)/swap $(EQUIV_NETLIST) $(EQUIV_INPUTS)
+
+# survivors of the mutant check proved to change no output; the open table holds attempts that end undecided,
+# and the bad table holds wrong mutations, so those two targets must fail
+MUTANT_PROOFS = tests/equivalence/mutants
+MUTANT_PROOFS_RUN = SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) bash tools/mutant_proofs.sh
+
+.PHONY: mutant-proofs mutant-proofs-open mutant-proofs-bad
+
+mutant-proofs:
+	$(MUTANT_PROOFS_RUN) $(MUTANT_PROOFS)/proofs.json $(BUILD_DIR)/mutant_proofs/proved
+
+mutant-proofs-open:
+	$(MUTANT_PROOFS_RUN) $(MUTANT_PROOFS)/open_proofs.json $(BUILD_DIR)/mutant_proofs/open
+
+mutant-proofs-bad:
+	$(MUTANT_PROOFS_RUN) $(MUTANT_PROOFS)/bad_proofs.json $(BUILD_DIR)/mutant_proofs/bad
