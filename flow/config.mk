@@ -73,8 +73,7 @@ export PRE_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))pre_detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# fill cells only, because the decap cells break M1.b
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# FILL_CELLS comes from the generated platform: fill cells only, because the decap cells break M1.b
 export POST_FILLCELL_TCL = $(dir $(DESIGN_CONFIG))post_fill.tcl
 
 # final views

@@ -35,9 +35,16 @@ set clock_cells {
 }
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set barred_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+# fill without decap cells, whose Metal1 breaks rule M1.b; the diode that antenna repair places
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
+set antenna_cells {sg13g2_antennanp}
 write_file $output/cells/delay.txt [join $delay_cells \n]\n
 write_file $output/cells/clock.txt [join $clock_cells \n]\n
 write_file $output/cells/dont_use.txt [join [concat $barred_cells $delay_cells] \n]\n
+write_file $output/cells/fill.txt [join $fill_cells \n]\n
+write_file $output/cells/tie.txt [join $tie_cells \n]\n
+write_file $output/cells/antenna.txt [join $antenna_cells \n]\n
 
 # per-layer RC: the fit to this block's extraction where one is committed, else the kit's own figures
 set kit_config [read_file $kit/libs.tech/librelane/config.tcl]
@@ -146,6 +153,7 @@ export DELAY_CELLS = $delay_cells
 export CLOCK_CELLS = [string trim [regsub -all {\s+} $clock_cells " "]]
 export CTS_BUF_LIST = $tree_buffers
 export DONT_USE_CELLS = $barred_cells $delay_cells
+export FILL_CELLS = $fill_cells
 export SRAM_LEF = \$(PLATFORM_DIR)/lef/$sram.lef
 export SRAM_SLOW_LIB = \$(PLATFORM_DIR)/lib/${sram}_slow_1p08V_125C.lib
 export SRAM_TYP_LIB = \$(PLATFORM_DIR)/lib/${sram}_typ_1p20V_25C.lib

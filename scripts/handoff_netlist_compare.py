@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Compare structural Verilog netlists: the same ports and the same instances with the same connections.
+
+usage: handoff_netlist_compare.py HANDED_OFF.v OTHER.v ...
+Instances without connections (fill cells) are left out, and so are declarations of wires and their order.
+"""
+import re
+import sys
+
+INSTANCE = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\)\s*;', re.S | re.M)
+PIN = re.compile(r'\.([\w$]+)\s*\(\s*(.*?)\s*\)\s*(?=,|$)', re.S)
+DECLARATION = re.compile(r'^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([\w$]+)\s*;', re.M)
+KEYWORDS = {'module', 'input', 'output', 'inout', 'wire', 'assign', 'endmodule'}
+
+
+def normal(name):
+    name = name.strip()
+    if name.startswith('\\'):
+        name = name[1:].rstrip()
+    return name
+
+
+def read(path):
+    text = re.sub(r'//[^\n]*', '', open(path).read())
+    module = re.search(r'\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule', text, re.S)
+    if not module:
+        sys.exit(f'{path}: no module')
+    body = module.group(3)
+    ports = {(name, direction, (width or '').strip()) for direction, width, name in DECLARATION.findall(body)}
+    assigns = {tuple(normal(side) for side in pair)
+               for pair in re.findall(r'^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;', body, re.M)}
+    instances = {}
+    for cell, name, pins in INSTANCE.findall(body):
+        if cell in KEYWORDS:
+            continue
+        connections = tuple(sorted((pin, normal(net)) for pin, net in PIN.findall(pins.strip())))
+        if connections:
+            instances[normal(name)] = (cell, connections)
+    if not ports or not instances:
+        sys.exit(f'{path}: no ports or no instances')
+    return module.group(1), ports, assigns, instances
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit(__doc__)
+    reference_path = sys.argv[1]
+    top, ports, assigns, instances = read(reference_path)
+    print(f'netlist: {reference_path}: module {top}, {len(ports)} port declarations, '
+          f'{len(instances)} connected instances, {len(assigns)} assigns')
+    faults = 0
+    for path in sys.argv[2:]:
+        other_top, other_ports, other_assigns, other_instances = read(path)
+        differences = []
+        if other_top != top:
+            differences.append(f'module {other_top} in place of {top}')
+        if other_ports != ports:
+            differences.append(f'ports differ: {sorted(ports ^ other_ports)[:4]}')
+        if other_assigns != assigns:
+            differences.append(f'assigns differ: {sorted(assigns ^ other_assigns)[:4]}')
+        missing = sorted(set(instances) - set(other_instances))
+        extra = sorted(set(other_instances) - set(instances))
+        changed = sorted(name for name in set(instances) & set(other_instances)
+                         if instances[name] != other_instances[name])
+        if missing:
+            differences.append(f'{len(missing)} instances missing, such as {missing[:3]}')
+        if extra:
+            differences.append(f'{len(extra)} instances extra, such as {extra[:3]}')
+        if changed:
+            differences.append(f'{len(changed)} instances with other cells or connections, such as {changed[:3]}')
+        verdict = 'equal' if not differences else 'DIFFERENT'
+        print(f'netlist: {path}: {len(other_instances)} connected instances, {verdict}')
+        for line in differences:
+            print(f'FAIL {path}: {line}')
+        faults += bool(differences)
+    return 1 if faults else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
