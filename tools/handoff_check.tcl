@@ -1,4 +1,5 @@
-lassign $argv handoff def netlist
+lassign $argv handoff def netlist outline lef
+if {$lef eq ""} { set lef $handoff/scppm_channel.lef }
 set failures 0
 
 proc fail {message} {
@@ -22,36 +23,108 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# die of the routed block
+# die and pins of the routed block, in database units
+set def_pins [dict create]
+set def_layers {}
+set section ""
 set channel [open $def]
 while {[gets $channel line] >= 0} {
     regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
-    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} { break }
+    regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1
+    if {[regexp {^(PINS|NETS|SPECIALNETS) } $line -> section]} { continue }
+    if {[regexp {^END (PINS|NETS|SPECIALNETS)} $line]} {
+        set section ""
+        continue
+    }
+    if {$section eq "PINS"} {
+        if {[regexp {^\s*- (\S+)} $line -> pin]} {
+            dict set def_pins $pin {}
+            set shapes {}
+        }
+        if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer a b c d]} {
+            lappend shapes [list $layer $a $b $c $d]
+        }
+        if {[regexp {\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orientation]} {
+            foreach shape $shapes {
+                lassign $shape layer a b c d
+                set corners {}
+                foreach {u v} [list $a $b $c $d] {
+                    switch $orientation {
+                        N  { lappend corners [expr {$x + $u}] [expr {$y + $v}] }
+                        S  { lappend corners [expr {$x - $u}] [expr {$y - $v}] }
+                        W  { lappend corners [expr {$x - $v}] [expr {$y + $u}] }
+                        E  { lappend corners [expr {$x + $v}] [expr {$y - $u}] }
+                        FN { lappend corners [expr {$x - $u}] [expr {$y + $v}] }
+                        FS { lappend corners [expr {$x + $u}] [expr {$y - $v}] }
+                        FW { lappend corners [expr {$x + $v}] [expr {$y + $u}] }
+                        FE { lappend corners [expr {$x - $v}] [expr {$y - $u}] }
+                    }
+                }
+                lassign $corners p q r t
+                dict lappend def_pins $pin [list $layer [expr {min($p, $r)}] [expr {min($q, $t)}] \
+                    [expr {max($p, $r)}] [expr {max($q, $t)}]]
+            }
+            set shapes {}
+        }
+    } elseif {$section ne "" && [regexp {(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(\S+)} $line -> layer]} {
+        if {$layer ni $def_layers} { lappend def_layers $layer }
+    }
 }
 close $channel
 if {![info exists x1] || ![info exists units]} {
     fail "no DIEAREA in $def"
     exit 1
 }
+if {[dict size $def_pins] == 0} { fail "no pins in $def" }
 set die_width [expr {double($x1 - $x0) / $units}]
 set die_height [expr {double($y1 - $y0) / $units}]
 
-# outline and pins of the abstract
-set lef_pins {}
+# outline frozen at RTL freeze
+set channel [open $outline]
+set frozen ""
+while {[gets $channel line] >= 0} { regexp {^export DIE_AREA = (.*)$} $line -> frozen }
+close $channel
+if {[llength $frozen] != 4} {
+    fail "no DIE_AREA in $outline"
+} else {
+    lassign $frozen fx0 fy0 fx1 fy1
+    puts "outline: frozen [expr {$fx1 - $fx0}] by [expr {$fy1 - $fy0}] um, layout $die_width by $die_height um"
+    if {round($fx0 * $units) != $x0 || round($fy0 * $units) != $y0 || round($fx1 * $units) != $x1 || round($fy1 * $units) != $y1} {
+        fail "the layout's die is not the frozen outline"
+    }
+}
+
+# outline, pins and obstructions of the abstract
+set lef_pins [dict create]
 set power_pins {}
+set obstructions [dict create]
 set pin ""
-set channel [open $handoff/scppm_channel.lef]
+set in_obstruction 0
+set channel [open $lef]
 while {[gets $channel line] >= 0} {
     regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> lef_width lef_height
-    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} { continue }
-    if {$pin ne "" && [regexp {^\s*USE\s+(\S+)} $line -> use]} {
-        if {$use in {POWER GROUND}} { lappend power_pins $pin } else { lappend lef_pins $pin }
-        set pin ""
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        dict set lef_pins $pin {}
+        continue
+    }
+    if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin "" }
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+    if {$pin ne "" && [regexp {^\s*USE\s+(POWER|GROUND)} $line]} { lappend power_pins $pin }
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} { continue }
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> a b c d]} {
+        set box [list $layer [expr {round($a * $units)}] [expr {round($b * $units)}] \
+            [expr {round($c * $units)}] [expr {round($d * $units)}]]
+        if {$pin ne ""} {
+            dict lappend lef_pins $pin $box
+        } elseif {$in_obstruction} {
+            dict lappend obstructions $layer [lrange $box 1 end]
+        }
     }
 }
 close $channel
 if {![info exists lef_width]} {
-    fail "scppm_channel.lef has no SIZE"
+    fail "the abstract has no SIZE"
 } else {
     puts "lef: SIZE $lef_width BY $lef_height, die $die_width by $die_height"
     if {abs($lef_width - $die_width) > 0.0005 || abs($lef_height - $die_height) > 0.0005} {
@@ -59,7 +132,83 @@ if {![info exists lef_width]} {
     }
 }
 
+# every pin of the abstract where the routed block has it
+set moved 0
+foreach pin [lsort -unique [concat [dict keys $def_pins] [dict keys $lef_pins]]] {
+    if {![dict exists $lef_pins $pin]} {
+        fail "pin $pin of the layout is not in the abstract"
+    } elseif {![dict exists $def_pins $pin]} {
+        fail "pin $pin of the abstract is not in the layout"
+    } elseif {[lsort [dict get $lef_pins $pin]] ne [lsort [dict get $def_pins $pin]]} {
+        if {[incr moved] <= 5} {
+            fail "pin $pin: the abstract has [lrange [lsort [dict get $lef_pins $pin]] 0 1], the layout\
+                [lrange [lsort [dict get $def_pins $pin]] 0 1]"
+        }
+    }
+}
+if {$moved > 5} { fail "and [expr {$moved - 5}] more pins with other shapes or layers" }
+puts "lef: [dict size $lef_pins] pins against the layout's [dict size $def_pins], $moved with other shapes or layers"
+
+# edges: tags west, frames east, the rest north within x < 600 um
+set edges [dict create]
+set wrong 0
+dict for {pin shapes} $lef_pins {
+    if {$pin in $power_pins} continue
+    if {[string match tag_* $pin]} {
+        set want west
+    } elseif {[string match frm_* $pin]} {
+        set want east
+    } elseif {[regexp {^(axil_|scan_|clk_core$|clk_ctrl$|rst_core_n$|rst_ctrl_n$)} $pin]} {
+        set want north
+    } else {
+        set want none
+    }
+    set sides {}
+    foreach shape $shapes {
+        lassign $shape layer a b c d
+        if {$a == $x0} { lappend sides west }
+        if {$c == $x1} { lappend sides east }
+        if {$d == $y1} { lappend sides north }
+        if {$b == $y0} { lappend sides south }
+        if {$want eq "north" && $c > 600 * $units} { lappend sides "east of 600 um" }
+    }
+    set sides [lsort -unique $sides]
+    dict incr edges [join $sides +]
+    if {$sides ne [list $want]} {
+        if {[incr wrong] <= 5} { fail "pin $pin is on [expr {$sides eq {} ? "no edge" : $sides}], not $want" }
+    }
+}
+if {$wrong > 5} { fail "and [expr {$wrong - 5}] more pins on the wrong edge" }
+puts "lef: signal pins by edge: $edges"
+
+# supply pins on TopMetal1 only; every layer that the layout routes on is blocked over the die, TopMetal2 is free
+foreach pin $power_pins {
+    set layers [lsort -unique [lmap shape [dict get $lef_pins $pin] { lindex $shape 0 }]]
+    puts "lef: $pin on $layers, [llength [dict get $lef_pins $pin]] shapes"
+    if {$layers ne "TopMetal1"} { fail "supply pin $pin is on $layers, not TopMetal1 alone" }
+}
+if {[llength $power_pins] == 0} { fail "the abstract has no supply pins" }
+puts "def: layers in use [lsort $def_layers]"
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    if {$layer ni $def_layers} continue
+    set whole 0
+    foreach box [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}] {
+        lassign $box a b c d
+        if {$a <= $x0 && $b <= $y0 && $c >= $x1 && $d >= $y1} { set whole 1 }
+    }
+    if {!$whole} { fail "$layer is in use but not blocked over the whole die" }
+}
+foreach layer $def_layers {
+    if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}} { fail "the layout uses $layer" }
+}
+if {[dict exists $obstructions TopMetal2]} { fail "TopMetal2 is blocked in the abstract" }
+foreach shape [concat {*}[dict values $lef_pins]] {
+    if {[lindex $shape 0] eq "TopMetal2"} { fail "a pin shape lies on TopMetal2" }
+}
+puts "lef: obstructions on [lsort [dict keys $obstructions]]"
+
 # ports of the netlist, one bit each
+set lef_signal_pins [lmap pin [dict keys $lef_pins] { if {$pin in $power_pins} continue; set pin }]
 set ports {}
 set channel [open $netlist]
 while {[gets $channel line] >= 0} {
@@ -73,11 +222,11 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set missing {}
-foreach port $ports { if {$port ni $lef_pins} { lappend missing $port } }
+foreach port $ports { if {$port ni $lef_signal_pins} { lappend missing $port } }
 set extra {}
-foreach pin $lef_pins { if {$pin ni $ports} { lappend extra $pin } }
-puts "lef: [llength $lef_pins] signal pins for the netlist's [llength $ports] ports,\
-    [llength $missing] missing, [llength $extra] extra; supply pins [lsort -unique $power_pins]"
+foreach pin $lef_signal_pins { if {$pin ni $ports} { lappend extra $pin } }
+puts "lef: [llength $lef_signal_pins] signal pins for the netlist's [llength $ports] ports,\
+    [llength $missing] missing, [llength $extra] extra"
 if {[llength $ports] == 0} { fail "no ports read from $netlist" }
 if {[llength $missing] > 0} { fail "ports without a pin: [lrange $missing 0 9]" }
 if {[llength $extra] > 0} { fail "pins that are no port: [lrange $extra 0 9]" }
