@@ -39,10 +39,10 @@ check_fails() {
 }
 
 # scan-shift-cut and reset-xcheck-no-reset plant their own fault and pass only when they find it
-for target in ${CHECKS:-plan-check check-cases model-check unit signoff-ci place check-placement check-floorplan equivalence signoff-early scan-shift reset-xcheck scan-shift-cut reset-xcheck-no-reset}; do
+for target in ${CHECKS:-plan-check check-cases model-check unit signoff-ci place check-placement check-floorplan equivalence mutant-proofs signoff-early scan-shift reset-xcheck scan-shift-cut reset-xcheck-no-reset}; do
   check $target make --no-print-directory $target BUILD=$build
 done
-for target in ${NEGATIVE_CHECKS-equivalence-swap}; do
+for target in ${NEGATIVE_CHECKS-equivalence-swap mutant-proofs-bad}; do
   check_fails $target make --no-print-directory $target BUILD=$build
 done
 
