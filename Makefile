@@ -3,7 +3,7 @@ BUILD ?= build
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/scppm_channel.toml
 
-.PHONY: all test cases check-cases model-check plan-check unit signoff-ci signoff signoff-early scan-shift-final equivalence-final check-placement clean
+.PHONY: all test cases check-cases model-check plan-check unit signoff-ci signoff signoff-early scan-shift-final equivalence-final check-placement integration-timing clean
 
 all: place
 
@@ -57,6 +57,23 @@ equivalence-final:
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/placed.def --out $(BUILD)/signoff/early
+
+# setup and hold between the two clocks at each corner, for the integration notes, after make handoff
+INTEGRATION_LIBS_slow = sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+INTEGRATION_LIBS_fast = sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+integration-timing:
+	for corner in slow fast; do \
+	    libs=""; \
+	    for library in $$( [ $$corner = slow ] && echo $(INTEGRATION_LIBS_slow) || echo $(INTEGRATION_LIBS_fast) ); do \
+	        libs="$$libs $(abspath $(BUILD))/platform/lib/$$library"; \
+	    done; \
+	    echo "corner $$corner"; \
+	    PLATFORM_DIR=$(abspath $(BUILD))/platform INTEGRATION_LIBS="$$libs" \
+	        INTEGRATION_DEF=$(abspath $(BUILD))/layout/final.def \
+	        INTEGRATION_SPEF=$(abspath $(BUILD))/handoff/scppm_channel_$$corner.spef \
+	        openroad -no_splash -no_init -threads 2 -exit scripts/integration_timing.tcl | grep '^between' || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,155 +1,269 @@
 Integration
 ===========
 
-The receiver chip places two copies of ``scppm_channel``, one for each telescope of the arrayed station.
-The copies are the same hard block with the same views.
-They share no signal, and each has its own clocks, resets, tags, frame stream and AXI4-Lite port.
-The chip may feed both copies from one ``clk_core``.
+The receiver chip carries two copies of ``scppm_channel``, one for each telescope of the arrayed station.
+Both copies are the same hard block with the same views, and they share no signal.
+Each has its own clocks, resets, tags, frame stream and AXI4-Lite port, and the chip may feed both from one
+``clk_core``.
 
-Placement
----------
+Measured figures below are marked with the run that gave them.
+All come from run 17, the release run, with its layout, its sign-off and its hand-off views.
+The hand-off checks print the layout figures again when ``make handoff`` runs.
 
+Outline and placement
+---------------------
+
+The block is a rectangle of 2,372.64 by 1,787.94 um, frozen at RTL freeze.
 A copy is placed unrotated (R0) or mirrored about the x axis (MX).
-Both keep the block's TopMetal1 supply straps north-south, so the chip's TopMetal2 straps cross them.
-A rotation by 90 degrees is not allowed, because the block's straps would then run parallel to the chip's.
-MX swaps the north and south edges, so the AXI4-Lite and scan pins then face south.
+Both orientations keep tags on the west edge and frames on the east edge, and both keep the TopMetal1 supply
+straps north-south, so the chip's TopMetal2 straps cross them.
+MX moves the clock, reset, AXI4-Lite and scan pins from the north edge to the south edge and mirrors their
+y coordinate.
+A mirror about the y axis (MY) or a rotation by 180 degrees would put tags east and frames west, and a rotation by
+90 degrees would lay the block's straps parallel to the chip's, so neither is allowed.
 
-.. list-table::
+The block routes signals on Metal1 to Metal5 and its grid on Metal5 and TopMetal1.
+The abstract obstructs Metal1 to TopMetal1 over the whole die, so only TopMetal2 is free over a copy.
+
+Pins
+----
+
+Signal pins are 0.2 by 0.72 um rectangles at the die edge.
+The pins of one group are placed in the order of the table, bit 0 first, at the pitch given.
+
+.. list-table:: Pins in R0 (run 17 layout, from the DEF)
    :header-rows: 1
 
-   * - Edge in R0
-     - Ports
-     - Faces
-   * - west
-     - ``tag_time``, ``tag_valid``, beside the upper SRAM channel
-     - the time tagger
-   * - east
-     - ``frm_``, at mid height
-     - the network interface
-   * - north, west part
-     - ``clk_core``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``, ``axil_``, ``scan_en``, ``scan_mode``,
-       ``scan_in``, ``scan_out``
-     - the chip's control bus and test access
+   * - Ports
+     - Edge
+     - Layer
+     - Pitch
+     - Span
+   * - ``tag_valid[1:0]``, ``tag_time[63:0]``
+     - west
+     - Metal3
+     - 2.52 um
+     - y = 1,404.90 to 1,568.70 um (centres)
+   * - ``frm_tready``, ``frm_tvalid``, ``frm_tlast``, ``frm_tuser[15:0]``, ``frm_tdata[31:0]``
+     - east
+     - Metal3
+     - 2.52 um
+     - y = 737.10 to 863.10 um (centres)
+   * - ``clk_core``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``, ``axil_``, ``scan_en``, ``scan_mode``,
+       ``scan_in[3:0]``, ``scan_out[3:0]``
+     - north
+     - Metal2
+     - 4.80 um
+     - x = 24.00 to 556.80 um (centres)
+   * - ``VDD``, ``VSS``
+     - supply straps
+     - TopMetal1
+     - 75.6 um per net
+     - full height, see Power grid
 
-The block routes signals on Metal1 to Metal5 and its grid on Metal5 and TopMetal1, so only TopMetal2 is free over
-it.
+The full list of pins with their layers and places is generated from the final DEF by
+``scripts/integration_pins.py``, which prints it as a table in this format.
+
+Power grid
+----------
+
+The block's grid ends in 31 VDD and 31 VSS straps on TopMetal1, each 4.0 um wide and running from
+y = 11.1 um to 1,776.8 um.
+VDD straps stand at x = 59.48 + 75.6 k um and VSS straps at x = 21.68 + 75.6 k um (k = 0 to 30).
+These straps are the block's supply pins.
+The chip connects its TopMetal2 straps to them with TopVia2 where they cross, and the block's drop is measured
+from those crossings.
+
+.. list-table:: Supply (run 17 sign-off, workload run, typical corner)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power of one channel at the workload
+     - 45.3 mW (clock 10.5 mW, SRAMs 10.1 mW)
+   * - current of one channel at 1.20 V
+     - 37.8 mA
+   * - the block's own static IR drop
+     - 0.93 mV (0.08% of 1.20 V)
+   * - limit on the block's own drop
+     - 3% per rail
+
+The chip's own drop up to the crossings adds to the block's, so the chip must keep its share within what remains
+of the total limit.
+Two channels draw 75.6 mA.
 
 Clocks
 ------
 
-``clk_ctrl`` must be ``clk_core`` divided by two, with its rising edges aligned with every second rising edge of
-``clk_core`` at the block's ports.
-The block times all paths between the two clocks as synchronous, assuming the edges meet at the ports, so any skew
-that the chip leaves between the two ports is taken from the block's inter-clock hold and setup slack.
-The chip must keep that skew below the smallest inter-clock hold slack in the block's timing report.
-The block's port budgets are counted from the mean clock arrival at its own registers, and the Liberty views carry
-that insertion delay, so the chip's timing of the port paths must use them.
+``clk_core`` runs at 115 MHz (8.695 ns).
+``clk_ctrl`` is ``clk_core`` divided by two by the chip (17.39 ns), with its rising edges aligned with every second
+rising edge of ``clk_core`` at the block's ports.
+The block's timing assumes the two edges meet at its ports with no skew, and times every path between the clocks
+as synchronous.
+Any skew that the chip leaves between the two ports comes out of the inter-clock hold slack, which is 0.13 ns at
+the fast corner and 0.38 ns at the slow one (run 17, ``make integration-timing`` on the final DEF with the
+hand-off SPEF of each corner), so the chip must hold the skew between ``clk_core`` and ``clk_ctrl`` at the block's
+ports within 0.10 ns.
 
-In scan shift both clock ports run at 25 MHz with their rising edges aligned, and ``scan_en`` and ``scan_mode`` are
-held high.
+The chip's trees must account for the block's insertion delay.
+The Liberty models carry it in every arc, and the table gives it for balancing the chip's trees.
+
+.. list-table:: Insertion delay from the clock port (run 17: mean from sign-off, range from the timing models)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the registers
+     - Range over all sinks (model)
+   * - ``clk_core``
+     - slow, 1.08 V, 125 C
+     - 1.78 ns
+     - 0.91 to 1.83 ns
+   * - ``clk_core``
+     - fast, 1.32 V, -40 C
+     - 0.76 ns
+     - 0.40 to 0.85 ns
+   * - ``clk_ctrl``
+     - slow
+     - 1.78 ns
+     - 1.74 to 1.75 ns
+   * - ``clk_ctrl``
+     - fast
+     - 0.76 ns
+     - 0.74 to 0.75 ns
+
+The early end of the ``clk_core`` range is the SRAM clock pins, which are tapped about 0.75 ns ahead of the
+registers around them. The range is the models' at the smallest input slew.
+
+In scan shift both clock ports run at 25 MHz (40 ns) with their rising edges aligned.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_ctrl_n`` are active low and may be driven asynchronously.
-Each must stay asserted for at least 4 cycles of its own clock, and both clocks must run while either is asserted.
-Each reset acts on its own domain alone, as the interface chapter specifies.
-During scan shift both resets must be held released.
+``rst_core_n`` and ``rst_ctrl_n`` are active low and may be asserted and released at any time, because each passes
+a two-register synchronizer in its own domain.
+Both clocks must run while either reset is asserted.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS, 6 um wide, 200 um apart for each net, running the
-full height).
-The block is fed where the chip's TopMetal2 straps cross these pins, and its grid is designed for crossings at most
-200 um apart along each strap, with vias at every crossing.
-The block's own static IR drop is at most 3% per rail, measured from those crossings.
-The chip's drop up to the crossings adds to it, so the chip must hold its own share within whatever remains of the
-chip's total limit.
-The block's estimate is well under 1 mV, and 12 mV if it were fed at its north and south edges only (floorplan
-chapter).
-The measured figure will come from the block's sign-off IR analysis, which has not yet been run.
+   * - Reset
+     - Minimum length
+     - Effect alone
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles
+     - Every ``clk_core`` register returns to its reset value, including every setting and status counter.
+       A frame in progress is abandoned and the next frame starts with sequence number 0. The AXI4-Lite port keeps
+       working, holds writes and returns 0 on reads until the core leaves reset.
+   * - ``rst_ctrl_n``
+     - 4 ``clk_ctrl`` cycles
+     - The AXI4-Lite interface returns to idle and a transfer in progress is lost. The core and the frame stream
+       continue on the settings in use.
+
+At power-up both clocks must run first, then both resets are asserted together for at least 4 ``clk_ctrl`` cycles
+(8 ``clk_core`` cycles) and released in either order.
+Registers are written once both resets are released, and tags are ignored until the core leaves reset.
+During scan shift both resets are held released.
+The interface chapter specifies the behaviour in full.
+
+Port budgets
+------------
+
+The block's budgets are counted from the mean clock arrival at its own registers (table above).
+The chip must therefore deliver an input, or take an output, within the budget plus that arrival after the clock
+edge at the block's clock pin.
+The Liberty models express this directly, so a chip's timing with the models checks the budgets without further
+constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+   * - tags in
+     - ``clk_core``
+     - arrive at most 3.9 ns after the mean clock arrival, hold 0 ns
+   * - frames, in and out
+     - ``clk_core``
+     - 3.5 ns both ways, hold 0 ns
+   * - AXI4-Lite, in and out
+     - ``clk_ctrl``
+     - 8.7 ns both ways, hold 0 ns
+   * - scan in and out
+     - both, in shift
+     - 4.0 ns both ways, hold 0 ns
+   * - drive and load
+     - all ports
+     - inputs driven by sg13g2_buf_2 or stronger, outputs loaded with 20 fF at most
+
+The models carry no reconvergence credit for the clock path that a launching register shares with the reference
+register of a budget, and the block's own timing that they were compared with had that credit switched off.
+A chip's timing with the models can therefore read an output slack lower than the block's sign-off, never higher.
+
+Scan
+----
+
+Every register is on one of four chains, ``scan_in[k]`` to ``scan_out[k]``, shifted at 25 MHz with ``scan_en`` and
+``scan_mode`` high.
+In run 17 the chains hold 2,182, 2,182, 2,181 and 2,181 flops, checked by a shift simulation of the routed
+netlist.
+The ``clk_ctrl`` registers sit on chain 0 behind a lockup latch, which adds no shift cycle.
+The functional models time the scan ports in shift too (checked at both corners on run 17).
+
+Throughput
+----------
+
+One decoder engine takes one codeword every 120,000 ``clk_core`` cycles, which is 1.043 ms at 115 MHz.
+A codeword carries 7,526 user bits (code rate about 1/2 with 15,120 coded bits, 16-ary PPM with 4 bits a symbol
+over 3,780 symbols), so one channel delivers 7,526 bits per 1.043 ms, 7.21 Mb/s.
+A channel codeword is 3,804 symbols of 20 slots, 76,080 slots, so the link must run at a slot width of at least
+1.043 ms / 76,080 = 13.72 ns (12,921 tag LSB, SLOT_WIDTH).
+At that rate the workload run decoded six iterations in 91,458 cycles (run 17), and the iteration count is set to 6.
+Seven iterations would fit in 120,000 cycles by estimate, which no run has checked.
 
 Hand-off views
 --------------
 
-The views are built by ``make handoff`` from the final layout of the ECO round, once ``make final`` has run.
-They are written to ``build/handoff/``, together with ``manifest.txt``, which names the source of every file.
+``make handoff`` writes the views of the final layout into ``build/handoff/`` with ``manifest.txt``, which names the
+source of every file, and checks them against the block.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Contents and origin
+     - Origin
    * - GDS
      - ``scppm_channel.gds``
-     - the block layout, merged with the kit's cells and SRAMs (the flow's final GDS)
+     - the layout that sign-off passed
    * - LEF
      - ``scppm_channel.lef``
-     - abstract of the routed database (``write_abstract_lef -bloat_occupied_layers``): outline, signal pins on
-       Metal2 and Metal3 with antenna areas, supply pins on TopMetal1, and every layer from Metal1 to TopMetal1
-       obstructed over the die
+     - abstract of the routed database
    * - netlist
      - ``scppm_channel.v``
-     - the routed block in Verilog, as the flow writes it
+     - the routed netlist that sign-off passed and the equivalence check proved
    * - SDC
-     - ``scppm_channel.sdc``
-     - the block's clocks, port delays and modes, as written by the flow after fill
+     - ``scppm_channel_func.sdc``, ``scppm_channel_shift.sdc``
+     - each mode's constraints as the routed block reads them, with the reference register of every budget named
    * - SPEF
      - ``scppm_channel_slow.spef``, ``scppm_channel_fast.spef``
-     - the flow's extraction with the capacitance scaled for each corner
+     - nominal extraction with the capacitance scaled by 1.12 and 0.88, equal to sign-off's
    * - Liberty
      - ``scppm_channel_slow.lib``, ``scppm_channel_fast.lib``
-     - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners (``write_timing_model``)
+     - timing models, one session a corner
+   * - platform
+     - ``platform/``
+     - the generated platform as the layout run read it, with cell lists, fitted RC and stage margins
 
-The flow extracts with the kit's rules, which hold a single nominal model.
-Sign-off reads the slow corner at 1.12 times the nominal capacitance and the fast corner at 0.88 times, so the two
-SPEF files carry those factors in their ``C_UNIT`` line.
-Resistance is nominal in both.
-
-Each timing model is written in a session of its own, with only that corner's cell and SRAM Liberty loaded and its
-own SPEF read.
-With both corners loaded, the fast model would get the slow corner's clock-to-output delays.
-The SDC written by the flow names the slow library in its ``set_driving_cell`` lines, and the model would count
-that driver into every arc, so the models are written from a copy of the SDC without those lines
-(``build/handoff/work/timing_model.sdc``).
-The delivered SDC keeps them.
-The models contain the clock insertion delay of the block, and its constant outputs (``axil_bresp``, ``axil_rresp``)
-have no timing arcs.
-
-The generated platform is copied to ``build/handoff/platform/`` with its cell lists (``cells/``), the fitted wire
-RC (``setRC.tcl``, made from ``rc_fit.tcl``, which is copied beside it) and its ``config.mk``.
-The stage margins of the flow are copied as ``stage_margins.txt``.
-
-Checks
-~~~~~~
-
-The target ends with ``tools/handoff_check.tcl`` and exits non-zero if any check fails.
-
-* Every file of the manifest must exist and must not be empty.
-* The LEF ``SIZE`` must equal the die area of the final DEF, to 0.5 nm.
-* The LEF's signal pins must be exactly the ports of the netlist, bit by bit.
-* On every clock-to-output arc (late arc, first table point) the fast model must be faster than the slow one.
-
-On the final layout of the ECO round the checks gave the following figures.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - LEF outline
-     - 2372.64 by 1787.94 um, equal to the die
-   * - LEF pins
-     - 229 signal pins for 229 ports, none missing or extra, supply pins VDD and VSS
-   * - slow model
-     - clock-to-output 2.293 to 3.446 ns over 91 arcs, worst ``scan_out[3]`` from ``clk_core``
-   * - fast model
-     - clock-to-output 0.974 to 1.365 ns over 91 arcs, worst ``scan_out[3]`` from ``clk_core``
-   * - corners
-     - fast below slow on 91 of 91 arcs
-
-Not checked by the target: the GDS against the LEF or the netlist (sign-off's DRC and LVS judge the GDS), the
-content of the SPEF files, the models against flat timing of a top that places the block, and whether the SDC
-reads cleanly at the top.
+A next block points its flow to the delivered platform with ``PLATFORM_DIR=.../handoff/platform``.
+Its ``config.mk`` sets the routing layers (Metal2 to Metal5), the grid layers, the clock, delay, fill and barred
+cell lists, and ``setRC.tcl`` holds the fitted wire RC.
+The cell lists also stand as plain files in ``cells/``: ``clock.txt`` (tree buffers, inverters and the clock
+gate), ``delay.txt`` (delay cells, for hold repair only), ``fill.txt``, ``tie.txt``, ``antenna.txt`` and
+``dont_use.txt`` (the cells kept out of synthesis and repair).
+The hand-off check compares every delivered platform file by content with the file that the run read, and each
+cell list with the variable of ``config.mk`` that the run read.
+The fitted RC (``rc_fit.tcl``) and the stage margins (``stage_margins.txt``) are this block's own measurements.
+A different block must fit its RC again on its own routed layout and derive its stage margins from its own runs,
+and every figure of this chapter marked with a run must likewise be measured again.
