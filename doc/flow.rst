@@ -75,10 +75,14 @@ what follows.
    * - barred cells
      - the delay cells, sg13g2_lgcp_1, sg13g2_sighold, sg13g2_dfrbp_2 and sg13g2_antennanp
        (``cells/dont_use.txt``); sg13g2_slgcp_1 is used only where the RTL instantiates it
+   * - fill, tie and antenna cells
+     - sg13g2_fill_8, fill_4, fill_2 and fill_1 as FILL_CELLS (``cells/fill.txt``), with no decap cell because
+       their Metal1 breaks rule M1.b; sg13g2_tiehi and sg13g2_tielo (``cells/tie.txt``); sg13g2_antennanp, the
+       diode of antenna repair (``cells/antenna.txt``)
    * - wire RC
-     - per-layer R and C for Metal1 to Metal5 and the via resistances are taken from the kit's own figures;
-       signal wires are estimated on Metal2 and Metal3, clock wires on Metal4 and Metal5. A later step fits
-       them to extraction of this block.
+     - per-layer R and C of Metal2 to Metal5, the via resistances and a clock wire figure from the fit in
+       ``platform/rc_fit.tcl`` (chapter "Wire RC and stage margins"), the kit's figures for Metal1 and TopVia1;
+       signal wires are estimated on Metal2 and Metal3
 
 Constraints
 -----------

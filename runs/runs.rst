@@ -157,6 +157,25 @@ Runs
      - none at global route
      - 0
      - 928,793
+   * - 16 (make signoff, new machine)
+     - d6b511a
+     - GDS; SIGNOFF PASS and every project check, same DEF as run 15
+     - +0.468 (sign-off +0.469)
+     - 0
+     - +0.066 (sign-off +0.065)
+     - none at global route
+     - 0
+     - 928,793
+   * - 17 (make signoff and make handoff)
+     - 9200c48
+     - GDS and hand-off views; SIGNOFF PASS with the lock check, every project check and every hand-off check
+     - +0.468 (sign-off +0.469)
+     - 0
+     - +0.066 (sign-off +0.065)
+     - none at global route
+     - 0
+     - 928,793
 
 Runs 10 to 15 are recorded in "Runs 10 to 15: sign-off's parasitics in the flow"; for runs 10 to 13 only the sign-off command's
 slack figures were kept, and their overflow, DRC and cell area were not recorded.
+Runs 16 to 18 are recorded in "Runs 16 to 18: release 1.0".
