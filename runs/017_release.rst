@@ -12,7 +12,7 @@ The checkout sat beside the locked limits, so the lock check ran too.
 The RTL, constraints and flow are those of run 15, and the final DEF is again ``0e5fa448174b163d...``.
 
 Run 18 is ``make signoff``, ``make handoff`` and the sign-off command with ``--release`` from a clean checkout of
-the release commit; its results follow below.
+the release commit ``0ffedd2``, tagged ``v1.0``; its results follow below.
 
 .. image:: 017_routed.png
    :width: 640
@@ -138,6 +138,36 @@ The SDC of each mode is written from the constraints that sign-off reads, on the
 so that every budget names its reference register (446 budgets in each mode).
 It is not compared with sign-off's own effective SDC.
 
+Run 18, release 1.0
+-------------------
+
+``make signoff``, ``make handoff`` and ``signoff run signoff/scppm_channel.toml --release --out
+build/signoff/release``, in that order, from a clean checkout of ``0ffedd2`` beside the locked limits.
+The final DEF is ``0e5fa448174b163d...`` again, and every figure of the sign-off report equals run 17's.
+
+.. code-block:: text
+
+   make signoff:
+   SIGNOFF PASS scppm_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   RC correlation PASS: every layer within 5%, every path within 0.261 ns
+   stage margins PASS: every stage from synthesis through the ECO round meets its margin
+   checks: 8 passed, 0 failed
+   make signoff exit 0 (30 min 10 s)
+
+   make handoff:
+   timing models: every group within tolerance
+   handoff: every view checked
+   make handoff exit 0 (2 min 25 s)
+
+   signoff run --release:
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1294 s
+   SIGNOFF PASS scppm_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   (report.json: verdict PASS, release true)
+
+The project's own row of ``signoff/pending`` (density) is not a key of the sign-off command, so the release bars
+pass with it; it stays open as a chip-level item.
+
 Failures seen
 -------------
 
@@ -159,5 +189,5 @@ Not checked
 The hand-off views have not been read by a chip-level flow.
 The abstract's antenna figures are not compared with the layout, the resets' bound is not compared with the
 models, and the GDS is checked only by its hash against sign-off's record.
-The kit's extra DRC rules did not run in runs 16 to 18; they last ran on run 14's layout, whose DEF these runs
+The kit's extra DRC rules and the density rules did not run in runs 16 to 18; they last ran on run 14's layout, whose DEF these runs
 repeat, with no marker.

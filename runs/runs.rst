@@ -175,6 +175,15 @@ Runs
      - none at global route
      - 0
      - 928,793
+   * - 18 (release 1.0)
+     - 0ffedd2
+     - GDS and hand-off views; SIGNOFF PASS with the release bars, every project check and every hand-off check
+     - +0.468 (sign-off +0.469)
+     - 0
+     - +0.066 (sign-off +0.065)
+     - none at global route
+     - 0
+     - 928,793
 
 Runs 10 to 15 are recorded in "Runs 10 to 15: sign-off's parasitics in the flow"; for runs 10 to 13 only the sign-off command's
 slack figures were kept, and their overflow, DRC and cell area were not recorded.

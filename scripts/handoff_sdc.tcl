@@ -1,4 +1,4 @@
-# Writes one mode's constraints as the routed block reads them, with the helper procedures expanded, so that the
+# Writes one mode's constraints as the routed block reads them, with the sourced procedures expanded, so that the
 # hand-off SDC stands without this checkout. The budgets' reference registers are chosen on the slow corner's
 # parasitics, as the routed block's trees give them.
 foreach library $::env(HANDOFF_LIBS) { read_liberty $library }
