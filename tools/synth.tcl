@@ -1,4 +1,4 @@
-# gatesyn tools/synth.tcl OUTPUT_DIR PLATFORM_DIR SDC RTL_FILES..
+# gatesyn tools/synth.tcl OUTPUT_DIR PLATFORM_DIR SDC RTL_FILES.., with SYNTH_DEFINES in the environment
 lassign $argv output platform sdc
 set sources [lrange $argv 3 end]
 set top scppm_channel
@@ -23,7 +23,12 @@ set_dont_use $barred
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-read_rtl -top $top {*}$sources
+# build-time defines, such as SCPPM_ENGINES=2 for the two-engine derivative; none for the released block
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $top {*}$defines {*}$sources
 link_design $top
 
 # always-enabled clock gates would otherwise be dissolved
