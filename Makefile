@@ -78,6 +78,35 @@ integration-timing:
 clean:
 	rm -rf $(BUILD)/*
 
+# the two-engine derivative, in a build folder of its own: make e2-synth, e2-place, e2-signoff-ci, e2-early ...
+E2_BUILD = $(BUILD)/e2
+E2_MAKE = $(MAKE) --no-print-directory DERIVATIVE=e2 BUILD=$(E2_BUILD) \
+    RELEASE_PLATFORM=$(firstword $(wildcard $(abspath $(BUILD))/handoff/platform))
+
+.PHONY: e2-synth e2-outline e2-place e2-check-placement e2-check-floorplan e2-early e2-signoff-lock
+
+e2-synth:
+	$(E2_MAKE) synth
+
+e2-outline:
+	$(E2_MAKE) outline-from-synthesis
+
+e2-place:
+	$(E2_MAKE) place
+
+e2-check-placement:
+	$(E2_MAKE) check-placement
+
+e2-check-floorplan:
+	$(E2_MAKE) check-floorplan
+
+e2-early:
+	$(E2_MAKE) signoff-early
+
+# lock, design description and the locked bench at two engines
+e2-signoff-lock:
+	signoff run signoff/scppm_channel_e2.toml --only lock,design,bench --out $(E2_BUILD)/signoff/lock
+
 -include flow.mk
 -include scripts/rc.mk
 -include tools/tools.mk

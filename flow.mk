@@ -7,6 +7,18 @@ RTL_FILES ?= rtl/scppm_pkg.sv $(filter-out rtl/scppm_pkg.sv,$(sort $(wildcard rt
 FLOW_THREADS = 6
 CELL_AREA ?=
 
+# The released block has one engine and reads no define, so that its netlist stays release 1.0's.
+# DERIVATIVE=e2 builds the two-engine derivative with the settings of flow/e2.mk (the top-level Makefile's e2-*
+# targets run it in BUILD/e2).
+DERIVATIVE ?=
+ENGINES = 1
+OUTLINE_MK = flow/outline.mk
+LAYOUT_VARIANT_CONFIG =
+ifneq ($(DERIVATIVE),)
+include flow/$(DERIVATIVE).mk
+endif
+SYNTH_DEFINES = $(if $(filter-out 1,$(ENGINES)),SCPPM_ENGINES=$(ENGINES))
+
 PLATFORM_DIR = $(BUILD_DIR)/platform
 SYNTH_DIR = $(BUILD_DIR)/synth
 LAYOUT_DIR = $(BUILD_DIR)/layout
@@ -20,27 +32,58 @@ ECO_REPORTS_DIR = $(LAYOUT_DIR)/reports/ihp-sg13g2/scppm_channel/eco
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD_DIR) WORK_HOME=$(LAYOUT_DIR) \
     PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(LAYOUT_ENGINE) NUM_CORES=$(FLOW_THREADS) \
+    LAYOUT_VARIANT_CONFIG=$(LAYOUT_VARIANT_CONFIG) \
     -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
 PLACE_STAGES = 2_1_floorplan 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
 STAGES = $(PLACE_STAGES) 4_1_cts 5_1_grt 5_2_route 6_report
 
-.PHONY: outline-from-synthesis platform synth floorplan place cts route finish eco final views clock-report stages check-floorplan early picture
+.PHONY: outline-from-synthesis platform synth floorplan place cts route finish eco final views clock-report stages check-floorplan early picture path-classes release-platform-list global-route
 
 platform: $(PLATFORM_DIR)/config.mk
 
+ifeq ($(PLATFORM_SOURCE),release)
+# A derivative reads the platform that release 1.0 hands off: RELEASE_PLATFORM names a hand-off's platform folder
+# (make handoff of the released block); without one, the files of the hand-off's list are taken from the platform
+# generator. Either way every listed file must equal by content the one that release 1.0 handed off.
+# Release 1.0's list leaves out the typical Liberty, which no step of its run read but the flow's make rules name
+# as a prerequisite, so those two files come from the generator.
+RELEASE_PLATFORM ?=
+RELEASE_PLATFORM_ADDED = lib/sg13g2_stdcell_typ_1p20V_25C.lib lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+
+$(PLATFORM_DIR)/config.mk: platform/make_platform.tcl platform/release_1.0.sha256
+	rm -rf $(PLATFORM_DIR) $(PLATFORM_DIR).generated
+	tclsh platform/make_platform.tcl $(PLATFORM_DIR).generated
+	if [ -n "$(RELEASE_PLATFORM)" ]; then \
+	    cp -r $(RELEASE_PLATFORM) $(PLATFORM_DIR); \
+	else \
+	    mkdir -p $(PLATFORM_DIR) && \
+	    grep -v '^#' platform/release_1.0.sha256 | awk '{print $$2}' | grep -v -x -e rc_fit.tcl -e stage_margins.txt | \
+	        (cd $(PLATFORM_DIR).generated && xargs cp --parents -t $(PLATFORM_DIR)) && \
+	    cp platform/rc_fit.tcl $(PLATFORM_DIR)/rc_fit.tcl && cp flow/stage_margins.txt $(PLATFORM_DIR)/stage_margins.txt; \
+	fi
+	cd $(PLATFORM_DIR).generated && cp --parents -t $(PLATFORM_DIR) $(RELEASE_PLATFORM_ADDED)
+	rm -rf $(PLATFORM_DIR).generated
+	cd $(PLATFORM_DIR) && grep -v '^#' $(CURDIR)/platform/release_1.0.sha256 | sha256sum --check --strict --quiet
+	test "$$(cd $(PLATFORM_DIR) && find . -type f | sed 's|^\./||' | sort)" = \
+	    "$$( { grep -v '^#' platform/release_1.0.sha256 | awk '{print $$2}'; echo $(RELEASE_PLATFORM_ADDED) | tr ' ' '\n'; } | sort)"
+	echo "platform: every file of release 1.0's hand-off, equal by content, and the typical Liberty from the generator"
+else
 $(PLATFORM_DIR)/config.mk: platform/make_platform.tcl
 	tclsh platform/make_platform.tcl $(PLATFORM_DIR)
+endif
 
 synth: $(SYNTH_DIR)/scppm_channel.v
 
 $(SYNTH_DIR)/scppm_channel.v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(PLATFORM_DIR)/config.mk
 	mkdir -p $(SYNTH_DIR)
-	$(RUN_SYNTHESIS) $(SYNTH_DIR) $(PLATFORM_DIR) constraints/scppm_channel_func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1
+	SYNTH_DEFINES="$(SYNTH_DEFINES)" $(RUN_SYNTHESIS) $(SYNTH_DIR) $(PLATFORM_DIR) constraints/scppm_channel_func.sdc \
+	    $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1
+	echo "engines $(ENGINES), defines: $(or $(SYNTH_DEFINES),none)" > $(SYNTH_DIR)/engines.txt
 	cat $(SYNTH_DIR)/summary.txt
 
 # the outline was frozen with the RTL, from the synthesised area of the frozen RTL; outline-from-synthesis sizes it anew
-$(LAYOUT_DIR)/outline.mk: flow/outline.mk
+$(LAYOUT_DIR)/outline.mk: $(OUTLINE_MK)
 	mkdir -p $(LAYOUT_DIR)
 	cp $< $@
 
@@ -71,6 +114,10 @@ cts: place
 	test $(RESULTS_DIR)/3_place.odb -nt $(RESULTS_DIR)/3_6_place_repair_timing.odb || \
 	    cp $(RESULTS_DIR)/3_6_place_repair_timing.odb $(RESULTS_DIR)/3_place.odb
 	$(LAYOUT_FLOW) $(RESULTS_DIR)/4_cts.odb
+	$(MAKE) --no-print-directory -f flow.mk stages
+
+global-route: cts
+	$(LAYOUT_FLOW) $(RESULTS_DIR)/5_1_grt.odb
 	$(MAKE) --no-print-directory -f flow.mk stages
 
 route: cts
@@ -125,6 +172,18 @@ clock-report:
 	    CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC) \
 	    CLOCK_REPORT_FILE=$(LAYOUT_DIR)/clock_report.txt
 
+# worst setup paths by class, and the SRAM read-data nets, of the placed block
+PATH_CLASSES_ODB ?= 3_6_place_repair_timing.odb
+PATH_CLASSES_SDC ?= 3_place.sdc
+READ_NET_LIMIT_UM ?= 150
+
+path-classes:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=path_classes \
+	    PATH_CLASSES_ODB=$(PATH_CLASSES_ODB) PATH_CLASSES_SDC=$(PATH_CLASSES_SDC) \
+	    PATH_CLASSES_FILE=$(LAYOUT_DIR)/path_classes.txt READ_NET_LIMIT_UM=$(READ_NET_LIMIT_UM)
+	cat $(LAYOUT_DIR)/path_classes.txt
+	! grep -q "^read net " $(LAYOUT_DIR)/path_classes.txt
+
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --floorplan-def $(RESULTS_DIR)/2_floorplan.def \
 	    --platform $(PLATFORM_DIR) --config flow/config.mk
@@ -137,3 +196,13 @@ PICTURE_DEF ?= $(LAYOUT_DIR)/placed.def
 picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PICTURE_DEF) \
 	    PICTURE_PNG=$(basename $(PICTURE_DEF)).png openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+# the content list of release 1.0's hand-off platform, which a derivative's platform must equal; written once from
+# the platform folder of release 1.0's make handoff: make release-platform-list HANDOFF_PLATFORM=DIR
+HANDOFF_PLATFORM ?= $(BUILD_DIR)/handoff/platform
+
+release-platform-list:
+	{ echo "# generated by make release-platform-list from the platform folder of release 1.0's make handoff"; \
+	  echo "# (commit 0ffedd2, run 18): one line a file, sha256sum's format"; \
+	  cd $(HANDOFF_PLATFORM) && find . -type f | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; \
+	} > platform/release_1.0.sha256

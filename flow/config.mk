@@ -87,3 +87,8 @@ export CAP_SCALE_FAST = 0.88
 # The routed stages time on sign-off's parasitics, so the ECO's margins cover only what its own rerouting changes.
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.02
+
+# a derivative's own layout settings (flow/e2_layout.mk for the two-engine derivative) follow the released block's
+ifneq ($(LAYOUT_VARIANT_CONFIG),)
+include $(LAYOUT_VARIANT_CONFIG)
+endif

@@ -1,7 +1,12 @@
 package scppm_pkg;
 
-  // decoder sizing; one engine came nearest the planned cell count, so the rated input rate is halved
+  // decoder engines, chosen at build time: 1 by default (the released block, whose rated input rate is halved,
+  // since one engine came nearest the planned cell count), or SCPPM_ENGINES=2 for the two-engine derivative
+`ifdef SCPPM_ENGINES
+  localparam int ENGINES = `SCPPM_ENGINES;
+`else
   localparam int ENGINES = 1;
+`endif
 
   // signal format
   localparam int SLOTS_PER_SYMBOL = 20;
