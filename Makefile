@@ -83,7 +83,8 @@ E2_BUILD = $(BUILD)/e2
 E2_MAKE = $(MAKE) --no-print-directory DERIVATIVE=e2 BUILD=$(E2_BUILD) \
     RELEASE_PLATFORM=$(firstword $(wildcard $(abspath $(BUILD))/handoff/platform))
 
-.PHONY: e2-synth e2-outline e2-place e2-check-placement e2-check-floorplan e2-early e2-signoff-lock
+.PHONY: e2-synth e2-outline e2-place e2-check-placement e2-check-floorplan e2-early e2-signoff-lock e2-deadline-bench \
+    unit-e2 check-long-cases e2-path-classes e2-region-area
 
 e2-synth:
 	$(E2_MAKE) synth
@@ -100,8 +101,28 @@ e2-check-placement:
 e2-check-floorplan:
 	$(E2_MAKE) check-floorplan
 
+# placed cell area by unit and region, against the derivative's budget
+e2-region-area:
+	$(PYTHON) scripts/region_area.py $(E2_BUILD)/layout/placed.def --platform $(E2_BUILD)/platform \
+	    --budget flow/e2_region_budget.tsv
+
 e2-early:
 	$(E2_MAKE) signoff-early
+
+# the decoder unit bench at two engines
+unit-e2:
+	UNIT_ENGINES=2 bash scripts/run_unit.sh $(BUILD)
+
+# full rate at fifteen iterations over 24 codewords, and the generated cases it reads
+e2-deadline-bench:
+	bash scripts/run_e2_bench.sh $(BUILD)
+
+check-long-cases:
+	$(PYTHON) -m tests.e2.gen_long_channel --check
+
+# worst paths by class and the SRAM read-data nets of the placed derivative
+e2-path-classes:
+	$(E2_MAKE) path-classes
 
 # lock, design description and the locked bench at two engines
 e2-signoff-lock:

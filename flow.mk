@@ -182,7 +182,7 @@ path-classes:
 	    PATH_CLASSES_ODB=$(PATH_CLASSES_ODB) PATH_CLASSES_SDC=$(PATH_CLASSES_SDC) \
 	    PATH_CLASSES_FILE=$(LAYOUT_DIR)/path_classes.txt READ_NET_LIMIT_UM=$(READ_NET_LIMIT_UM)
 	cat $(LAYOUT_DIR)/path_classes.txt
-	! grep -q "^read net " $(LAYOUT_DIR)/path_classes.txt
+	! grep -q "^read data " $(LAYOUT_DIR)/path_classes.txt
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --floorplan-def $(RESULTS_DIR)/2_floorplan.def \

@@ -65,25 +65,85 @@ dict for {class fields} $classes {
     puts $channel [join [list $class [dict get $count $class] [format %.3f $slack] $from $to $distance] \t]
 }
 
-# read-data nets: each A_DOUT drives one register, and its net stays short enough for the pin's load limit
-set long 0
-set longest 0.0
-set count 0
+# read data: every A_DOUT net stays within READ_NET_LIMIT_UM with one load, for the pin's load limit, and a
+# register that captures a pin straight stands within that distance too
+# buffers and inverters leave a capture straight; any other cell makes it a multiplexed one
+proc capture_registers {net} {
+    set found {}
+    set seen {}
+    set front [list [list $net 0]]
+    for {set step 0} {$step < 12 && [llength $front]} {incr step} {
+        set next {}
+        foreach entry $front {
+            lassign $entry wire depth
+            foreach iterm [$wire getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[[$inst getMaster] getType] eq "BLOCK"} continue
+                if {[regexp {^sg13g2_s?df} $master]} {
+                    lappend found [list $inst $depth]
+                    continue
+                }
+                if {[lsearch -exact $seen $inst] >= 0} continue
+                lappend seen $inst
+                set logic [expr {[regexp {^sg13g2_(buf|inv|dlygate)} $master] ? 0 : 1}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [list [$output getNet] [expr {$depth + $logic}]]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+set misses 0
+puts $channel [join {macro outputs longest_net_um farthest_register_um straight_captures farthest_straight_um} \t]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set outputs 0
+    set longest 0.0
+    set farthest 0.0
+    set straight 0
+    set farthest_straight 0.0
     foreach iterm [$inst getITerms] {
         if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
         set box [$net getTermBBox]
         set length [expr {([$box dx] + [$box dy]) / double($units)}]
         set loads [expr {[llength [$net getITerms]] - 1}]
-        incr count
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set registers [capture_registers $net]
+        incr outputs
         set longest [expr {max($longest, $length)}]
-        if {$length > $read_net_limit || $loads != 1} {
-            incr long
-            puts $channel [format "read net %s: %.0f um, %d loads" [$net getName] $length $loads]
+        if {$length > $read_net_limit || $loads != 1 || ![llength $registers]} {
+            incr misses
+            puts $channel [format "read data %s/%s: net %.0f um, %d loads, %d registers" \
+                [$inst getName] [[$iterm getMTerm] getName] $length $loads [llength $registers]]
+        }
+        foreach entry $registers {
+            lassign $entry register depth
+            lassign [$register getLocation] rx ry
+            set distance [expr {(abs($rx - $x) + abs($ry - $y)) / $units}]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$depth == 0} {
+                incr straight
+                set farthest_straight [expr {max($farthest_straight, $distance)}]
+                if {$distance > $read_net_limit} {
+                    incr misses
+                    puts $channel [format "read data %s/%s: register %s %.0f um away" \
+                        [$inst getName] [[$iterm getMTerm] getName] [$register getName] $distance]
+                }
+            }
         }
     }
+    puts $channel [join [list [$inst getName] $outputs [format %.0f $longest] [format %.0f $farthest] $straight \
+        [format %.0f $farthest_straight]] \t]
 }
-puts $channel [format "read nets: %d, longest %.0f um, %d over %s um or with more than one load" $count $longest $long $read_net_limit]
+puts $channel "read data: $misses misses against $read_net_limit um"
 close $channel

@@ -27,7 +27,6 @@ UNITS = [
     ("registers and resets", r"^u_(axil_regs|core_regs|core_reset|ctrl_reset)\."),
 ]
 UNIT_ORDER = [name for name, _ in UNITS] + ["unassigned"]
-IMPLEMENTATION = re.compile(r"^(TAP_|PHY_|FILLER|clkbuf_|clkload|cts_|hold|delay|input\d|output\d|split|wire\d)")
 FANOUT_LIMIT = 32
 
 
@@ -72,6 +71,19 @@ def read_def(path):
         if members:
             nets.append(members)
     return core_rows, components, nets
+
+
+def read_verilog(path):
+    # flat netlist: one instance a statement, named connections only
+    text = Path(path).read_text()
+    components = {}
+    members = collections.defaultdict(list)
+    for master, name, body in re.findall(r"^\s*((?:sg13g2|RM)_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
+        name = unescape(name)
+        components[name] = {"master": master, "x": None, "y": None, "orient": None}
+        for net in re.findall(r"\.\w+\(\s*(\\\S+\s|[^()\s]+)\s*\)", body):
+            members[net.strip()].append(name)
+    return components, list(members.values())
 
 
 def assign_units(components, nets):
@@ -136,15 +148,47 @@ def free_area(bounds, halo_boxes):
     return area
 
 
+def unit_table(components, nets, sizes):
+    unit = assign_units(components, nets)
+    cells = collections.Counter()
+    registers = collections.Counter()
+    area = collections.defaultdict(float)
+    for name, component in components.items():
+        master = component["master"]
+        if master == SRAM or master not in sizes:
+            continue
+        label = unit.get(name, "unassigned")
+        cells[label] += 1
+        if re.match(r"sg13g2_s?df", master):
+            registers[label] += 1
+        area[label] += sizes[master][0] * sizes[master][1]
+    print("unit\tcells\tregisters\tarea_um2")
+    for label in UNIT_ORDER:
+        if cells[label]:
+            print(f"{label}\t{cells[label]}\t{registers[label]}\t{area[label]:.0f}")
+    print(f"total\t{sum(cells.values())}\t{sum(registers.values())}\t{sum(area.values()):.0f}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("placed", help="placed DEF")
+    parser.add_argument("placed", help="placed DEF, or with --units a DEF or a flat netlist")
     parser.add_argument("--platform", required=True, help="platform folder with lef/")
     parser.add_argument("--budget", help="budget file: one line 'UNIT<TAB>REGION<TAB>AREA_UM2' a planned share")
+    parser.add_argument("--tolerance", type=float, default=0.25,
+                        help="largest share by which a region's placed area may differ from its budget")
+    parser.add_argument("--units", action="store_true",
+                        help="only cells, registers and area of each unit, placed or not (a floorplan DEF)")
     args = parser.parse_args()
 
     platform = Path(args.platform)
     sizes = lef_sizes([platform / "lef/sg13g2_stdcell.lef", platform / f"lef/{SRAM}.lef"])
+    if args.units:
+        if args.placed.endswith(".v"):
+            components, nets = read_verilog(args.placed)
+        else:
+            _, components, nets = read_def(args.placed)
+        return unit_table(components, nets, sizes)
     core_rows, components, nets = read_def(args.placed)
     if not core_rows:
         sys.exit("region_area: no rows in the DEF")
@@ -161,7 +205,6 @@ def main():
     unit = assign_units(components, nets)
     area = collections.defaultdict(float)
     cells = collections.Counter()
-    implementation = collections.defaultdict(float)
     for name, component in components.items():
         master = component["master"]
         if master == SRAM or master not in sizes:
@@ -172,9 +215,6 @@ def main():
         w, h = sizes[master]
         cx, cy = component["x"] + w / 2, component["y"] + h / 2
         region = next((r for r, (x0, y0, x1, y1) in bounds.items() if x0 <= cx < x1 and y0 <= cy < y1), "elsewhere")
-        if IMPLEMENTATION.match(name) and name not in unit:
-            implementation[region] += w * h
-            continue
         label = unit.get(name, "unassigned")
         area[label, region] += w * h
         cells[label] += 1
@@ -199,11 +239,9 @@ def main():
         print(f"{label}\t{cells[label]}\t" + "\t".join(f"{v:.0f}" for v in row) + f"\t{sum(row):.0f}")
     totals = [sum(area[label, r] for label in UNIT_ORDER) for r in regions]
     print("logic\t\t" + "\t".join(f"{v:.0f}" for v in totals) + f"\t{sum(totals):.0f}")
-    print("trees, buffers\t\t" + "\t".join(f"{implementation[r]:.0f}" for r in regions)
-          + f"\t{sum(implementation.values()):.0f}")
     free = [free_area(bounds[r], halos) for r in REGIONS]
     print("free area\t\t" + "\t".join(f"{v:.0f}" for v in free))
-    print("density\t\t" + "\t".join(f"{(totals[i] + implementation[r]) / free[i]:.2f}"
+    print("density\t\t" + "\t".join(f"{totals[i] / free[i]:.2f}"
                                      for i, r in enumerate(REGIONS)))
 
     if budget:
@@ -211,11 +249,16 @@ def main():
         misses = 0
         for region in REGIONS:
             planned = sum(v for (label, r), v in budget.items() if r == region)
-            placed = sum(area[label, region] for label in UNIT_ORDER) + implementation[region]
-            print(f"{region}\t{planned:.0f}\t{placed:.0f}\t{placed / planned if planned else 0:.2f}")
+            placed = sum(area[label, region] for label in UNIT_ORDER)
+            ratio = placed / planned if planned else float("inf")
+            within = abs(ratio - 1) <= args.tolerance
+            misses += not within
+            print(f"{region}\t{planned:.0f}\t{placed:.0f}\t{ratio:.2f}\t{'PASS' if within else 'FAIL'}")
         for (label, region), planned in sorted(budget.items()):
             placed = area[label, region]
             print(f"{label} in {region}\t{planned:.0f}\t{placed:.0f}")
+        print(f"{misses} regions outside {100 * args.tolerance:.0f}% of their budget")
+        return 1 if misses else 0
     return 0
 
 

@@ -38,8 +38,11 @@ check_fails() {
   fi
 }
 
-# scan-shift-cut and reset-xcheck-no-reset plant their own fault and pass only when they find it
-for target in ${CHECKS:-plan-check check-cases model-check unit signoff-ci place check-placement check-floorplan equivalence mutant-proofs signoff-early scan-shift reset-xcheck scan-shift-cut reset-xcheck-no-reset}; do
+# scan-shift-cut and reset-xcheck-no-reset plant their own fault and pass only when they find it; the e2-
+# checks build the two-engine derivative in BUILD/e2
+for target in ${CHECKS:-plan-check check-cases model-check unit signoff-ci place check-placement check-floorplan equivalence mutant-proofs signoff-early scan-shift reset-xcheck scan-shift-cut reset-xcheck-no-reset \
+    check-long-cases unit-e2 e2-signoff-lock e2-deadline-bench e2-place e2-check-placement e2-check-floorplan \
+    e2-path-classes e2-region-area e2-early}; do
   check $target make --no-print-directory $target BUILD=$build
 done
 for target in ${NEGATIVE_CHECKS-equivalence-swap mutant-proofs-bad}; do
