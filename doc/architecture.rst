@@ -174,3 +174,99 @@ When the stored frame is released, the count behind it moves into the count ahea
 stored frame through a stall of any length.
 A codeword whose decoding ends while the previous frame is still held becomes a placeholder and is counted in
 DROPPED.
+
+Two-engine derivative
+---------------------
+
+The derivative ``scppm_channel_e2`` is the same RTL with ENGINES = 2, which decodes at the full rate of one
+codeword per 60,000 cycles.
+ENGINES is chosen when the RTL is read: the define SCPPM_ENGINES = 2 selects two engines, and without it the package
+gives one, so the released block's netlist does not change.
+The RTL top stays ``scppm_channel`` in both, and only the sign-off configuration, the build folder and the hand-off
+views carry the derivative's name.
+The engine count can be read in CONFIG, whose low half reads 2, and the reset value of SLOT_WIDTH is the full-rate
+slot of 1,653,905 (0x0019_3C91) in place of 3,307,811.
+
+The first synthesis at two engines (run 19) gives 58,039 cells, of which 14,084 registers and 2,241 buffers, and
+1,107,027 um2 of cell area, against 37,143 cells at one engine.
+The plan's estimate of about 55,000 cells counted buffers apart and agrees within 2% on that basis (55,798).
+The second engine adds 19,602 cells, 5,207 registers and 0.393 mm2, and the rest of the block grows by 1,294 cells,
+mostly in the codeword buffer's wider read path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, one engine
+     - Cells, two engines
+     - Registers, two engines
+     - Cell area by LEF, two engines (um2)
+   * - engine 0
+     - 19,870
+     - 20,290
+     - 5,269
+     - 401,398
+   * - engine 1
+     -
+     - 19,602
+     - 5,207
+     - 393,093
+   * - ``ext_store``
+     - 1,846
+     - 2,058
+     - 857
+     - 54,214
+   * - ``qpp_address``
+     - 1,257
+     - 1,290
+     - 134
+     - 17,750
+   * - ``decoder_ctrl``
+     - 1,146
+     - 1,182
+     - 235
+     - 20,327
+   * - bank multiplexing (``decoder``)
+     - 690
+     - 698
+     - 114
+     - 10,825
+   * - ``chan_deinterleaver``
+     - 1,058
+     - 1,035
+     - 367
+     - 24,554
+   * - ``cw_buffer``
+     - 518
+     - 992
+     - 137
+     - 12,877
+   * - ``frame_reassembler``
+     - 1,190
+     - 1,226
+     - 281
+     - 23,275
+   * - ``slot_tracker``
+     - 8,830
+     - 8,922
+     - 1,300
+     - 135,186
+   * - registers and resets
+     - 729
+     - 735
+     - 183
+     - 13,769
+   * - total, with 9 cells not assigned
+     - 37,143
+     - 58,039
+     - 14,084
+     - 1,107,334
+
+Synthesis is flat, so only registers and kept cells carry their unit's name.
+``scripts/region_area.py`` assigns every other cell to the unit of most of its neighbours, ring by ring, which makes
+the split between units an estimate, and the totals exact.
+
+Six iterations take 46,122 cycles in the workload run at two engines.
+With ITERATIONS = 15 at the full rate, the deadline lets decodes run eight, eight and seven iterations in turn
+(61,496, 61,496 and 53,809 cycles), so a decode starts 0, 1,498 or 2,996 cycles after its codeword is complete and
+the delay does not grow (the two-engine deadline bench, over 24 codewords).

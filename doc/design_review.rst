@@ -125,6 +125,63 @@ the verification chapter and in ``runs/``.
        pass the final one.
      - iterations15; decoder unit run deadline
 
+Two-engine derivative
+---------------------
+
+The plan for the two-engine derivative was reviewed after release 1.0 against the released block's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - One engine is about 0.47 mm2 of cells, and channel K at the derivative's outline holds about 0.39 mm2 at the
+       placement density, so the engines planned in channel K do not fit.
+     - serious
+     - Channel shares and region budgets from each region's cell area (the floorplan chapter, section Two-engine
+       derivative). Channel K holds the bank logic and two fifths of each engine, the rest of both engines lies in
+       the west column beside it.
+     - run 20: placed area within 14% of the budget in every region (``make e2-region-area``), and the worst path of
+       each class (``make e2-path-classes``), all met at the slow corner
+   * - D2
+     - A top named ``scppm_channel_e2`` fails the locked bench, which instantiates ``scppm_channel``, and a top left
+       as ``scppm_channel`` writes every view under the released block's name.
+     - serious
+     - The RTL top stays ``scppm_channel``; the configuration, the design description (with the define
+       SCPPM_ENGINES=2) and the build folder carry the derivative's name, and the views are to be renamed at
+       hand-off.
+     - run 19: ``signoff run`` of ``signoff/scppm_channel_e2.toml`` with lock, design and bench passes; the renamed
+       views' checks are left to the derivative's hand-off
+   * - D3
+     - The outline estimate scaled the cell area by cell count and was about 5% short, and the plan kept 5,400
+       registers at two engines.
+     - minor
+     - The outline comes from the rule at the derivative's first synthesis.
+     - run 19: 2,608.32 x 1,965.60 um from 58,039 cells and 14,084 registers, with the arithmetic in the floorplan
+       chapter
+   * - D4
+     - With ITERATIONS = 15 at full rate the deadline allows eight iterations, 61,496 cycles, longer than the
+       period, so the next decode starts late.
+     - minor
+     - None in the design. The deadline is decided at the end of each inner pass and never abandons one.
+     - two-engine deadline bench, 24 codewords: every frame in order and correct, no codeword lost, decodes of 8, 8
+       and 7 iterations, start delays of 0, 1,498 and 2,996 cycles that do not grow. The plan's 1,500 cycles is
+       the second of these.
+   * - D5
+     - About 242 um of read-data wire from a bank's pins to the middle of channel K is about 72 fF at the slow
+       corner, over the 64 fF that A_DOUT may drive.
+     - minor
+     - The bank read-data registers are held in front of their macros during global placement; only the
+       multiplexing between engines sits further into channel K. The released block's placement had left them up
+       to 723 um away.
+     - run 20: every A_DOUT net within 56 um with one load, and every bank read register within 68 um of its pin
+       (``make e2-path-classes``); the electrical check of the routed layout is left to the derivative's routing
+
 Arithmetic of the plan
 ----------------------
 

@@ -282,3 +282,119 @@ The grid is therefore sized by the SRAM bands and by the routing it leaves free,
 The estimated block power is about 59 mW at the typical corner: 34 mW in the extrinsic banks, 8 mW in the codeword
 buffer, 2 mW in the other SRAM accesses and about 15 mW in the cells.
 The measured drop will come from the sign-off IR analysis with the workload run's activity.
+
+Two-engine derivative
+---------------------
+
+The derivative keeps the released block's rows, orientations, halos, pin edges and power grid, on an outline of its
+own from the same rule (``flow/outline.tcl``).
+Its layout settings are those of the released block with the changes in ``flow/e2_layout.mk``.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - cells
+     - 1,086,098 um2 of cells, 20,929 um2 of buffers, and 690,031 um2 of registers grown by 16.80 / 12.96 - 1 for
+       their scan flops (synthesis summary of run 19)
+     - 1,311,481 um2
+   * - SRAMs
+     - 10 x 784.48 x 191.34 um
+     - 1,501,024 um2
+   * - core area
+     - (1,311,481 + 1,501,024) / 0.56
+     - 5,022,330 um2
+   * - core width
+     - sqrt(5,022,330 x 4 / 3) = 2,587.7 um, rounded up to 5,392 sites of 0.48 um
+     - 2,588.16 um
+   * - core height
+     - 2,588.16 x 3 / 4 = 1,941.1 um, rounded up to 514 rows of 3.78 um
+     - 1,942.92 um
+   * - die
+     - core with 10.08 um on each side and 11.34 um at top and bottom
+     - 2,608.32 x 1,965.60 um (5.127 mm2)
+   * - utilization at the floorplan
+     - 2,812,505 um2 over 5,028,588 um2
+     - 55.9%
+
+The outline is fixed by ``flow/outline_e2.mk`` from run 19's synthesis summary and stays fixed from the first
+placement on.
+
+Regions
+~~~~~~~
+
+The core is 2,588.16 um wide.
+The two SRAM columns and the gap between them take 1,608.96 um at the east edge, which leaves 979.20 um for the
+west column.
+The five rows and the two back-to-back gaps take 971.82 um of the core's height, which leaves 971.10 um for the
+three channels.
+
+Channels J and K lose 80 um of their height to the SRAM halos and channel L 40 um, and their cell rows are
+1,608.96 um long.
+Channel J must hold the deinterleaver and the codeword buffer's half A ports, about 0.049 mm2, and channel L the
+half B ports, about 0.008 mm2.
+At the placement density of 0.60, channel J therefore needs at least 51 um of rows.
+It is given 86 um, so that the ports of four macro faces do not crowd it, and channel L gets 96 um, which carries
+the routes to the 696 pins of CB2 and CB3.
+Channel K gets the remaining 669.06 um, because it is the only channel that faces the extrinsic banks.
+The channel shares are therefore 1.25 : 5 : 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Free area (mm2)
+     - Contents
+     - Planned cell area (mm2)
+   * - west column
+     - 979.20 x 1,942.92
+     - 1.850
+     - ``slot_tracker``, registers and resets, ``decoder_ctrl``, the west end of the frame reassembler, three
+       fifths of each engine
+     - 0.788
+   * - channel J
+     - 166.32 high
+     - 0.136
+     - ``chan_deinterleaver``, the codeword buffer's half A ports and read registers
+     - 0.049
+   * - channel K
+     - 669.06 high
+     - 0.945
+     - ``ext_store``, ``qpp_address``, the bank multiplexers, the frame reassembler at the east end, two fifths of
+       each engine
+     - 0.569
+   * - channel L
+     - 135.72 high
+     - 0.152
+     - the codeword buffer's half B ports and read registers
+     - 0.008
+
+The unit areas are those of the first placement (run 20a), with scan flops and placement repair, and
+``flow/e2_region_budget.tsv`` lists the budget of each unit in each region.
+At the placement density of 0.60, channel K holds 0.567 mm2, and the bank logic and the reassembler's east end take
+0.139 mm2 of it.
+The other 0.43 mm2 go to the engines, which each touch all four extrinsic banks, so they share it equally.
+Their remaining 0.57 mm2 lie in the west column beside channel K, at a density of 0.43 there.
+
+Channel K cannot hold the two engines, nor one whole engine, with the bank logic beside it.
+Both engine bodies in the west column would take 1.2 mm2 of its 1.85 mm2 (0.65, over the placement density) and
+leave channel K four fifths empty, with the engines' bank paths at up to 1.6 mm.
+The split puts about 40% of each engine next to the banks, and the worst bank read path of the first placement
+spans 496 um with 6.8 ns of slack.
+The west column is wider than its 0.79 mm2 need (about 680 um at the placement density), because the outline rule
+sets it.
+
+The SRAM read-data registers (the extrinsic banks' read data, the codeword buffer's lane symbols and the
+deinterleaver's read words, 448 in all) are held in front of their macros' pins during global placement and free
+again for legalization and repair (``flow/sram_read_registers.tcl``).
+Without that the placer moves them toward their loads: in the released block up to 723 um for the banks, and 969 um
+for the codeword buffer, which puts that wire inside the SRAM's read path.
+A bank's read register captures one A_DOUT bit and stands within 68 um of it.
+The codeword buffer's lane symbol takes one of four pins spread along the macro's edge, so its register stands at
+their middle, within 482 um of the farthest.

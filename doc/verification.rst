@@ -542,3 +542,39 @@ The runs were last made on the RTL with one decoder engine, in Verilator in the 
      - 0.9 s
 
 Together the ten runs take 27.4 s of CPU time, of the 40 s allowed.
+
+Two-engine derivative
+---------------------
+
+The locked bench reads ENGINES from the package, so the derivative's configuration runs the same ten runs on the
+two-engine build, where they pass in 82 s in all (run 19).
+The channel cases carry transmitted user data and serve both engine counts.
+The decoder unit bench reads ``expect_e1_*`` or ``expect_e2_*`` by the engine count, and ``make unit-e2`` runs it
+at two engines.
+
+The deadline bench ``deadline_tb`` (``tests/e2/deadline_tb.sv``, ``make e2-deadline-bench``) is written from the
+interface chapter and drives the ports only.
+It plays ``tests/cases/long_channel``, 28 codewords in one unbroken interleaver stream from
+``tests/e2/gen_long_channel.py``, at the full rate with ITERATIONS = 15, and checks codewords 1 to 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+   * - every frame in order, with its user bits and no CRC error
+     - exact
+   * - FRAMES, DECODED, TRUNCATED and PLACEHOLDERS at each frame's first beat; OVERRUNS, DROPPED and CRC_ERRORS
+     - exact, the last three 0
+   * - busy intervals in STATUS against DECODE_LAST
+     - within the polling tolerance
+   * - start delay after the codeword is complete
+     - 3,917 cycles (one outer pass and 64 cycles), and no growth from the first half of the run to the second
+   * - first beat after the last decision write
+     - 2,600 cycles
+
+A decode goes on only while at least 489 codeword symbols (7,713 cycles) are still due, which is more than the next
+outer and inner pass take, so the final outer pass starts before the next codeword is complete and a decode never
+starts more than one outer pass late.
+The bench leaves a noisy channel, back-pressure, resets, lock loss, register writes during a decode and netlist
+simulation to the locked bench.

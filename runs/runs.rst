@@ -184,7 +184,28 @@ Runs
      - none at global route
      - 0
      - 928,793
+   * - 19 (two engines: synthesis, outline, bench)
+     - 355b6cb
+     - synthesis at one and two engines; lock, design and bench of the derivative
+     - -1.788 / -2.282 (synthesis)
+     - -251.3 / -357.6
+     - not run
+     - not run
+     - not run
+     - 697,692 / 1,107,027
+   * - 20 (two engines: first placement)
+     - bf8c231
+     - placement, clock tree and global route of the derivative; early sign-off
+     - +0.603 placed, +0.76 at global route
+     - 0
+     - not run
+     - none at global route
+     - not run
+     - 1,419,226 placed
 
 Runs 10 to 15 are recorded in "Runs 10 to 15: sign-off's parasitics in the flow"; for runs 10 to 13 only the sign-off command's
 slack figures were kept, and their overflow, DRC and cell area were not recorded.
 Runs 16 to 18 are recorded in "Runs 16 to 18: release 1.0".
+Runs 19 and 20, of the two-engine derivative, are recorded in "Run 19: two-engine synthesis, outline and bench" and
+"Run 20: first placement of the two-engine derivative"; run 20 compares six floorplan variants, and the row gives the
+chosen one, 20f.
