@@ -175,7 +175,8 @@ Registers
      - CONFIG
      - RO
      - 0x5C50_0001
-     - bits 31:16 block identifier 0x5C50; bits 3:0 ENGINES, the number of decoder engines
+     - bits 31:16 block identifier 0x5C50; bits 3:0 ENGINES, the number of decoder engines. The two-engine
+       derivative reads 0x5C50_0002.
    * - 0x04
      - CONTROL
      - WO
@@ -186,8 +187,9 @@ Registers
      - RW
      - 0x0032_7923
      - bits 27:0 nominal slot width in tag units, with 8 fractional bits. The reset value is the rated rate,
-       12,921.14 tag units (one codeword per 120,000 cycles with one engine). The tracker loads it as its rate
-       each time it starts to search.
+       12,921.14 tag units (one codeword per 120,000 cycles with one engine). The two-engine derivative resets to
+       0x0019_3C91, 6,460.57 tag units (one codeword per 60,000 cycles). The tracker loads it as its rate each time
+       it starts to search.
    * - 0x0C
      - LOOP
      - RW
@@ -221,7 +223,8 @@ Registers
      - RATE
      - RO
      - 0x0032_7923
-     - bits 27:0 the tracker's present slot width, in the units of SLOT_WIDTH
+     - bits 27:0 the tracker's present slot width, in the units of SLOT_WIDTH (0x0019_3C91 in the two-engine
+       derivative)
    * - 0x28
      - TAGS
      - RO

@@ -578,3 +578,10 @@ outer and inner pass take, so the final outer pass starts before the next codewo
 starts more than one outer pass late.
 The bench leaves a noisy channel, back-pressure, resets, lock loss, register writes during a decode and netlist
 simulation to the locked bench.
+
+Writing the deadline bench from this manual showed three points that it leaves open, and the bench assumes the
+block's behaviour for each.
+The latency of the interface chapter is counted from the last symbol sent, which for an even codeword is four
+symbols (63 cycles) before the codeword is complete, because the interleaver delays its last symbols.
+The manual does not state when DECODED counts (the block counts a finished decode), nor the gap between two
+decodes back to back (the block takes 2 cycles, and the bench allows 8).
