@@ -46,10 +46,11 @@ ifeq ($(PLATFORM_SOURCE),release)
 # A derivative reads the platform that release 1.0 hands off: RELEASE_PLATFORM names a hand-off's platform folder
 # (make handoff of the released block); without one, the files of the hand-off's list are taken from the platform
 # generator. Either way every listed file must equal by content the one that release 1.0 handed off.
-# Release 1.0's list leaves out the typical Liberty, which no step of its run read but the flow's make rules name
-# as a prerequisite, so those two files come from the generator.
+# Release 1.0's list leaves out the typical Liberty and the metal fill settings, which no step of its run read but
+# the flow's make rules name as prerequisites, so those three files come from the generator.
 RELEASE_PLATFORM ?=
-RELEASE_PLATFORM_ADDED = lib/sg13g2_stdcell_typ_1p20V_25C.lib lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+RELEASE_PLATFORM_ADDED = lib/sg13g2_stdcell_typ_1p20V_25C.lib lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+    fill.json
 
 $(PLATFORM_DIR)/config.mk: platform/make_platform.tcl platform/release_1.0.sha256
 	rm -rf $(PLATFORM_DIR) $(PLATFORM_DIR).generated
@@ -67,7 +68,7 @@ $(PLATFORM_DIR)/config.mk: platform/make_platform.tcl platform/release_1.0.sha25
 	cd $(PLATFORM_DIR) && grep -v '^#' $(CURDIR)/platform/release_1.0.sha256 | sha256sum --check --strict --quiet
 	test "$$(cd $(PLATFORM_DIR) && find . -type f | sed 's|^\./||' | sort)" = \
 	    "$$( { grep -v '^#' platform/release_1.0.sha256 | awk '{print $$2}'; echo $(RELEASE_PLATFORM_ADDED) | tr ' ' '\n'; } | sort)"
-	echo "platform: every file of release 1.0's hand-off, equal by content, and the typical Liberty from the generator"
+	echo "platform: every file of release 1.0's hand-off, equal by content, and three files from the generator"
 else
 $(PLATFORM_DIR)/config.mk: platform/make_platform.tcl
 	tclsh platform/make_platform.tcl $(PLATFORM_DIR)

@@ -60,9 +60,11 @@ The derivative reads the platform that release 1.0 handed off.
 derivative's platform must match every line.
 Without a hand-off in the build folder (as in CI), the listed files come from the platform generator and still
 match.
-Release 1.0's list leaves out the typical Liberty of the cells and the SRAM.
-No step of its run read them, but the flow's make rules name them as prerequisites, and its floorplan stage stops
-without them, so these two files come from the generator too.
+Release 1.0's list leaves out the typical Liberty of the cells and the SRAM, and the metal fill settings
+(``fill.json``).
+No step of its run read them, but the flow's make rules name them as prerequisites, and its floorplan and fill
+stages stop without them, so these three files come from the generator too; ``fill.json`` was found missing only
+when run 20g reached the fill stage.
 The content check failed as it must when one byte was added to a copy of ``setRC.tcl``
 (``setRC.tcl: FAILED``, exit status 1).
 
