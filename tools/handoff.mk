@@ -16,8 +16,10 @@ HANDOFF_CAP_SCALE_slow = 1.12
 HANDOFF_CAP_SCALE_fast = 0.88
 
 # Platform files that the run reads without naming them in a log: the flow's make include, the extraction rules,
-# the GDS merge's technology file and the synthesis script's list of barred cells.
-HANDOFF_PLATFORM_UNLOGGED = config.mk rcx_patterns.rules sg13g2.lyt cells/dont_use.txt
+# the GDS merge's technology file and the synthesis script's list of barred cells. The typical Liberty and the fill
+# settings are read by no step, but the flow's make rules name them, so a next block's flow stops without them.
+HANDOFF_PLATFORM_UNLOGGED = config.mk rcx_patterns.rules sg13g2.lyt cells/dont_use.txt \
+    lib/sg13g2_stdcell_typ_1p20V_25C.lib lib/$(HANDOFF_SRAM)_typ_1p20V_25C.lib fill.json
 
 HANDOFF_SESSION = HANDOFF_DATABASE=$(HANDOFF_DATABASE) $(LAYOUT_ENGINE) -threads $(HANDOFF_THREADS) -exit
 
