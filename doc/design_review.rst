@@ -180,7 +180,8 @@ The plan for the two-engine derivative was reviewed after release 1.0 against th
        multiplexing between engines sits further into channel K. The released block's placement had left them up
        to 723 um away.
      - run 20: every A_DOUT net within 56 um with one load, and every bank read register within 68 um of its pin
-       (``make e2-path-classes``); the electrical check of the routed layout is left to the derivative's routing
+       (``make e2-path-classes``); run 20g, a first route: sign-off's electrical check passes, with at most 9.9 fF
+       on any A_DOUT at the slow corner
 
 Arithmetic of the plan
 ----------------------

@@ -160,7 +160,40 @@ not applicable, as the kit needs no taps.
 The placement check (``make e2-check-placement``) and the floorplan check (``make e2-check-floorplan``) pass, and the
 released block's placement, made again from this commit, is equal by SHA-256 to run 18's.
 
-Not run here: detailed routing, sign-off timing and the electrical check of the routed read-data nets (case D5),
-which follow once the outline is in the locked limits.
+Run 20g: a first route
+----------------------
+
+Since global route had no overflow and the timing was met, the chosen floorplan was taken on through detailed
+routing, fill and the ECO round with the files of commit ``851c08b`` (``make DERIVATIVE=e2 BUILD=build/e2 final``), with every
+setting of the released block unchanged, margins included.
+It is a first look at closure, not its result: the derivative's own fitted RC and stage and hold margins have not
+been measured.
+
+.. image:: 020_routed.png
+   :width: 640
+
+.. code-block:: text
+
+   5_1_grt              0.749       0.000   73219   1459300.1     0.133     0.039    478    840
+   5_2_route            0.708       0.000   73219   1459300.1     0.128     0.034    478    840
+   6_report             0.708       0.000   73219   1459300.1     0.128     0.034    478    840
+   6_eco                0.707       0.000   73405   1460671.8     0.214     0.054    478   1016
+
+Detailed routing ended with no violation.
+The sign-off command's slack, electrical and clock checks on its final DEF (``--only slack,electrical,clocks``):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 223 s
+   PASS  slack        36 of 36 items passed, 225 s
+   PASS  clocks       16 of 16 items passed, 494 s
+   figures: period_ns=8.695 setup_slack_ns=0.70755 hold_slack_ns=0.053283
+
+Setup slack is +0.708 ns at the slow corner (+2.470 typical, +3.280 fast), hold +0.053 ns at the fast corner, the
+clock insertion 1.81 ns with 0.281 ns of register skew and 0.119 ns of port skew.
+The largest load on any SRAM's A_DOUT is 9.9 fF at the slow corner (a deinterleaver macro's), against the 64 fF that
+the pin may drive, which closes case D5's electrical check on this layout.
+
+Not run here: the rest of the sign-off, which follows once the outline is in the locked limits.
 The unit split of the region table rests on assigning unnamed cells to the unit of most of their neighbours, since
 synthesis is flat.
