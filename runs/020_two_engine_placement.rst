@@ -194,6 +194,63 @@ clock insertion 1.81 ns with 0.281 ns of register skew and 0.119 ns of port skew
 The largest load on any SRAM's A_DOUT is 9.9 fF at the slow corner (a deinterleaver macro's), against the 64 fF that
 the pin may drive, which closes case D5's electrical check on this layout.
 
-Not run here: the rest of the sign-off, which follows once the outline is in the locked limits.
+Run 20h: the whole sign-off on run 20g's layout
+-----------------------------------------------
+
+The sign-off command then ran in full on the same layout (``signoff run signoff/scppm_channel_e2.toml``), as a
+look at what closure must still do:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 58 s
+           note: the runs took 76 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      20 of 20 items passed, 837 s
+   PASS  power        4 of 4 items passed, 986 s
+   PASS  ir           2 of 2 items passed, 1144 s
+   PASS  mutants      2 of 2 items passed, 1149 s
+   PASS  rtl          7 of 7 items passed, 1152 s
+           note: not a full proof: 4 of 45321 compare points rest on 20000 random cycles
+   PASS  lvs          10 of 10 items passed, 1541 s
+   PASS  drc          3 of 3 items passed, 1694 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for scppm_channel_e2: run once with --record, and commit it
+   SIGNOFF FAIL scppm_channel_e2 (not signed off): 29 passed; failed: record
+
+Every check but the record passed.
+A second whole run with ``--record`` (same layout) wrote the derivative's 15 main figures to ``runs/signoff.csv``
+and ended ``SIGNOFF PASS scppm_channel_e2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``.
+That is a pass of the sign-off command on the first route against the derivative's limits as locked now, which do
+not yet hold its die area; the derivative is not released.
+The figures: power 67.8 mW at the workload (clock 15.6 mW, SRAMs 11.7 mW), static IR drop 1.04 mV (0.09%), 73,405
+cells placed with 1,460,672 um2 of cell area, coverage of 98.3% of lines and 96.4% of branches.
+Mutants: 27 of 30 caught over all modules and 14 of 20 in control logic, which is exactly the bar of 70%.
+The survivors at two engines, each a weakness of the benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where
+   * - ``read_symbol`` never reset
+     - ``decoder``, as at one engine
+   * - ``write_seen`` never reset
+     - ``core_regs``, as at one engine
+   * - ``rows`` of engine 1's outer beta window never reset
+     - ``gated_row_file``
+   * - row 1's write enable of engine 1's outer beta window stuck at 0
+     - ``gated_row_file``
+   * - row 4's write enable of engine 1's inner alpha window stuck at 0
+     - ``gated_row_file``
+   * - ``pass_done`` stuck at 0 as the condition of ``first_outer``
+     - ``decoder``
+   * - ``pass_inner`` inverted in the update of ``first_outer``
+     - ``decoder``
+   * - the tag counter's clock-gate enable stuck at 1
+     - ``tracker_counter``, proved equivalent at one engine
+   * - ``port_write`` of the codeword buffer's half B never reset
+     - ``cw_buffer``
+
+Not run here: the project's own checks of the final layout (scan shift, reset X check, clock report, floorplan,
+equivalence, stage margins and RC correlation) at two engines, and the derivative's own fitted RC and margins.
 The unit split of the region table rests on assigning unnamed cells to the unit of most of their neighbours, since
 synthesis is flat.

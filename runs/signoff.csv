@@ -15,3 +15,18 @@ scppm_channel,setup_slack_ns,0.469441
 scppm_channel,synth_cells,37143
 scppm_channel,timed_endpoints,46751
 scppm_channel,wire_length_um,2.75263e+06
+scppm_channel_e2,bench_decode_cycles,46122
+scppm_channel_e2,bench_engines,2
+scppm_channel_e2,cell_area_um2,1.46067e+06
+scppm_channel_e2,core_area_um2,5.02859e+06
+scppm_channel_e2,die_area_um2,5.12691e+06
+scppm_channel_e2,excepted_endpoints,10
+scppm_channel_e2,exceptions,10
+scppm_channel_e2,hold_slack_ns,0.053283
+scppm_channel_e2,max_delays_ns,26.085
+scppm_channel_e2,period_ns,8.695
+scppm_channel_e2,power_mw,67.81
+scppm_channel_e2,setup_slack_ns,0.707547
+scppm_channel_e2,synth_cells,58039
+scppm_channel_e2,timed_endpoints,73607
+scppm_channel_e2,wire_length_um,4.01648e+06
