@@ -202,6 +202,15 @@ Runs
      - none at global route
      - not run
      - 1,419,226 placed
+   * - 20g, 20h (two engines: a first route)
+     - 851c08b
+     - routing, ECO round and the sign-off command in full; SIGNOFF PASS with ``--record``
+     - +0.707 (sign-off +0.708)
+     - 0
+     - +0.054 (sign-off +0.053)
+     - none at global route
+     - 0
+     - 1,460,672
 
 Runs 10 to 15 are recorded in "Runs 10 to 15: sign-off's parasitics in the flow"; for runs 10 to 13 only the sign-off command's
 slack figures were kept, and their overflow, DRC and cell area were not recorded.
