@@ -14,6 +14,10 @@ stages=$4
 shift 4
 synthesis=${SYNTHESIS_TOOL:-gatesyn}
 checker=${EQUIVALENCE_TOOL:-eqcheck}
+defines=()
+for define in ${EQUIV_DEFINES:-}; do
+    defines+=(-D "$define")
+done
 job=$(dirname "$0")/equiv_job.yaml
 stdcell=sg13g2_stdcell_slow_1p08V_125C.lib
 sram=RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -29,7 +33,7 @@ cp "$job" "$run/job.yaml"
 
 # reference from the RTL, without scan_out, which the RTL ties low and the layout stitches
 "$synthesis" ref --top scppm_channel --lib "$run/in/$stdcell" --lib "$run/in/$sram" --threads 3 \
-    --remove-port scan_out -o "$run/in/ref.v" --findings "$run/in/findings.txt" "$@" > "$run/out/ref.log" 2>&1
+    --remove-port scan_out -o "$run/in/ref.v" --findings "$run/in/findings.txt" ${defines[@]+"${defines[@]}"} "$@" > "$run/out/ref.log" 2>&1
 
 # copy of the netlist without the scan_out port, whose drivers stay on a plain wire
 python3 - "$netlist" "$run/in/net.v" "${swap[@]}" <<'EOF'

@@ -27,7 +27,7 @@ scan-shift-cut: $(SCAN_NETLIST)
 	SIMULATE=$(SIMULATE) $(PYTHON) scripts/scan_shift_check.py $(SCAN_NETLIST) $(SCAN_ORDER) $(SCAN_DIR) --cut 1
 
 reset-xcheck: $(SYNTH_DIR)/scppm_channel.v
-	SIMULATE=$(SIMULATE) $(PYTHON) scripts/reset_xcheck.py $(XCHECK_DIR)
+	SIMULATE=$(SIMULATE) $(PYTHON) scripts/reset_xcheck.py $(XCHECK_DIR) --design $(DESIGN_JSON)
 	SIMULATE=$(SIMULATE) $(PYTHON) scripts/reset_xcheck.py $(XCHECK_DIR) --netlist $(SYNTH_DIR)/scppm_channel.v
 
 # the register behind frm_tvalid taken off its reset in a copy of the netlist, which must fail
