@@ -32,13 +32,31 @@ unit:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-# the whole sign-off, from a clean checkout to GDS, then the project's own checks of the final layout
+# the whole sign-off, from a clean checkout to GDS, then the project's own checks of the final layout: the released
+# block in BUILD, then the two-engine derivative in BUILD/e2; each design also has a target of its own
 SIGNOFF_OWN_CHECKS ?= unit scan-shift-final reset-xcheck clock-report check-floorplan equivalence-final stage-margins rc-correlation
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
-signoff: final
+.PHONY: signoff-design signoff-scppm_channel signoff-scppm_channel_e2
+
+signoff:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	CHECKS="$(SIGNOFF_OWN_CHECKS)" NEGATIVE_CHECKS="" BUILD=$(BUILD) bash scripts/run_checks.sh || status=1; \
+	$(MAKE) --no-print-directory signoff-scppm_channel || status=1; \
+	$(MAKE) --no-print-directory signoff-scppm_channel_e2 || status=1; \
+	exit $$status
+
+signoff-scppm_channel:
+	$(MAKE) --no-print-directory signoff-design
+
+signoff-scppm_channel_e2:
+	$(E2_MAKE) signoff-design
+
+signoff-design: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(SIGNOFF_NAME) || status=1; \
+	CHECKS="$(SIGNOFF_OWN_CHECKS)" NEGATIVE_CHECKS="" CHECK_MAKE_ARGS="$(if $(DERIVATIVE),DERIVATIVE=$(DERIVATIVE))" \
+	    BUILD=$(BUILD) bash scripts/run_checks.sh || status=1; \
+	echo "$(SIGNOFF_NAME): own checks and sign-off exit $$status"; \
 	exit $$status
 
 # constraints, supplies and SRAM placement of the placed block
@@ -128,6 +146,19 @@ e2-path-classes:
 e2-signoff-lock:
 	signoff run signoff/scppm_channel_e2.toml --only lock,design,bench --out $(E2_BUILD)/signoff/lock
 
+# the derivative placed again from the platform that make handoff delivers, which must give the same placed DEF
+e2-place-delivered:
+	test -d $(BUILD)/handoff/platform
+	rm -rf $(BUILD)/e2_delivered
+	$(MAKE) --no-print-directory DERIVATIVE=e2 BUILD=$(BUILD)/e2_delivered RELEASE_PLATFORM=$(abspath $(BUILD))/handoff/platform place
+	cmp $(BUILD)/e2_delivered/layout/placed.def $(E2_BUILD)/layout/placed.def
+	echo "placed DEF from the delivered platform: equal to the derivative's, $$(sha256sum < $(E2_BUILD)/layout/placed.def | cut -c1-16)"
+
+# hand-off views under the derivative's own name, after its make signoff
+.PHONY: e2-handoff e2-place-delivered
+e2-handoff:
+	$(E2_MAKE) handoff
+
 -include flow.mk
 -include scripts/rc.mk
 -include tools/tools.mk
@@ -135,3 +166,5 @@ e2-signoff-lock:
 -include tools/scan.mk
 -include tools/equiv.mk
 -include tools/handoff.mk
+-include tools/equiv_points.mk
+-include tests/e2/tests.mk

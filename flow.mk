@@ -12,7 +12,10 @@ CELL_AREA ?=
 # targets run it in BUILD/e2).
 DERIVATIVE ?=
 ENGINES = 1
+DESIGN_JSON = design.json
 OUTLINE_MK = flow/outline.mk
+STAGE_MARGINS = flow/stage_margins.txt
+REGION_BUDGET =
 LAYOUT_VARIANT_CONFIG =
 ifneq ($(DERIVATIVE),)
 include flow/$(DERIVATIVE).mk
@@ -38,7 +41,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PLACE_STAGES = 2_1_floorplan 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
 STAGES = $(PLACE_STAGES) 4_1_cts 5_1_grt 5_2_route 6_report
 
-.PHONY: outline-from-synthesis platform synth floorplan place cts route finish eco final views clock-report stages check-floorplan early picture path-classes release-platform-list global-route
+.PHONY: outline-from-synthesis platform synth floorplan place cts route finish eco final views clock-report stages check-floorplan early picture path-classes release-platform-list global-route region-area endpoint-slack
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -47,7 +50,8 @@ ifeq ($(PLATFORM_SOURCE),release)
 # (make handoff of the released block); without one, the files of the hand-off's list are taken from the platform
 # generator. Either way every listed file must equal by content the one that release 1.0 handed off.
 # Release 1.0's list leaves out the typical Liberty and the metal fill settings, which no step of its run read but
-# the flow's make rules name as prerequisites, so those three files come from the generator.
+# the flow's make rules name as prerequisites. A later hand-off delivers them, and they must then equal the
+# generator's; where they are missing, the generator's are taken.
 RELEASE_PLATFORM ?=
 RELEASE_PLATFORM_ADDED = lib/sg13g2_stdcell_typ_1p20V_25C.lib lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
     fill.json
@@ -63,12 +67,18 @@ $(PLATFORM_DIR)/config.mk: platform/make_platform.tcl platform/release_1.0.sha25
 	        (cd $(PLATFORM_DIR).generated && xargs cp --parents -t $(PLATFORM_DIR)) && \
 	    cp platform/rc_fit.tcl $(PLATFORM_DIR)/rc_fit.tcl && cp flow/stage_margins.txt $(PLATFORM_DIR)/stage_margins.txt; \
 	fi
-	cd $(PLATFORM_DIR).generated && cp --parents -t $(PLATFORM_DIR) $(RELEASE_PLATFORM_ADDED)
+	cd $(PLATFORM_DIR).generated && for file in $(RELEASE_PLATFORM_ADDED); do \
+	    if [ -f $(PLATFORM_DIR)/$$file ]; then \
+	        cmp $$file $(PLATFORM_DIR)/$$file && echo "platform: $$file as delivered, equal to the generator's" || exit 1; \
+	    else \
+	        cp --parents -t $(PLATFORM_DIR) $$file && echo "platform: $$file from the generator"; \
+	    fi; \
+	done
 	rm -rf $(PLATFORM_DIR).generated
 	cd $(PLATFORM_DIR) && grep -v '^#' $(CURDIR)/platform/release_1.0.sha256 | sha256sum --check --strict --quiet
 	test "$$(cd $(PLATFORM_DIR) && find . -type f | sed 's|^\./||' | sort)" = \
 	    "$$( { grep -v '^#' platform/release_1.0.sha256 | awk '{print $$2}'; echo $(RELEASE_PLATFORM_ADDED) | tr ' ' '\n'; } | sort)"
-	echo "platform: every file of release 1.0's hand-off, equal by content, and three files from the generator"
+	echo "platform: every file of release 1.0's hand-off, equal by content, and the three files above"
 else
 $(PLATFORM_DIR)/config.mk: platform/make_platform.tcl
 	tclsh platform/make_platform.tcl $(PLATFORM_DIR)
@@ -173,6 +183,14 @@ clock-report:
 	    CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC) \
 	    CLOCK_REPORT_FILE=$(LAYOUT_DIR)/clock_report.txt
 
+# every endpoint's worst setup and hold slack after the tree, on placement estimates, for the hold losses
+ENDPOINT_ODB ?= 4_cts.odb
+ENDPOINT_SDC ?= 4_cts.sdc
+
+endpoint-slack:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/endpoint_slack_stage.tcl RUN_LOG_NAME_STEM=endpoint_slack \
+	    ENDPOINT_ODB=$(ENDPOINT_ODB) ENDPOINT_SDC=$(ENDPOINT_SDC) ENDPOINT_FILE=$(REPORTS_DIR)/endpoint_slack_4_cts.tsv
+
 # worst setup paths by class, and the SRAM read-data nets, of the placed block
 PATH_CLASSES_ODB ?= 3_6_place_repair_timing.odb
 PATH_CLASSES_SDC ?= 3_place.sdc
@@ -184,6 +202,11 @@ path-classes:
 	    PATH_CLASSES_FILE=$(LAYOUT_DIR)/path_classes.txt READ_NET_LIMIT_UM=$(READ_NET_LIMIT_UM)
 	cat $(LAYOUT_DIR)/path_classes.txt
 	! grep -q "^read data " $(LAYOUT_DIR)/path_classes.txt
+
+# placed cell area by unit and region, against a derivative's budget
+region-area:
+	test -n "$(REGION_BUDGET)"
+	$(PYTHON) scripts/region_area.py $(LAYOUT_DIR)/placed.def --platform $(PLATFORM_DIR) --budget $(REGION_BUDGET)
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --floorplan-def $(RESULTS_DIR)/2_floorplan.def \

@@ -9,3 +9,9 @@ export CHANNEL_SHARES = 1.25 5 1
 export PRE_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))pre_global_place.tcl
 export SRAM_READ_REGISTERS = u_cw_buffer.g_half*.lower_symbol* u_cw_buffer.g_half*.upper_symbol* \
     u_decoder.u_ext_store.read_data* u_deinterleaver.g_macro*.word*
+
+# Hold repair after the tree keeps each class's largest fall of hold WNS from the tree's estimate to extraction
+# over the derivative's runs 21, 21a and 21b (0.038 ns for the registers, 0.067 ns at the SRAM inputs), so that
+# the ECO round finds no hold miss to mend.
+export HOLD_SLACK_MARGIN = 0.04
+export SRAM_HOLD_MARGIN = 0.03

@@ -14,4 +14,5 @@ rc-fit:
 	    --work $(RC_WORK)/fit --threads $(RC_THREADS) --output platform/rc_fit.tcl
 
 stage-margins:
-	$(PYTHON) scripts/check_stage_margins.py --stage-slack $(LAYOUT_DIR)/stage_slack.txt --synth-wns $(SYNTH_DIR)/wns.rpt
+	$(PYTHON) scripts/check_stage_margins.py --stage-slack $(LAYOUT_DIR)/stage_slack.txt --synth-wns $(SYNTH_DIR)/wns.rpt \
+	    --margins $(STAGE_MARGINS)

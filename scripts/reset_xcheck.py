@@ -53,7 +53,8 @@ def drop_reset(netlist, port, output):
 def main():
     parser = argparse.ArgumentParser(description="four-state reset check of the block's outputs")
     parser.add_argument("work", help="folder for the log")
-    parser.add_argument("--netlist", help="a gate netlist; without it the RTL of design.json is simulated")
+    parser.add_argument("--netlist", help="a gate netlist; without it the RTL of the design description is simulated")
+    parser.add_argument("--design", default="design.json", help="design description whose files and defines give the RTL")
     parser.add_argument("--drop-reset", metavar="PORT",
                         help="take the register behind this output off its reset in a copy of the netlist; "
                         "the check must then fail")
@@ -61,13 +62,16 @@ def main():
     simulate = os.environ.get("SIMULATE", "tools/simulate.sh")
     os.makedirs(arguments.work, exist_ok=True)
 
+    defines = []
     if arguments.netlist:
         design = [arguments.netlist]
         libraries = CELLS + SRAM
         kind = "netlist"
     else:
-        with open("design.json") as description:
-            design = json.load(description)["files"]
+        with open(arguments.design) as description:
+            loaded = json.load(description)
+        design = loaded["files"]
+        defines = loaded.get("defines", [])
         libraries = SRAM
         kind = "rtl"
     for path in design + libraries + [BENCH, CLOCK_GATE]:
@@ -87,7 +91,10 @@ def main():
     command = [simulate, "reset_xcheck_tb", log]
     for library in libraries:
         command += ["-l", library]
-    command += ["-d", "FUNCTIONAL", BENCH, CLOCK_GATE] + design
+    command += ["-d", "FUNCTIONAL"]
+    for define in defines:
+        command += ["-d", define]
+    command += [BENCH, CLOCK_GATE] + design
     start = time.time()
     try:
         result = subprocess.run(command, timeout=TIME_LIMIT)

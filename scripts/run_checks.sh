@@ -43,7 +43,7 @@ check_fails() {
 for target in ${CHECKS:-plan-check check-cases model-check unit signoff-ci place check-placement check-floorplan equivalence mutant-proofs signoff-early scan-shift reset-xcheck scan-shift-cut reset-xcheck-no-reset \
     check-long-cases unit-e2 e2-signoff-lock e2-deadline-bench e2-place e2-check-placement e2-check-floorplan \
     e2-path-classes e2-region-area e2-early}; do
-  check $target make --no-print-directory $target BUILD=$build
+  check $target make --no-print-directory $target BUILD=$build ${CHECK_MAKE_ARGS:-}
 done
 for target in ${NEGATIVE_CHECKS-equivalence-swap mutant-proofs-bad}; do
   check_fails $target make --no-print-directory $target BUILD=$build
