@@ -1,5 +1,6 @@
-lassign $argv handoff def netlist outline lef
-if {$lef eq ""} { set lef $handoff/scppm_channel.lef }
+lassign $argv handoff def netlist outline lef design
+if {$design eq ""} { set design scppm_channel }
+if {$lef eq ""} { set lef $handoff/$design.lef }
 set failures 0
 
 proc fail {message} {
@@ -263,10 +264,10 @@ proc clock_to_output {path} {
 
 foreach corner {slow fast} {
     set outputs {}
-    set delays($corner) [clock_to_output $handoff/scppm_channel_$corner.lib]
+    set delays($corner) [clock_to_output $handoff/${design}_$corner.lib]
     set values [lsort -real [dict values $delays($corner)]]
     if {[llength $values] == 0} {
-        fail "no clock-to-output arcs in scppm_channel_$corner.lib"
+        fail "no clock-to-output arcs in ${design}_$corner.lib"
         continue
     }
     set worst [lindex $values end]

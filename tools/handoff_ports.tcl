@@ -74,15 +74,15 @@ if {$view eq "block"} {
     }
     close $netlist
     set wrapper [open $::env(HANDOFF_MODEL_NETLIST) w]
-    puts $wrapper "module scppm_channel_model ([join $names {, }]);"
+    puts $wrapper "module $::env(HANDOFF_CELL)_model ([join $names {, }]);"
     puts $wrapper [join $declarations \n]
-    puts $wrapper "    scppm_channel block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+    puts $wrapper "    $::env(HANDOFF_CELL) block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
     puts $wrapper "endmodule"
     close $wrapper
 } else {
     read_liberty $::env(HANDOFF_MODEL)
     read_verilog $::env(HANDOFF_MODEL_NETLIST)
-    link_design scppm_channel_model
+    link_design $::env(HANDOFF_CELL)_model
     read_sdc $::env(HANDOFF_MODEL_SDC)
     set_propagated_clock [all_clocks]
     write_port_slacks $output
