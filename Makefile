@@ -89,7 +89,7 @@ integration-timing:
 	    echo "corner $$corner"; \
 	    PLATFORM_DIR=$(abspath $(BUILD))/platform INTEGRATION_LIBS="$$libs" \
 	        INTEGRATION_DEF=$(abspath $(BUILD))/layout/final.def \
-	        INTEGRATION_SPEF=$(abspath $(BUILD))/handoff/scppm_channel_$$corner.spef \
+	        INTEGRATION_SPEF=$(abspath $(BUILD))/handoff/$(HANDOFF_NAME)_$$corner.spef \
 	        openroad -no_splash -no_init -threads 2 -exit scripts/integration_timing.tcl | grep '^between' || exit 1; \
 	done
 
@@ -146,18 +146,35 @@ e2-path-classes:
 e2-signoff-lock:
 	signoff run signoff/scppm_channel_e2.toml --only lock,design,bench --out $(E2_BUILD)/signoff/lock
 
-# the derivative placed again from the platform that make handoff delivers, which must give the same placed DEF
+# the derivative placed again from the platform that its make e2-handoff delivers, which must give the same placed DEF
 e2-place-delivered:
-	test -d $(BUILD)/handoff/platform
+	test -d $(E2_BUILD)/handoff/platform
 	rm -rf $(BUILD)/e2_delivered
-	$(MAKE) --no-print-directory DERIVATIVE=e2 BUILD=$(BUILD)/e2_delivered RELEASE_PLATFORM=$(abspath $(BUILD))/handoff/platform place
+	$(MAKE) --no-print-directory DERIVATIVE=e2 BUILD=$(BUILD)/e2_delivered RELEASE_PLATFORM=$(abspath $(E2_BUILD))/handoff/platform \
+	    RELEASE_PLATFORM_MARGINS=flow/e2_stage_margins.txt place
 	cmp $(BUILD)/e2_delivered/layout/placed.def $(E2_BUILD)/layout/placed.def
 	echo "placed DEF from the delivered platform: equal to the derivative's, $$(sha256sum < $(E2_BUILD)/layout/placed.def | cut -c1-16)"
 
+# the hand-off checks, each on a planted fault, must fail
+E2_HANDOFF_FAULTS = gds lef sdc netlist instances spef lib platform provenance
+
+.PHONY: e2-handoff-faults
+e2-handoff-faults:
+	for fault in $(E2_HANDOFF_FAULTS); do \
+	    if $(E2_MAKE) handoff-bad-$$fault > $(E2_BUILD)/handoff/work/bad_$$fault.log 2>&1; then \
+	        echo "FAIL handoff-bad-$$fault passed on its planted fault"; exit 1; \
+	    else \
+	        echo "PASS handoff-bad-$$fault failed, as it must: $$(grep -m1 FAIL $(E2_BUILD)/handoff/work/bad_$$fault.log)"; \
+	    fi; \
+	done
+
 # hand-off views under the derivative's own name, after its make signoff
-.PHONY: e2-handoff e2-place-delivered
+.PHONY: e2-handoff e2-place-delivered e2-integration-timing
 e2-handoff:
 	$(E2_MAKE) handoff
+
+e2-integration-timing:
+	$(E2_MAKE) integration-timing
 
 -include flow.mk
 -include scripts/rc.mk

@@ -50,9 +50,11 @@ ifeq ($(PLATFORM_SOURCE),release)
 # (make handoff of the released block); without one, the files of the hand-off's list are taken from the platform
 # generator. Either way every listed file must equal by content the one that release 1.0 handed off.
 # Release 1.0's list leaves out the typical Liberty and the metal fill settings, which no step of its run read but
-# the flow's make rules name as prerequisites. A later hand-off delivers them, and they must then equal the
-# generator's; where they are missing, the generator's are taken.
+# the flow's make rules name as prerequisites. The derivative's hand-off delivers them, and they must then equal the
+# generator's; where they are missing, as in release 1.0's, the generator's are taken. A derivative's platform
+# carries its own stage margins, which RELEASE_PLATFORM_MARGINS names in place of release 1.0's.
 RELEASE_PLATFORM ?=
+RELEASE_PLATFORM_MARGINS ?=
 RELEASE_PLATFORM_ADDED = lib/sg13g2_stdcell_typ_1p20V_25C.lib lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
     fill.json
 
@@ -75,7 +77,9 @@ $(PLATFORM_DIR)/config.mk: platform/make_platform.tcl platform/release_1.0.sha25
 	    fi; \
 	done
 	rm -rf $(PLATFORM_DIR).generated
-	cd $(PLATFORM_DIR) && grep -v '^#' $(CURDIR)/platform/release_1.0.sha256 | sha256sum --check --strict --quiet
+	cd $(PLATFORM_DIR) && grep -v '^#' $(CURDIR)/platform/release_1.0.sha256 | \
+	    $(if $(RELEASE_PLATFORM_MARGINS),grep -v ' stage_margins.txt$$' |) sha256sum --check --strict --quiet
+	$(if $(RELEASE_PLATFORM_MARGINS),cmp $(PLATFORM_DIR)/stage_margins.txt $(RELEASE_PLATFORM_MARGINS))
 	test "$$(cd $(PLATFORM_DIR) && find . -type f | sed 's|^\./||' | sort)" = \
 	    "$$( { grep -v '^#' platform/release_1.0.sha256 | awk '{print $$2}'; echo $(RELEASE_PLATFORM_ADDED) | tr ' ' '\n'; } | sort)"
 	echo "platform: every file of release 1.0's hand-off, equal by content, and the three files above"

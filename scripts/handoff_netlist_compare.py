@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Compare structural Verilog netlists: the same ports and the same instances with the same connections.
 
-usage: handoff_netlist_compare.py HANDED_OFF.v OTHER.v ...
+usage: handoff_netlist_compare.py [--renamed-from NAME] HANDED_OFF.v OTHER.v ...
 Instances without connections (fill cells) are left out, and so are declarations of wires and their order.
+With --renamed-from the other netlists' module is NAME, whatever the handed-off module is called.
 """
 import re
 import sys
@@ -42,14 +43,22 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) < 3:
+    arguments = sys.argv[1:]
+    renamed_from = None
+    if arguments[:1] == ['--renamed-from'] and len(arguments) > 1:
+        renamed_from = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 2:
         sys.exit(__doc__)
-    reference_path = sys.argv[1]
-    top, ports, assigns, instances = read(reference_path)
-    print(f'netlist: {reference_path}: module {top}, {len(ports)} port declarations, '
+    reference_path = arguments[0]
+    handed_off_top, ports, assigns, instances = read(reference_path)
+    top = renamed_from or handed_off_top
+    print(f'netlist: {reference_path}: module {handed_off_top}, {len(ports)} port declarations, '
           f'{len(instances)} connected instances, {len(assigns)} assigns')
+    if renamed_from:
+        print(f'netlist: the other netlists must name the module {renamed_from}')
     faults = 0
-    for path in sys.argv[2:]:
+    for path in arguments[1:]:
         other_top, other_ports, other_assigns, other_instances = read(path)
         differences = []
         if other_top != top:

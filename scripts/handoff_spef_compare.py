@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Compare two SPEF files net by net: the same nets, nodes, capacitances and resistances within rounding.
 
-usage: handoff_spef_compare.py HANDED_OFF.spef REFERENCE.spef
+usage: handoff_spef_compare.py [--design NAME] HANDED_OFF.spef REFERENCE.spef
+With --design the handed-off file must name the design NAME, and the reference's *DESIGN line is not compared.
 """
 import sys
 
@@ -65,12 +66,23 @@ def close(a, b):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    design = None
+    if arguments[:1] == ['--design'] and len(arguments) > 1:
+        design = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 2:
         sys.exit(__doc__)
-    handed_off, reference = sys.argv[1:]
+    handed_off, reference = arguments
     header_a, nets_a = read(handed_off)
     header_b, nets_b = read(reference)
     faults = []
+    if design is not None:
+        print(f'spef: *DESIGN {header_a.get("*DESIGN")} in {handed_off}, {header_b.get("*DESIGN")} in {reference}')
+        if header_a.get('*DESIGN') != f'"{design}"':
+            faults.append(f'header *DESIGN: {header_a.get("*DESIGN")}, not "{design}"')
+        header_a.pop('*DESIGN', None)
+        header_b.pop('*DESIGN', None)
     for key in sorted(set(header_a) | set(header_b)):
         if header_a.get(key) != header_b.get(key):
             faults.append(f'header {key}: {header_a.get(key)} against {header_b.get(key)}')
