@@ -317,3 +317,201 @@ folders, limited to its layout and timing checks.
 ``make stage-margins`` passes on run 14 with at least 0.25 ns to spare at every stage. The check was seen to fail
 on a margin file that asks more of the clock tree than run 14 reached, on a stage record with an unreadable line,
 on a missing synthesis report and, in ``--derive``, on a sign-off report without a setup figure.
+
+Two-engine derivative
+---------------------
+
+The derivative reads release 1.0's platform unchanged, fitted RC included, since that is what a next block reads.
+Its correlation was measured first with that fit, and both targets were met, so no layer was fitted again.
+Its stage margins and hold margins are its own, measured on three of its runs with the released block's margins
+in the flow, and then given to its flow: ``flow/e2_stage_margins.txt`` (``STAGE_MARGINS`` in ``flow/e2.mk``) and
+``HOLD_SLACK_MARGIN`` and ``SRAM_HOLD_MARGIN`` in ``flow/e2_layout.mk``. The released block's files are unchanged.
+
+.. list-table:: The derivative's measured runs (all from commit ``d48ac1d``'s files)
+   :header-rows: 1
+
+   * - Run
+     - Floorplan
+     - Sign-off setup / hold (ns)
+   * - 21
+     - the chosen floorplan (channel shares 1.25 : 5 : 1, SRAM read registers held), equal to run 20g
+     - +0.708 / +0.053
+   * - 21a
+     - channel shares 1 : 2 : 1 and read registers left to the placer (run 20a's floorplan)
+     - +0.883 / +0.051
+   * - 21b
+     - channel shares 1.25 : 5 : 1 and read registers left to the placer (run 20b's floorplan)
+     - +0.395 / +0.048
+
+Runs 21a and 21b are the same make targets with ``CHANNEL_SHARES`` and ``PRE_GLOBAL_PLACE_TCL`` set on the command
+line. The flow's seed gave the same layout, so floorplans were varied instead. Sign-off figures of 21a and 21b come
+from the sign-off command's slack check on each layout.
+
+RC correlation
+~~~~~~~~~~~~~~
+
+On run 21 (``make DERIVATIVE=e2 BUILD=build/e2 rc-correlation``) every layer's capacitance was within 3.0% and
+every path within 0.19 ns, on release 1.0's fit.
+
+.. list-table:: Correlation of release 1.0's fit on the derivative
+   :header-rows: 1
+
+   * - Item
+     - Released block, run 14
+     - Derivative, run 21
+   * - Metal2, Metal3, Metal4, Metal5 capacitance, estimated over extracted
+     - 1.002, 1.048, 0.994, 1.003
+     - 1.019, 1.030, 0.981, 0.988
+   * - estimate WNS (flow's record at global route)
+     - +0.519 ns
+     - +0.749 ns
+   * - extracted WNS of the 200 paths, path 200
+     - +0.595 ns, +1.363 ns
+     - +0.914 ns, +1.365 ns
+   * - slack, estimated minus extracted, mean and range
+     - -0.033 ns, -0.181 to +0.159 ns
+     - -0.045 ns, -0.188 to +0.106 ns
+   * - paths outside 0.261 ns
+     - 0 of 200
+     - 0 of 200
+
+The most pessimistic estimates are the outer engine's beta state registers of engine 0, whose global routes are
+longer than their wires. The fit is therefore recorded as the platform's result on a second design.
+
+Stage margins
+~~~~~~~~~~~~~
+
+``scripts/check_stage_margins.py --derive`` over runs 21, 21a and 21b wrote ``flow/e2_stage_margins.txt``:
+
+.. list-table:: The derivative's loss to sign-off's setup WNS by run, and its margins (ns)
+   :header-rows: 1
+
+   * - Stage
+     - 21
+     - 21a
+     - 21b
+     - Margin
+     - Released margin
+   * - synthesis
+     - -2.990
+     - -3.166
+     - -2.678
+     - -2.67
+     - -2.08
+   * - design repair
+     - -1.931
+     - -1.304
+     - -2.390
+     - -1.30
+     - -0.51
+   * - detailed placement
+     - -1.150
+     - -1.241
+     - -1.665
+     - -1.14
+     - -0.34
+   * - placement repair
+     - -0.105
+     - -0.490
+     - -0.561
+     - -0.10
+     - +0.14
+   * - clock tree
+     - +0.365
+     - -0.005
+     - +0.322
+     - +0.37
+     - +0.22
+   * - global route
+     - +0.041
+     - -0.026
+     - +0.168
+     - +0.17
+     - +0.16
+   * - detailed route
+     - +0.000
+     - -0.001
+     - -0.000
+     - +0.01
+     - +0.06
+   * - ECO round
+     - -0.001
+     - -0.002
+     - -0.000
+     - +0.00
+     - +0.06
+
+The derivative's placement ends further below its final slack than the released block's, because its placement
+repair works on the ideal clock, and the tree then gains 0.3 to 0.5 ns on the bank and engine paths that the SRAM
+taps bring forward. Detailed route and the ECO round time on sign-off's parasitics and lose nothing.
+
+Hold margins
+~~~~~~~~~~~~
+
+``make endpoint-slack`` writes every endpoint's hold slack after the tree on placement estimates
+(``scripts/endpoint_slack_stage.tcl``), and ``scripts/hold_loss.py`` compares it with the routed block's
+extraction before the ECO round, for the endpoints within 0.3 ns of zero after the tree.
+
+.. list-table:: Hold WNS at the fast corner after the tree and after routing, released margins in the flow (ns)
+   :header-rows: 1
+
+   * - Run
+     - SRAM inputs, tree / routed
+     - Other endpoints, tree / routed
+     - Most lost by one endpoint, SRAM / other
+   * - 21
+     - 0.110 / 0.057
+     - 0.050 / 0.034
+     - 0.083 / 0.067
+   * - 21a
+     - 0.110 / 0.059
+     - 0.050 / 0.012
+     - 0.120 / 0.115
+   * - 21b
+     - 0.110 / 0.043
+     - 0.051 / 0.035
+     - 0.088 / 0.073
+
+The endpoints that lose the most started well above the margin, so the margin is set from the fall of each
+class's WNS instead: 0.038 ns for the registers and 0.067 ns for the SRAM inputs. The tree's margin must cover that
+fall and the ECO round's own 0.02 ns, which gives a ``HOLD_SLACK_MARGIN`` of 0.06 ns and a ``SRAM_HOLD_MARGIN``
+of 0.03 ns more, against the released block's 0.05 and 0.06 ns.
+
+A first choice that left out the ECO round's margin (0.04 and 0.03 ns, run 22) was stopped at sign-off. The routed
+block kept positive hold (+0.021 ns), but more endpoints ended just above zero, and the ECO round's repair pads
+every endpoint that meets hold too narrowly for coupling and variation, whether or not it misses.
+
+.. list-table:: The ECO round's hold repair by run
+   :header-rows: 1
+
+   * - Run
+     - Tree margins, registers / SRAM inputs (ns)
+     - Routed hold WNS, fast (ns)
+     - Hold misses
+     - Endpoints padded
+     - Hold buffers added
+     - Hold cells in all
+   * - 21
+     - 0.05 / 0.11
+     - +0.034
+     - 0
+     - 214
+     - 176
+     - 1,016
+   * - 22
+     - 0.04 / 0.07
+     - +0.021
+     - 0
+     - 464
+     - 462
+     - 1,332
+   * - 23
+     - 0.06 / 0.09
+     - +0.030
+     - 0
+     - 319
+     - 300
+     - 1,193
+
+Run 23 signs off with the derivative's own margins. It has 177 hold cells more than run 21 (about 1,200 um2), all
+of them padding of endpoints that met hold, and 9 ps more hold slack at sign-off.

@@ -11,7 +11,7 @@ export SRAM_READ_REGISTERS = u_cw_buffer.g_half*.lower_symbol* u_cw_buffer.g_hal
     u_decoder.u_ext_store.read_data* u_deinterleaver.g_macro*.word*
 
 # Hold repair after the tree keeps each class's largest fall of hold WNS from the tree's estimate to extraction
-# over the derivative's runs 21, 21a and 21b (0.038 ns for the registers, 0.067 ns at the SRAM inputs), so that
-# the ECO round finds no hold miss to mend.
-export HOLD_SLACK_MARGIN = 0.04
+# over the derivative's runs 21, 21a and 21b (0.038 ns for the registers, 0.067 ns at the SRAM inputs), plus the
+# ECO round's own 0.02 ns, so that the ECO round has few hold misses to mend on the routed block.
+export HOLD_SLACK_MARGIN = 0.06
 export SRAM_HOLD_MARGIN = 0.03
