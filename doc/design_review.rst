@@ -153,10 +153,14 @@ The plan for the two-engine derivative was reviewed after release 1.0 against th
        as ``scppm_channel`` writes every view under the released block's name.
      - serious
      - The RTL top stays ``scppm_channel``; the configuration, the design description (with the define
-       SCPPM_ENGINES=2) and the build folder carry the derivative's name, and the views are to be renamed at
+       SCPPM_ENGINES=2) and the build folder carry the derivative's name, and the views are renamed at
        hand-off.
-     - run 19: ``signoff run`` of ``signoff/scppm_channel_e2.toml`` with lock, design and bench passes; the renamed
-       views' checks are left to the derivative's hand-off
+     - run 19: ``signoff run`` of ``signoff/scppm_channel_e2.toml`` with lock, design and bench passes; run 23:
+       ``make e2-handoff`` writes every view as ``scppm_channel_e2`` and checks each through the rename (the GDS
+       equal record by record but for its top cell's name, the LEF and SDC equal but for the lines that name the
+       design, the SPEF equal to sign-off's but for ``*DESIGN``, the netlist proved equal to the signed-off one
+       register by register, the timing models compared port by port with the block), and each check fails on a
+       planted fault (``make e2-handoff-faults``)
    * - D3
      - The outline estimate scaled the cell area by cell count and was about 5% short, and the plan kept 5,400
        registers at two engines.

@@ -267,3 +267,94 @@ cell list with the variable of ``config.mk`` that the run read.
 The fitted RC (``rc_fit.tcl``) and the stage margins (``stage_margins.txt``) are this block's own measurements.
 A different block must fit its RC again on its own routed layout and derive its stage margins from its own runs,
 and every figure of this chapter marked with a run must likewise be measured again.
+
+Two-engine derivative
+---------------------
+
+``scppm_channel_e2`` decodes at the full rate of one codeword per 60,000 ``clk_core`` cycles, twice the released
+block's, for 14.4 Mb/s of user data a channel at a slot width of 6.86 ns.
+Its ports, registers, resets, budgets and clocking are those of ``scppm_channel``, and everything above applies to
+it but for the figures below, which come from run 23 (its layout, sign-off and own checks) unless another run is
+named.
+
+.. list-table:: Which views a channel of the receiver chip takes
+   :header-rows: 1
+
+   * - Channel's rate
+     - Block
+     - Views
+   * - full rate, one codeword per 60,000 cycles
+     - ``scppm_channel_e2``
+     - ``scppm_channel_e2.gds``, ``.lef``, ``.v``, ``_slow.lib``, ``_fast.lib``, ``_slow.spef``, ``_fast.spef``,
+       ``_func.sdc``, ``_shift.sdc``, from ``make e2-handoff``
+   * - half rate or less
+     - ``scppm_channel``
+     - the views of release 1.0 above
+
+The two blocks have different names in every view, so one chip library can hold both, and each channel takes the
+views of one block only. At a chip top, the GDS goes to the merge, the LEF to placement and routing, the Liberty
+models to timing at each corner, the SPEF and netlist to flat timing and gate-level simulation, and each mode's SDC
+to the chip's own constraints for that mode.
+
+.. list-table:: Outline, pins and supply of the derivative
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 2,608.32 by 1,965.60 um (5,126,914 um2), R0 or MX as for the released block
+   * - tag pins, west edge, Metal3, 2.52 um pitch
+     - y = 1,597.68 to 1,761.48 um (centres)
+   * - frame pins, east edge, Metal3, 2.52 um pitch
+     - y = 808.92 to 934.92 um (centres)
+   * - clock, reset, AXI4-Lite and scan pins, north edge, Metal2, 4.80 um pitch
+     - x = 24.00 to 556.80 um (centres), in the released block's order
+   * - supply straps, TopMetal1, 4.0 um wide, y = 11.1 to 1,954.5 um
+     - 34 VDD straps with centres at x = 61.48 + 75.6 k um (k = 0 to 33), 35 VSS straps at x = 23.68 + 75.6 k um
+       (k = 0 to 34)
+   * - power at the workload, typical corner
+     - 67.8 mW (clock 15.6 mW, SRAMs 11.7 mW)
+   * - current at 1.20 V
+     - 56.5 mA a channel, 113.1 mA for two
+   * - the block's own static IR drop
+     - 1.04 mV (0.09% of 1.20 V), fed at the TopMetal1 straps
+
+.. list-table:: Insertion delay of the derivative (run 23: mean from sign-off, range from the clock report)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the registers
+     - Registers, min to max
+     - SRAM clock pins, min to max
+   * - ``clk_core``
+     - slow
+     - 1.82 ns
+     - 1.65 to 1.95 ns
+     - 1.07 to 1.39 ns
+   * - ``clk_core``
+     - fast
+     - 0.80 ns
+     - 0.76 to 0.92 ns
+     - 0.54 to 0.70 ns
+   * - ``clk_ctrl``
+     - slow
+     - 1.78 ns
+     - 1.78 to 1.78 ns
+     -
+   * - ``clk_ctrl``
+     - fast
+     - 0.76 ns
+     - 0.76 to 0.77 ns
+     -
+
+Sign-off reads a register skew of 0.303 ns and a port skew of 0.130 ns, with a clock slew of 66 ps at the typical
+corner.
+The inter-clock hold slack is 0.12 ns at the fast corner and 0.32 ns at the slow one (``make e2-integration-timing``
+on run 23's final DEF with the hand-off SPEF of each corner), so the chip must hold the skew between ``clk_core``
+and ``clk_ctrl`` at the derivative's ports within 0.10 ns, as for the released block.
+
+The four scan chains hold 3,518 flops each (14,072 in all, the shift simulation of run 23's routed netlist), with
+the lockup latch on chain 0 as in the released block.
+The derivative's platform is release 1.0's, delivered again with the typical Liberty and ``fill.json``, and its
+stage margins are its own (``stage_margins.txt`` in the derivative's hand-off).

@@ -351,7 +351,7 @@ RC correlation
 ~~~~~~~~~~~~~~
 
 On run 21 (``make DERIVATIVE=e2 BUILD=build/e2 rc-correlation``) every layer's capacitance was within 3.0% and
-every path within 0.19 ns, on release 1.0's fit.
+every path within 0.19 ns, on release 1.0's fit. Run 23, which signs off, was measured again in its make signoff.
 
 .. list-table:: Correlation of release 1.0's fit on the derivative
    :header-rows: 1
@@ -359,24 +359,31 @@ every path within 0.19 ns, on release 1.0's fit.
    * - Item
      - Released block, run 14
      - Derivative, run 21
+     - Derivative, run 23
    * - Metal2, Metal3, Metal4, Metal5 capacitance, estimated over extracted
      - 1.002, 1.048, 0.994, 1.003
      - 1.019, 1.030, 0.981, 0.988
+     - 1.019, 1.034, 0.982, 0.991
    * - estimate WNS (flow's record at global route)
      - +0.519 ns
      - +0.749 ns
+     - +0.786 ns
    * - extracted WNS of the 200 paths, path 200
      - +0.595 ns, +1.363 ns
      - +0.914 ns, +1.365 ns
+     - +0.922 ns, +1.375 ns
    * - slack, estimated minus extracted, mean and range
      - -0.033 ns, -0.181 to +0.159 ns
      - -0.045 ns, -0.188 to +0.106 ns
+     - -0.052 ns, -0.235 to +0.116 ns
    * - paths outside 0.261 ns
      - 0 of 200
      - 0 of 200
+     - 0 of 200
 
-The most pessimistic estimates are the outer engine's beta state registers of engine 0, whose global routes are
-longer than their wires. The fit is therefore recorded as the platform's result on a second design.
+The most pessimistic estimates are the outer engines' state registers (engine 1's ``alpha_g`` in run 23, 0.235 ns
+below extraction, and engine 0's beta state), whose global routes are longer than their wires. Being pessimistic,
+they cost no sign-off slack, but they lie 26 ps inside the bound. The fit is therefore recorded as the platform's result on a second design.
 
 Stage margins
 ~~~~~~~~~~~~~

@@ -211,10 +211,39 @@ Runs
      - none at global route
      - 0
      - 1,460,672
+   * - 21 (both designs rebuilt; two engines: runs 21a, 21b)
+     - d48ac1d
+     - released block: make signoff, final DEF equal to run 18's; derivative: make signoff, and two floorplan
+       variants to sign-off's slack check
+     - +0.469 released; +0.707, +0.881, +0.395 two engines
+     - 0
+     - +0.065 released; +0.054, +0.053, +0.048
+     - none at global route
+     - 0
+     - 928,793 released; 1,460,672 two engines
+   * - 22 (two engines: hold margins 0.04 / 0.03 ns)
+     - d48ac1d with other hold margins
+     - routing and the ECO round; stopped at sign-off
+     - +0.732
+     - 0
+     - +0.053
+     - none at global route
+     - 0
+     - 1,462,071
+   * - 23 (two engines: own margins)
+     - ce20c58
+     - make signoff-scppm_channel_e2 and make e2-handoff; SIGNOFF PASS, 12 project checks
+     - +0.741 (sign-off +0.742)
+     - 0
+     - +0.062 (sign-off +0.061)
+     - none at global route
+     - 0
+     - 1,461,835
 
 Runs 10 to 15 are recorded in "Runs 10 to 15: sign-off's parasitics in the flow"; for runs 10 to 13 only the sign-off command's
 slack figures were kept, and their overflow, DRC and cell area were not recorded.
 Runs 16 to 18 are recorded in "Runs 16 to 18: release 1.0".
+Runs 21 to 23 are recorded in "Runs 21 to 23: the derivative's own margins and checks".
 Runs 19 and 20, of the two-engine derivative, are recorded in "Run 19: two-engine synthesis, outline and bench" and
 "Run 20: first placement of the two-engine derivative"; run 20 compares six floorplan variants, and the row gives the
 chosen one, 20f.
