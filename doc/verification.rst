@@ -585,3 +585,62 @@ The latency of the interface chapter is counted from the last symbol sent, which
 symbols (63 cycles) before the codeword is complete, because the interleaver delays its last symbols.
 The manual does not state when DECODED counts (the block counts a finished decode), nor the gap between two
 decodes back to back (the block takes 2 cycles, and the bench allows 8).
+
+Mutant check at two engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench draws the same mutants at two engines and catches 27 of the 30 drawn over all modules and 14 of
+the 20 drawn in control logic, exactly the bar (``--out`` of its own, 757 s).
+The derivative's configuration adds one extra bench, ``exact_frames_tb`` (``tests/e2/exact_frames_tb.sv``), with
+which the check catches 27 of 30 and 17 of 20. Extra benches do not count at a release, so the release figures
+are the locked bench's.
+
+``exact_frames_tb`` plays six codewords of an erasure channel at the full rate with ITERATIONS at 1.
+In that channel 30% of the pulses are removed, the markers stay whole, and each remaining pulse gives one tag at
+its slot centre (``tests/cases/exact_frames``, from ``tests/e2/gen_exact_frames.py``).
+The decoded frames of codewords 1 and 2 must equal the model's decisions bit for bit, the CRC error bit included.
+One iteration leaves about a hundred decision errors in a codeword, so any change in either engine's window store
+or boundary metrics moves some of them, where the locked bench's corrected frames cannot show it.
+
+The unit bench ``engines_tb`` (``make e2-engines``) compares, after every pass of three codewords back to back,
+each engine's extrinsic rows (signatures of 120 rows) and the metrics it hands on with the model's
+(``tests/cases/engines``, from ``tests/e2/gen_engine_cases.py``, which takes them from the model's ``boundaries``).
+Its second run resets the decoder during a pass, then checks the outputs and a fresh decode.
+The unit bench ``strobe_reset_tb`` (``make e2-strobe-reset``) checks the register strobes of ``core_regs`` around a
+core reset.
+
+.. list-table:: The nine survivors of the locked bench at two engines
+   :header-rows: 1
+
+   * - Mutant
+     - Caught or proved by
+   * - row 1's write enable of engine 1's outer beta window stuck at 0
+     - ``exact_frames_tb`` (frame 1, beat 126 reads 0x43a72d90 for 0x4ba72d90) and ``engines_tb``
+   * - row 4's clock-gate enable of engine 1's inner alpha window stuck at 0
+     - ``exact_frames_tb`` (frame 1, beat 0) and ``engines_tb``
+   * - ``pass_inner`` inverted in the update of ``first_outer``
+     - ``exact_frames_tb`` (frame 2, beat 117) and ``engines_tb``
+   * - ``read_symbol`` never reset (decoder)
+     - ``engines_tb +test=reset``: ``cbr_index`` reads 498 after the reset; the codeword buffer reads the index only
+       with ``cbr_valid``, so no port shows it
+   * - ``write_seen`` never reset (core registers)
+     - ``strobe_reset_tb``: a strobe that rises in the first cycle after a core reset is taken; no legal reset at
+       the ports lets it rise then
+   * - the tag counter's clock-gate enable stuck at 1
+     - proved to change no output (``count_tags_gate``, which holds for any engine count)
+   * - ``port_write`` of the codeword buffer's half B never reset
+     - proved to change no output at two engines (``port_write_reset_e2``, ``make e2-mutant-proofs``)
+   * - ``rows`` of engine 1's outer beta window never reset
+     - open: every clock edge in reset loads zeros into the rows, so no output changes after a legal reset, and the
+       proof ends undecided after 675 s
+   * - ``pass_done`` stuck at 0 as the condition of ``first_outer``
+     - open: ``first_outer`` stays high one cycle longer between passes or while idle, when nothing reads it, and
+       the proof ends undecided after 753 s
+
+``make e2-mutant-catch`` applies each caught mutant as a patch (``tests/cases/mutants_e2``) to a copy of the RTL,
+runs its test on the clean RTL, which must pass, and on the copy, which must fail; it reports 8 of 8 runs caught.
+``make e2-mutant-catch-bad`` gives it a patch that changes only a comment, and fails as it must.
+``make e2-mutant-proofs-open`` holds the three undecided proofs (the two open mutants and ``read_symbol`` at two
+engines); it takes about 45 minutes and fails, so it runs in no check list.
+The catch by ``exact_frames_tb`` of ``pass_inner`` rests on one seed of the generated channel, on which stale
+boundary metrics move six decisions of codeword 2; other seeds moved none to ten.

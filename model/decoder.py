@@ -161,12 +161,14 @@ class OuterPass:
         return ext.reshape(-1), decisions.reshape(-1), alpha[:, count], beta[:, 0]
 
 
-def decode(flag_words, slot_weight=24, iterations=6, engines=2, outer_passes=None, trace=False):
+def decode(flag_words, slot_weight=24, iterations=6, engines=2, outer_passes=None, trace=False, boundaries=None):
     """Fixed-point decode of one codeword as the decoder computes it.
 
     flag_words: 3,780 detection-flag words, bit v set when data slot v had a detection.
     outer_passes: the number of iterations that the deadline allows (None: no limit).
     Returns (decisions, trace) where trace lists the extrinsic store after each pass.
+    boundaries: a list that receives, for each pass, its kind and the metrics that each engine hands on,
+    (kind, alpha_end, beta_start), with alpha_end and beta_start of shape (engines, states).
     """
     if engines not in (1, 2):
         raise ValueError("ENGINES must be 1 or 2")
@@ -199,6 +201,8 @@ def decode(flag_words, slot_weight=24, iterations=6, engines=2, outer_passes=Non
         store[PERMUTATION] = ext
         if trace:
             history.append(("inner", store.copy()))
+        if boundaries is not None:
+            boundaries.append(("inner", inner_alpha_end.copy(), inner_beta_start.copy()))
 
         alpha_init = np.zeros((engines, 4), dtype=np.int64)
         beta_init = np.zeros((engines, 4), dtype=np.int64)
@@ -212,6 +216,8 @@ def decode(flag_words, slot_weight=24, iterations=6, engines=2, outer_passes=Non
         store = ext.copy()
         if trace:
             history.append(("outer", store.copy()))
+        if boundaries is not None:
+            boundaries.append(("outer", outer_alpha_end.copy(), outer_beta_start.copy()))
     return decisions, history
 
 

@@ -73,3 +73,11 @@ reason = "each port reset is sampled by two registers of its own clock before it
 
 [decks]
 extra_rules = false
+
+# Frames decoded at one iteration from an erasure channel, compared bit for bit with the model's decisions. One
+# iteration leaves decision errors, which move when either engine's window store or its boundary metrics change;
+# the locked bench sees only frames that the iterations have corrected.
+[[extra_bench]]
+top = "exact_frames_tb"
+files = ["tests/e2/exact_frames_tb.sv"]
+plusargs = ["+test=exact"]

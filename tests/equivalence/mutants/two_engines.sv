@@ -1,0 +1,1 @@
+`define SCPPM_ENGINES 2
