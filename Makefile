@@ -169,7 +169,12 @@ e2-handoff-faults:
 	done
 
 # hand-off views under the derivative's own name, after its make signoff
-.PHONY: e2-handoff e2-place-delivered e2-integration-timing
+.PHONY: e2-handoff e2-place-delivered e2-integration-timing e2-equivalence-points
+
+# the correlator's compare points of the derivative's synthesised netlist
+e2-equivalence-points:
+	$(E2_MAKE) equivalence-points
+
 e2-handoff:
 	$(E2_MAKE) handoff
 
