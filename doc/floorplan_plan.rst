@@ -323,7 +323,8 @@ Outline
      - 55.9%
 
 The outline is fixed by ``flow/outline_e2.mk`` from run 19's synthesis summary and stays fixed from the first
-placement on.
+placement on. Its die area is a goal of the derivative's locked limits, between 5,125,900 and 5,127,900 um2, which
+the sign-off command's goals check holds.
 
 Regions
 ~~~~~~~
