@@ -239,11 +239,21 @@ Runs
      - none at global route
      - 0
      - 1,461,835
+   * - 24 (release 1.1)
+     - 014b72c
+     - make signoff of both designs, both hand-offs and both release runs from a clean clone; SIGNOFF PASS
+     - +0.469 released; +0.741 two engines (sign-off +0.742)
+     - 0
+     - +0.065 released; +0.061 two engines
+     - none at global route
+     - 0
+     - 928,793 released; 1,461,835 two engines
 
 Runs 10 to 15 are recorded in "Runs 10 to 15: sign-off's parasitics in the flow"; for runs 10 to 13 only the sign-off command's
 slack figures were kept, and their overflow, DRC and cell area were not recorded.
 Runs 16 to 18 are recorded in "Runs 16 to 18: release 1.0".
-Runs 21 to 23 are recorded in "Runs 21 to 23: the derivative's own margins and checks".
+Runs 21 to 23 are recorded in "Runs 21 to 23: the derivative's own margins and checks", run 24 in "Run 24: release
+1.1".
 Runs 19 and 20, of the two-engine derivative, are recorded in "Run 19: two-engine synthesis, outline and bench" and
 "Run 20: first placement of the two-engine derivative"; run 20 compares six floorplan variants, and the row gives the
 chosen one, 20f.
