@@ -160,9 +160,10 @@ def check(delivered, platform, read_list, extras):
     if os.path.isfile(fitted) and os.path.isfile(rc_file):
         faults += compare_fit(fitted, rc_file)
     kept = set(CELL_LISTS) | set(CELL_CLASSES)
-    left_out = sorted(files_under(platform) - set(read) - kept)
+    replaced = {extra.partition('=')[0].removeprefix('platform/') for extra in extras}
+    left_out = sorted(files_under(platform) - set(read) - kept - replaced)
     print(f'platform: {len(read)} files read by the run, {len(kept)} cell lists kept beside them, '
-          f'{len(left_out)} files of the generated platform left out:')
+          f'{len(replaced)} delivered from the project, {len(left_out)} files of the generated platform left out:')
     for name in left_out:
         print(f'    {name}')
     for fault in faults:
