@@ -1,5 +1,5 @@
 Runs 21 to 23: the derivative's own margins and checks
-=====================================================
+======================================================
 
 Run 21 rebuilt both designs on a new machine from the files of commit ``d48ac1d`` (the lock copy with the
 derivative's die area as a goal) and the new ``make signoff`` targets.
