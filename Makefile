@@ -96,6 +96,29 @@ integration-timing:
 clean:
 	rm -rf $(BUILD)/*
 
+# each outline written again by flow/outline.tcl from its cell area and utilisation, which must give the same sizes
+OUTLINES = flow/outline.mk:0.56 flow/outline_e2.mk:0.56 flow/outline_e2_dense.mk:0.65
+
+.PHONY: outline-check outline-check-bad
+outline-check:
+	mkdir -p $(BUILD)/checks/outline
+	for entry in $(OUTLINES); do \
+	    file=$${entry%:*}; utilisation=$${entry#*:}; written=$(BUILD)/checks/outline/$$(basename $$file); \
+	    area=$$(sed -n 's/^export OUTLINE_CELL_AREA = //p' $$file); \
+	    tclsh flow/outline.tcl - $$written $$utilisation $$area || exit 1; \
+	    grep '^export' $$file > $$written.committed; grep '^export' $$written > $$written.sizes; \
+	    if cmp -s $$written.committed $$written.sizes; then \
+	        echo "PASS $$file: written again at $$utilisation from $$area um2, the same die and core"; \
+	    else \
+	        echo "FAIL $$file: written again at $$utilisation from $$area um2, sizes differ"; \
+	        diff $$written.committed $$written.sizes; exit 1; \
+	    fi; \
+	done
+
+# the released outline at a utilisation it was not written at, which must fail
+outline-check-bad:
+	$(MAKE) --no-print-directory outline-check OUTLINES=flow/outline.mk:0.57
+
 # the two-engine derivative, in a build folder of its own: make e2-synth, e2-place, e2-signoff-ci, e2-early ...
 E2_BUILD = $(BUILD)/e2
 E2_MAKE = $(MAKE) --no-print-directory DERIVATIVE=e2 BUILD=$(E2_BUILD) \
@@ -146,27 +169,34 @@ e2-path-classes:
 e2-signoff-lock:
 	signoff run signoff/scppm_channel_e2.toml --only lock,design,bench --out $(E2_BUILD)/signoff/lock
 
-# the derivative placed again from the platform that its make e2-handoff delivers, which must give the same placed DEF
+# a derivative placed again from the platform that its hand-off delivers, which must give the same placed DEF
+.PHONY: place-delivered handoff-faults
+place-delivered:
+	test -n "$(DERIVATIVE)" && test -d $(BUILD)/handoff/platform
+	rm -rf $(BUILD)_delivered
+	$(MAKE) --no-print-directory DERIVATIVE=$(DERIVATIVE) BUILD=$(BUILD)_delivered \
+	    RELEASE_PLATFORM=$(abspath $(BUILD))/handoff/platform RELEASE_PLATFORM_MARGINS=$(STAGE_MARGINS) place
+	cmp $(BUILD)_delivered/layout/placed.def $(BUILD)/layout/placed.def
+	echo "placed DEF from the delivered platform: equal to the derivative's, $$(sha256sum < $(BUILD)/layout/placed.def | cut -c1-16)"
+
 e2-place-delivered:
-	test -d $(E2_BUILD)/handoff/platform
-	rm -rf $(BUILD)/e2_delivered
-	$(MAKE) --no-print-directory DERIVATIVE=e2 BUILD=$(BUILD)/e2_delivered RELEASE_PLATFORM=$(abspath $(E2_BUILD))/handoff/platform \
-	    RELEASE_PLATFORM_MARGINS=flow/e2_stage_margins.txt place
-	cmp $(BUILD)/e2_delivered/layout/placed.def $(E2_BUILD)/layout/placed.def
-	echo "placed DEF from the delivered platform: equal to the derivative's, $$(sha256sum < $(E2_BUILD)/layout/placed.def | cut -c1-16)"
+	$(E2_MAKE) place-delivered
 
 # the hand-off checks, each on a planted fault, must fail
-E2_HANDOFF_FAULTS = gds lef sdc netlist instances spef lib platform provenance
+HANDOFF_FAULTS = gds lef sdc netlist instances spef lib platform provenance
+
+handoff-faults:
+	for fault in $(HANDOFF_FAULTS); do \
+	    if $(MAKE) --no-print-directory handoff-bad-$$fault > $(BUILD)/handoff/work/bad_$$fault.log 2>&1; then \
+	        echo "FAIL handoff-bad-$$fault passed on its planted fault"; exit 1; \
+	    else \
+	        echo "PASS handoff-bad-$$fault failed, as it must: $$(grep -m1 FAIL $(BUILD)/handoff/work/bad_$$fault.log)"; \
+	    fi; \
+	done
 
 .PHONY: e2-handoff-faults
 e2-handoff-faults:
-	for fault in $(E2_HANDOFF_FAULTS); do \
-	    if $(E2_MAKE) handoff-bad-$$fault > $(E2_BUILD)/handoff/work/bad_$$fault.log 2>&1; then \
-	        echo "FAIL handoff-bad-$$fault passed on its planted fault"; exit 1; \
-	    else \
-	        echo "PASS handoff-bad-$$fault failed, as it must: $$(grep -m1 FAIL $(E2_BUILD)/handoff/work/bad_$$fault.log)"; \
-	    fi; \
-	done
+	$(E2_MAKE) handoff-faults
 
 # hand-off views under the derivative's own name, after its make signoff
 .PHONY: e2-handoff e2-place-delivered e2-integration-timing e2-equivalence-points
@@ -180,6 +210,19 @@ e2-handoff:
 
 e2-integration-timing:
 	$(E2_MAKE) integration-timing
+
+# the compact derivative, in a build folder of its own: make dense-TARGET runs a flow or project target there
+# (dense-place, dense-global-route, dense-check-floorplan, dense-region-area, dense-early ...)
+DENSE_BUILD = $(BUILD)/e2_dense
+DENSE_MAKE = $(MAKE) --no-print-directory DERIVATIVE=e2_dense BUILD=$(DENSE_BUILD) \
+    RELEASE_PLATFORM=$(firstword $(wildcard $(abspath $(BUILD))/handoff/platform))
+
+.PHONY: signoff-scppm_channel_e2_dense
+signoff-scppm_channel_e2_dense:
+	$(DENSE_MAKE) signoff-design
+
+dense-%:
+	$(DENSE_MAKE) $*
 
 -include flow.mk
 -include scripts/rc.mk

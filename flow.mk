@@ -14,8 +14,11 @@ DERIVATIVE ?=
 ENGINES = 1
 DESIGN_JSON = design.json
 OUTLINE_MK = flow/outline.mk
+OUTLINE_UTILISATION = 0.56
 STAGE_MARGINS = flow/stage_margins.txt
 REGION_BUDGET =
+REGION_DEF = placed.def
+REGION_BUDGET_REFERENCE =
 LAYOUT_VARIANT_CONFIG =
 ifneq ($(DERIVATIVE),)
 include flow/$(DERIVATIVE).mk
@@ -41,7 +44,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PLACE_STAGES = 2_1_floorplan 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
 STAGES = $(PLACE_STAGES) 4_1_cts 5_1_grt 5_2_route 6_report
 
-.PHONY: outline-from-synthesis platform synth floorplan place cts route finish eco final views clock-report stages check-floorplan early picture path-classes release-platform-list global-route region-area endpoint-slack
+.PHONY: outline-from-synthesis platform synth floorplan place cts route finish eco final views clock-report stages check-floorplan early picture path-classes release-platform-list global-route region-area region-budget gap-nets layout-map endpoint-slack
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -104,7 +107,8 @@ $(LAYOUT_DIR)/outline.mk: $(OUTLINE_MK)
 
 outline-from-synthesis: $(SYNTH_DIR)/scppm_channel.v flow/outline.tcl
 	mkdir -p $(LAYOUT_DIR)
-	tclsh flow/outline.tcl $(SYNTH_DIR)/summary.txt $(LAYOUT_DIR)/outline_from_synthesis.mk $(CELL_AREA)
+	tclsh flow/outline.tcl $(SYNTH_DIR)/summary.txt $(LAYOUT_DIR)/outline_from_synthesis.mk $(OUTLINE_UTILISATION) \
+	    $(CELL_AREA)
 	cat $(LAYOUT_DIR)/outline_from_synthesis.mk
 
 $(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_DIR)/scppm_channel.v
@@ -210,11 +214,26 @@ path-classes:
 # placed cell area by unit and region, against a derivative's budget
 region-area:
 	test -n "$(REGION_BUDGET)"
-	$(PYTHON) scripts/region_area.py $(LAYOUT_DIR)/placed.def --platform $(PLATFORM_DIR) --budget $(REGION_BUDGET)
+	$(PYTHON) scripts/region_area.py $(LAYOUT_DIR)/$(REGION_DEF) --platform $(PLATFORM_DIR) --budget $(REGION_BUDGET)
+
+# cell density and global-route demand maps of the block after the tree
+layout-map:
+	$(PYTHON) scripts/layout_map.py $(RESULTS_DIR)/4_1_cts.def $(RESULTS_DIR)/route.guide --platform $(PLATFORM_DIR) \
+	    --png $(LAYOUT_DIR)/map.png
+
+# a derivative's region budget from the final units of an earlier layout and this build's floorplan
+region-budget:
+	test -n "$(REGION_BUDGET_REFERENCE)"
+	$(PYTHON) scripts/region_budget.py $(REGION_BUDGET_REFERENCE) $(RESULTS_DIR)/2_floorplan.def --platform $(PLATFORM_DIR) \
+	    --label "$(REGION_BUDGET_LABEL)" --output $(REGION_BUDGET)
+
+# nets through the column gap at global route, and those of the placed netlist that must cross the lower stack
+gap-nets:
+	$(PYTHON) scripts/gap_nets.py $(RESULTS_DIR)/route.guide $(LAYOUT_DIR)/placed.def --platform $(PLATFORM_DIR)
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --floorplan-def $(RESULTS_DIR)/2_floorplan.def \
-	    --platform $(PLATFORM_DIR) --config flow/config.mk
+	    --platform $(PLATFORM_DIR) --config flow/config.mk --utilisation $(OUTLINE_UTILISATION)
 
 early:
 	signoff run signoff/scppm_channel.toml --early $(LAYOUT_DIR)/placed.def

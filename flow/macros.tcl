@@ -33,3 +33,16 @@ foreach row $::floorplan(rows) {
     }
 }
 if {[llength $macros] != 10} { utl::error FLW 902 "expected ten SRAMs, found [llength $macros]" }
+
+# Channel L keeps a band of rows under the half B pins for their ports and read registers. Below it a soft blockage
+# keeps other logic out during global placement, so that the channel stays free for the routes to those pins.
+if {[info exists ::env(CHANNEL_L_PORT_BAND)] && $::env(CHANNEL_L_PORT_BAND) ne ""} {
+    lassign $::floorplan(channel_l_span) bottom top
+    set open [expr {$top - [lindex $::env(MACRO_PLACE_HALO) 1] - $::env(CHANNEL_L_PORT_BAND)}]
+    set core [$block getCoreArea]
+    set blockage [odb::dbBlockage_create $block [expr {round($::floorplan(west_x) * $units)}] [$core yMin] \
+        [$core xMax] [expr {round($open * $units)}]]
+    $blockage setSoft
+    puts [format "channel L: soft blockage below y = %.2f um, %.2f um of rows left open under the pins" $open \
+        $::env(CHANNEL_L_PORT_BAND)]
+}

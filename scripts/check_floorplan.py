@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-UTILISATION = (0.54, 0.58)
+UTILISATION_WINDOW = 0.02
 HALO_UM = 40.0
 NORTH_LIMIT_UM = 600.0
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
@@ -84,6 +84,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan, before placement")
     parser.add_argument("--platform", required=True, help="generated platform folder")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--utilisation", type=float, default=0.56, help="the outline's utilisation at the floorplan")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -107,8 +108,8 @@ def main():
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"]
                     if c["master"] in sizes)
     utilisation = cell_area / core_area
-    check(UTILISATION[0] <= utilisation <= UTILISATION[1],
-          f"utilisation at the floorplan {100 * utilisation:.1f}% (target 56%)")
+    check(abs(utilisation - args.utilisation) <= UTILISATION_WINDOW,
+          f"utilisation at the floorplan {100 * utilisation:.1f}% (target {100 * args.utilisation:.0f}%)")
 
     # SRAMs: ten, unrotated, each with a keep-out and a halo, pins facing a free channel
     macros = [c for c in placed["components"] if c["master"] == SRAM]

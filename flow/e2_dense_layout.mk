@@ -1,0 +1,12 @@
+# layout settings of the compact derivative, read after flow/config.mk's; every other setting is release 1.1's
+# derivative's
+include $(dir $(DESIGN_CONFIG))e2_layout.mk
+
+# Channel J keeps release 1.1's 86 um of rows. Channel L keeps 58 um, of which the 20 um under the SRAM pins take the
+# half B ports and a soft blockage covers the rest, and channel K takes what is left (Floorplan, section Compact
+# derivative).
+export CHANNEL_SHARES = 166.32 567.00 97.92
+export CHANNEL_L_PORT_BAND = 20
+
+# the west column and channel K hold their final cells at 0.65, so global placement may fill them to 0.66
+export PLACE_DENSITY = 0.66
