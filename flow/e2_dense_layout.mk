@@ -10,3 +10,9 @@ export CHANNEL_L_PORT_BAND = 20
 
 # the west column and channel K hold their final cells at 0.65, so global placement may fill them to 0.66
 export PLACE_DENSITY = 0.66
+
+# Hold repair after the tree keeps each class's largest fall of hold WNS from the tree's estimate to extraction over
+# the compact derivative's runs 25a, 25b and 25c (0.027 ns for the registers, 0.055 ns at the SRAM inputs), plus the
+# ECO round's own 0.02 ns.
+export HOLD_SLACK_MARGIN = 0.05
+export SRAM_HOLD_MARGIN = 0.03
