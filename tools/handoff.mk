@@ -41,8 +41,9 @@ handoff_signoff_file = $(shell sed -n 's/^$(1) *= *"\(.*\)" *$$/\1/p' $(SIGNOFF_
 HANDOFF_PLATFORM_NAMED = $(if $(DERIVATIVE),lib/sg13g2_stdcell_typ_1p20V_25C.lib lib/$(HANDOFF_SRAM)_typ_1p20V_25C.lib fill.json)
 HANDOFF_PLATFORM_UNLOGGED = config.mk rcx_patterns.rules sg13g2.lyt cells/dont_use.txt $(HANDOFF_PLATFORM_NAMED)
 
-# the stage margins that the build was held to
+# the stage margins that the build was held to, and the fit it read
 HANDOFF_STAGE_MARGINS = $(or $(STAGE_MARGINS),flow/stage_margins.txt)
+HANDOFF_RC_FIT = $(or $(RC_FIT),platform/rc_fit.tcl)
 
 HANDOFF_SESSION = HANDOFF_DATABASE=$(HANDOFF_DATABASE) $(LAYOUT_ENGINE) -threads $(HANDOFF_THREADS) -exit
 
@@ -112,7 +113,7 @@ handoff:
 	mkdir -p $(HANDOFF_DIR)/platform
 	cut -f1 $(HANDOFF_WORK)/platform_read.txt | (cd $(PLATFORM_DIR) && xargs cp --parents -t $(HANDOFF_DIR)/platform)
 	cd $(PLATFORM_DIR) && cp --parents cells/clock.txt cells/delay.txt cells/fill.txt cells/tie.txt cells/antenna.txt $(HANDOFF_DIR)/platform
-	cp platform/rc_fit.tcl $(HANDOFF_DIR)/platform/rc_fit.tcl
+	cp $(HANDOFF_RC_FIT) $(HANDOFF_DIR)/platform/rc_fit.tcl
 	cp $(HANDOFF_STAGE_MARGINS) $(HANDOFF_DIR)/platform/stage_margins.txt
 
 	{ \
@@ -133,7 +134,7 @@ handoff:
 	    echo "platform/cells/fill.txt        $(PLATFORM_DIR), the FILL_CELLS of its config.mk"; \
 	    echo "platform/cells/tie.txt         $(PLATFORM_DIR), the TIEHI and TIELO cells of its config.mk"; \
 	    echo "platform/cells/antenna.txt     $(PLATFORM_DIR), the diode that antenna repair places"; \
-	    echo "platform/rc_fit.tcl            platform/rc_fit.tcl"; \
+	    echo "platform/rc_fit.tcl            $(HANDOFF_RC_FIT)"; \
 	    echo "platform/stage_margins.txt     $(HANDOFF_STAGE_MARGINS)"; \
 	} > $(HANDOFF_DIR)/manifest.txt
 
@@ -186,7 +187,7 @@ handoff-check:
 	      $(HANDOFF_PREFIX).v $(EQUIV_DIR)/6_final.v $(HANDOFF_SIGNOFF)/layout/final.v || status=1; } \
 	    > $(HANDOFF_WORK)/check_netlist.txt; \
 	python3 scripts/handoff_platform.py check $(HANDOFF_DIR) $(PLATFORM_DIR) $(HANDOFF_WORK)/platform_read.txt \
-	    --extra platform/rc_fit.tcl=platform/rc_fit.tcl platform/stage_margins.txt=$(HANDOFF_STAGE_MARGINS) \
+	    --extra platform/rc_fit.tcl=$(HANDOFF_RC_FIT) platform/stage_margins.txt=$(HANDOFF_STAGE_MARGINS) \
 	    > $(HANDOFF_WORK)/check_platform.txt || status=1; \
 	$(if $(HANDOFF_RENAMED),{ $(handoff_rename_checks) } > $(HANDOFF_WORK)/check_rename.txt;) \
 	cat $(HANDOFF_WORK)/check_views.txt $(HANDOFF_WORK)/check_timing.txt $(HANDOFF_WORK)/check_spef.txt \
@@ -255,7 +256,7 @@ handoff-bad-platform:
 	python3 scripts/handoff_fault.py text $(HANDOFF_DIR)/platform/$(HANDOFF_BAD_PLATFORM_FILE) \
 	    $(HANDOFF_BAD)/delivered/platform/$(HANDOFF_BAD_PLATFORM_FILE)
 	python3 scripts/handoff_platform.py check $(HANDOFF_BAD)/delivered $(PLATFORM_DIR) $(HANDOFF_WORK)/platform_read.txt \
-	    --extra platform/rc_fit.tcl=platform/rc_fit.tcl platform/stage_margins.txt=$(HANDOFF_STAGE_MARGINS)
+	    --extra platform/rc_fit.tcl=$(HANDOFF_RC_FIT) platform/stage_margins.txt=$(HANDOFF_STAGE_MARGINS)
 
 handoff-bad-provenance:
 	python3 scripts/handoff_provenance.py $(HANDOFF_SIGNOFF)/report.json $(EQUIV_DIR)/placed/out/report.json \
