@@ -33,7 +33,8 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # the whole sign-off, from a clean checkout to GDS, then the project's own checks of the final layout: the released
-# block in BUILD, then the two-engine derivative in BUILD/e2; each design also has a target of its own
+# block in BUILD, the two-engine derivative in BUILD/e2 and the compact derivative in BUILD/e2_dense; each design
+# also has a target of its own
 SIGNOFF_OWN_CHECKS ?= unit scan-shift-final reset-xcheck clock-report check-floorplan equivalence-final stage-margins rc-correlation
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
@@ -43,6 +44,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-scppm_channel || status=1; \
 	$(MAKE) --no-print-directory signoff-scppm_channel_e2 || status=1; \
+	$(MAKE) --no-print-directory signoff-scppm_channel_e2_dense || status=1; \
 	exit $$status
 
 signoff-scppm_channel:
@@ -175,7 +177,7 @@ place-delivered:
 	test -n "$(DERIVATIVE)" && test -d $(BUILD)/handoff/platform
 	rm -rf $(BUILD)_delivered
 	$(MAKE) --no-print-directory DERIVATIVE=$(DERIVATIVE) BUILD=$(BUILD)_delivered \
-	    RELEASE_PLATFORM=$(abspath $(BUILD))/handoff/platform RELEASE_PLATFORM_MARGINS=$(STAGE_MARGINS) place
+	    RELEASE_PLATFORM=$(abspath $(BUILD))/handoff/platform RELEASE_PLATFORM_MARGINS=$(STAGE_MARGINS) DELIVERED=1 place
 	cmp $(BUILD)_delivered/layout/placed.def $(BUILD)/layout/placed.def
 	echo "placed DEF from the delivered platform: equal to the derivative's, $$(sha256sum < $(BUILD)/layout/placed.def | cut -c1-16)"
 

@@ -19,6 +19,7 @@ STAGE_MARGINS = flow/stage_margins.txt
 REGION_BUDGET =
 REGION_DEF = placed.def
 REGION_BUDGET_REFERENCE =
+RC_FIT =
 LAYOUT_VARIANT_CONFIG =
 ifneq ($(DERIVATIVE),)
 include flow/$(DERIVATIVE).mk
@@ -55,15 +56,19 @@ ifeq ($(PLATFORM_SOURCE),release)
 # Release 1.0's list leaves out the typical Liberty and the metal fill settings, which no step of its run read but
 # the flow's make rules name as prerequisites. The derivative's hand-off delivers them, and they must then equal the
 # generator's; where they are missing, as in release 1.0's, the generator's are taken. A derivative's platform
-# carries its own stage margins, which RELEASE_PLATFORM_MARGINS names in place of release 1.0's.
+# carries its own stage margins, which RELEASE_PLATFORM_MARGINS names in place of release 1.0's. A derivative with
+# a fit of its own (RC_FIT) takes that fit and the setRC.tcl written from it, and DELIVERED=1 checks them in a
+# platform that its own hand-off delivered.
 RELEASE_PLATFORM ?=
 RELEASE_PLATFORM_MARGINS ?=
+DELIVERED ?=
+comma := ,
 RELEASE_PLATFORM_ADDED = lib/sg13g2_stdcell_typ_1p20V_25C.lib lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
     fill.json
 
-$(PLATFORM_DIR)/config.mk: platform/make_platform.tcl platform/release_1.0.sha256
+$(PLATFORM_DIR)/config.mk: platform/make_platform.tcl platform/release_1.0.sha256 $(RC_FIT)
 	rm -rf $(PLATFORM_DIR) $(PLATFORM_DIR).generated
-	tclsh platform/make_platform.tcl $(PLATFORM_DIR).generated
+	tclsh platform/make_platform.tcl $(PLATFORM_DIR).generated $(RC_FIT)
 	if [ -n "$(RELEASE_PLATFORM)" ]; then \
 	    cp -r $(RELEASE_PLATFORM) $(PLATFORM_DIR); \
 	else \
@@ -79,8 +84,14 @@ $(PLATFORM_DIR)/config.mk: platform/make_platform.tcl platform/release_1.0.sha25
 	        cp --parents -t $(PLATFORM_DIR) $$file && echo "platform: $$file from the generator"; \
 	    fi; \
 	done
+	$(if $(RC_FIT),cp $(RC_FIT) $(PLATFORM_DIR).generated/rc_fit.tcl && \
+	cd $(PLATFORM_DIR).generated && for file in rc_fit.tcl setRC.tcl; do \
+	    $(if $(DELIVERED),cmp $$file $(PLATFORM_DIR)/$$file && echo "platform: $$file as delivered$(comma) from $(RC_FIT)" || exit 1; , \
+	    cp $$file $(PLATFORM_DIR)/$$file && echo "platform: $$file from $(RC_FIT)";) \
+	done)
 	rm -rf $(PLATFORM_DIR).generated
 	cd $(PLATFORM_DIR) && grep -v '^#' $(CURDIR)/platform/release_1.0.sha256 | \
+	    $(if $(RC_FIT),grep -v -e ' rc_fit.tcl$$' -e ' setRC.tcl$$' |) \
 	    $(if $(RELEASE_PLATFORM_MARGINS),grep -v ' stage_margins.txt$$' |) sha256sum --check --strict --quiet
 	$(if $(RELEASE_PLATFORM_MARGINS),cmp $(PLATFORM_DIR)/stage_margins.txt $(RELEASE_PLATFORM_MARGINS))
 	test "$$(cd $(PLATFORM_DIR) && find . -type f | sed 's|^\./||' | sort)" = \

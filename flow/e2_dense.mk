@@ -12,3 +12,7 @@ REGION_BUDGET = flow/e2_dense_region_budget.tsv
 REGION_DEF = final.def
 REGION_BUDGET_REFERENCE = flow/e2_final_units.tsv
 REGION_BUDGET_LABEL = run 23's final units (flow/e2_final_units.tsv) and the compact floorplan (make dense-region-budget)
+
+# release 1.0's fit with Metal5's capacitance refitted on run 26 (chapter "Wire RC and stage margins", section
+# Compact derivative)
+RC_FIT = flow/e2_dense_rc_fit.tcl

@@ -8,6 +8,10 @@ include $(dir $(DESIGN_CONFIG))e2_layout.mk
 export CHANNEL_SHARES = 166.32 567.00 97.92
 export CHANNEL_L_PORT_BAND = 20
 
+# The grid keeps 39.5 um from the SRAMs' north and south edges, half a micron inside the 40 um halo, because the first
+# rail above the R2 halo lies 0.14 um clear of it and lost every via stack east of the west column at 40 um.
+export SRAM_PDN_HALO = 40 39.5 40 39.5
+
 # the west column and channel K hold their final cells at 0.65, so global placement may fill them to 0.66
 export PLACE_DENSITY = 0.66
 

@@ -19,5 +19,6 @@ add_pdn_connect -grid block -layers {Metal1 TopMetal1}
 add_pdn_connect -grid block -layers {Metal5 TopMetal1}
 
 # SRAMs: the block's Metal5 straps cross their Metal4 supply pins
-define_pdn_grid -macro -name sram -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary
+define_pdn_grid -macro -name sram -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary \
+    {*}[expr {[info exists ::env(SRAM_PDN_HALO)] ? [list -halo $::env(SRAM_PDN_HALO)] : {}}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

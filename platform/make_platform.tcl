@@ -1,9 +1,10 @@
 #!/usr/bin/env tclsh
-# usage: tclsh platform/make_platform.tcl OUTPUT_DIR
-# Copies the installed ORFS ihp-sg13g2 platform to OUTPUT_DIR and narrows it for this block.
+# usage: tclsh platform/make_platform.tcl OUTPUT_DIR [RC_FIT]
+# Copies the installed ORFS ihp-sg13g2 platform to OUTPUT_DIR and narrows it for this block. RC_FIT names a
+# derivative's own fit in place of platform/rc_fit.tcl.
 
-lassign $argv output
-if {$output eq ""} { error "usage: make_platform.tcl OUTPUT_DIR" }
+lassign $argv output fit_file
+if {$output eq ""} { error "usage: make_platform.tcl OUTPUT_DIR \[RC_FIT\]" }
 set stock $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -63,7 +64,11 @@ foreach via $vias {
 }
 
 set fitted {}
-set fit_file [file join [file dirname [file normalize [info script]]] rc_fit.tcl]
+if {$fit_file eq ""} {
+    set fit_file [file join [file dirname [file normalize [info script]]] rc_fit.tcl]
+} elseif {![file exists $fit_file]} {
+    error "no fit $fit_file"
+}
 if {[file exists $fit_file]} {
     foreach line [split [read_file $fit_file] \n] {
         if {[regexp {^layer (\S+) resistance (\S+) capacitance (\S+)} $line -> name resistance capacitance]} {
@@ -90,7 +95,7 @@ foreach name [concat $layers $vias] {
 if {$fitted eq {}} {
     set rc_source "the kit's layer figures"
 } else {
-    set rc_source "platform/rc_fit.tcl for $fitted"
+    set rc_source "[expr {[llength $argv] > 1 ? $fit_file : {platform/rc_fit.tcl}}] for $fitted"
     if {$kept ne {}} { append rc_source ", the kit's layer figures for $kept" }
 }
 puts "per-layer RC from $rc_source"

@@ -30,3 +30,18 @@ scppm_channel_e2,setup_slack_ns,0.707547
 scppm_channel_e2,synth_cells,58039
 scppm_channel_e2,timed_endpoints,73607
 scppm_channel_e2,wire_length_um,4.01648e+06
+scppm_channel_e2_dense,bench_decode_cycles,46122
+scppm_channel_e2_dense,bench_engines,2
+scppm_channel_e2_dense,cell_area_um2,1.45531e+06
+scppm_channel_e2_dense,core_area_um2,4.33167e+06
+scppm_channel_e2_dense,die_area_um2,4.42296e+06
+scppm_channel_e2_dense,excepted_endpoints,10
+scppm_channel_e2_dense,exceptions,10
+scppm_channel_e2_dense,hold_slack_ns,0.05447
+scppm_channel_e2_dense,max_delays_ns,26.085
+scppm_channel_e2_dense,period_ns,8.695
+scppm_channel_e2_dense,power_mw,67.3672
+scppm_channel_e2_dense,setup_slack_ns,0.742737
+scppm_channel_e2_dense,synth_cells,58039
+scppm_channel_e2_dense,timed_endpoints,73607
+scppm_channel_e2_dense,wire_length_um,3.92801e+06
