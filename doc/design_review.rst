@@ -187,6 +187,64 @@ The plan for the two-engine derivative was reviewed after release 1.0 against th
        (``make e2-path-classes``); run 20g, a first route: sign-off's electrical check passes, with at most 9.9 fF
        on any A_DOUT at the slow corner
 
+Compact derivative
+------------------
+
+The plan for the compact derivative was reviewed after release 1.1 against release 1.1's floorplan as built, by
+reading only, at the 70% that the plan then proposed.
+Its cases are numbered C1 to C6 within this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Channel heights taken from release 1.0's 10 um halos. With release 1.1's 40 um pin-side halos and 7.56 um
+       back-to-back gaps, the channels keep 567 um of rows at 70%, not 707, and run 23's final cells would fill
+       the free area to about 69%.
+     - serious
+     - The outline's arithmetic counts the halos and gaps as built, and the halos stay at 40 um.
+     - runs 25 to 27: each region's size, planned and placed cell area, in the floorplan chapter and the run record
+   * - C2
+     - At 70% the west column and channel K would hold about 1.40 mm2 in 1.83 mm2, and release 1.1's engine split
+       would put channel K at 92%.
+     - serious
+     - Target lowered to 65%. The region budget covers the final cell area, reserves channel K's bank logic first
+       and splits the engines so that the west column and channel K reach the same density (0.65).
+     - runs 25a to 25c at global route, each with its congestion map, density by region and worst paths; the
+       region check of the final layout (``make dense-region-area``) in the derivative's make signoff
+   * - C3
+     - A fallback to a less dense outline fails the locked die-area goal, so it can never sign off.
+     - serious
+     - A missed 65% would follow the rule for a missed target: die area in ``signoff/pending`` with its best
+       figure and cause, release from the best routed database, and the README saying that the derivative is not
+       signed off.
+     - not needed: 65% closed, and the goals check passes in run 27
+   * - C4
+     - The congestion remedy named Metal5 straps in the channels, which do not exist, and a re-pitch of the
+       TopMetal1 straps, which are the supply pins promised to the chip, would take all of the 3% that block and
+       chip share.
+     - serious
+     - The grid keeps its pitch and layers. Congestion is handled by the channel heights and the soft blockage in
+       channel L. The block keeps 1% (12 mV) of static drop, a limit of its locked file.
+     - sign-off's IR check of run 27 against 1% (0.75 mV, 0.06%), in the integration notes
+   * - C5
+     - The column-gap count was release 1.0's. At two engines each codeword-buffer macro serves its own engine.
+     - minor
+     - The nets through the gap are counted on the global route of each floorplan.
+     - ``make dense-gap-nets`` on runs 25a to 25c and 27: 59 and 57 nets of 124 tracks on run 27
+   * - C6
+     - The outline arithmetic was a site off, and ``flow/outline.tcl`` fixed the utilization at 0.56.
+     - minor
+     - The figures are the script's. The utilization is its argument, and the released outlines are written
+       again unchanged.
+     - ``make outline-check`` in every landing's checks, and ``make outline-check-bad``, which must fail
+
 Arithmetic of the plan
 ----------------------
 

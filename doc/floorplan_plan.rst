@@ -399,3 +399,174 @@ for the codeword buffer, which puts that wire inside the SRAM's read path.
 A bank's read register captures one A_DOUT bit and stands within 68 um of it.
 The codeword buffer's lane symbol takes one of four pins spread along the macro's edge, so its register stands at
 their middle, within 482 um of the farthest.
+
+Compact derivative
+------------------
+
+The compact derivative ``scppm_channel_e2_dense`` is release 1.1's two-engine channel on an outline at 65%
+utilization, because the receiver chip carries two channels and its die cost sets the density.
+Function, netlist, rows, orientations, the 40 um column gap, the pin-side halos, pin sides and order and the power
+grid's layers, widths and pitches are those of release 1.1's derivative.
+Its layout settings are those of ``flow/e2_layout.mk`` with the changes in ``flow/e2_dense_layout.mk``.
+
+Outline
+~~~~~~~
+
+``flow/outline.tcl`` takes the utilization as an argument and writes ``flow/outline_e2_dense.mk`` from the
+two-engine cell area of ``flow/outline_e2.mk``.
+``make outline-check`` writes all three outlines again and compares their sizes with the committed files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - cells and SRAMs
+     - 1,311,481 um2 of cells with scan growth (run 19's synthesis) and 1,501,024 um2 of SRAMs
+     - 2,812,505 um2
+   * - core area
+     - 2,812,505 / 0.65
+     - 4,326,930 um2
+   * - core width
+     - sqrt(4,326,930 x 4 / 3) = 2,401.9 um, rounded up to 5,005 sites of 0.48 um
+     - 2,402.40 um
+   * - core height
+     - 2,402.40 x 3 / 4 = 1,801.8 um, rounded up to 477 rows of 3.78 um
+     - 1,803.06 um
+   * - die
+     - core with 10.08 um on each side and 11.34 um at top and bottom
+     - 2,422.56 x 1,825.74 um (4,422,965 um2)
+   * - utilization at the floorplan
+     - 2,812,505 um2 over 4,331,671 um2
+     - 64.9%
+
+The die is 13.7% smaller than release 1.1's derivative, and its area is a goal of the locked limits (at most
+4,423,000 um2).
+
+Regions
+~~~~~~~
+
+The SRAM columns and the gap take 1,608.96 um of the core's 2,402.40 um width, which leaves 793.44 um for the west
+column.
+The five rows and two back-to-back gaps take 971.82 um of the height, which leaves 831.24 um for the three channels.
+Channel J keeps release 1.1's 166.32 um (86.32 um of rows).
+Channel L gets 97.92 um, of which the SRAM halo takes 40 um, and channel K the remaining 567.00 um (487 um of rows).
+The channel shares in ``flow/e2_dense_layout.mk`` are these heights.
+
+Channel L holds only the half B ports and read registers, about 0.007 mm2.
+A band of 20 um of rows under the SRAM pins takes them, and a soft placement blockage covers the rest of the channel
+east of the west column (``CHANNEL_L_PORT_BAND``, in ``flow/macros.tcl``), so that global placement keeps other
+logic out and the channel stays free for the routes to the 696 pins of CB2 and CB3.
+Without it the placer filled channel L with 30,000 um2 of engine 0 (run 25a), and the nets through the column gap
+beside CB3 rose to 100.
+
+The region budget (``flow/e2_dense_region_budget.tsv``, written by ``make dense-region-budget`` with
+``scripts/region_budget.py``) covers the final cell area.
+It starts from run 23's final layout, unit by unit and region by region (``flow/e2_final_units.tsv``), with each
+region's trees, hold and repair cells added in that region's proportion.
+Every unit but the engines keeps its regions, so channel K's bank logic (``ext_store``, ``qpp_address``, the bank
+multiplexers and the reassembler's east end, 0.130 mm2) is reserved first.
+The engines are then split so that the west column and channel K hold their cells at the same density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Free area (mm2)
+     - Planned final cells (mm2)
+     - Density
+     - Contents
+   * - west column
+     - 1.378
+     - 0.891
+     - 0.65
+     - ``slot_tracker``, registers and resets, ``decoder_ctrl``, the reassembler's west end, 64% of the engines
+   * - channel J
+     - 0.136
+     - 0.048
+     - 0.35
+     - ``chan_deinterleaver``, the codeword buffer's half A ports and read registers
+   * - channel K
+     - 0.780
+     - 0.506
+     - 0.65
+     - the bank logic, the reassembler's east end, 36% of the engines
+   * - channel L
+     - 0.092
+     - 0.007
+     - 0.08
+     - the codeword buffer's half B ports and read registers
+
+Global placement's target density is 0.66, just above the planned density of the two full regions.
+The region check (``make dense-region-area``) holds the final layout's cell area in each region within 25% of its
+budget.
+The SRAM read-data registers stay held at their macros during global placement, as in release 1.1's derivative.
+
+The pins keep their edges and order: tags on the west edge centred on channel J, frames on the east edge centred on
+channel K, and the clocks, resets, AXI4-Lite and scan ports on the north edge west of x = 600 um.
+
+The 40 um gap between the SRAM columns carries 124 tracks on Metal2 and Metal4.
+On the global route of run 27, which signs off, 59 nets cross it beside R2 and R3 and 57 beside R4 and R5
+(``make dense-gap-nets``), and 66 nets of the placed netlist join channel L and its SRAMs to cells north of R4.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its TopMetal1 straps at 75.6 um, which are the block's supply pins, and its Metal5 straps over the
+SRAMs.
+Its keep-out around the SRAMs is 39.5 um at their north and south edges (``SRAM_PDN_HALO``), half a micron inside
+the placement halo.
+The first rail above R2's halo lies 0.14 um clear of the halo, and with a keep-out of 40 um the grid generator left
+out its via stacks along the whole SRAM span, which raised its drop to 6.61 mV in run 26.
+With 39.5 um the rail gets its stacks, and the block's drop is 0.75 mV (run 27), 0.06% against its share of 1%.
+
+Floorplans at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three floorplans were taken through global route and on to sign-off's setup and hold with release 1.1's derivative's
+margins in the flow (runs 25a to 25c, in the run record "Runs 25 to 27: the compact derivative").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - 25a
+     - 25b
+     - 25c (chosen)
+   * - channel J, K, L heights (um)
+     - 166.32, 529.20, 135.72
+     - 166.32, 529.20, 135.72
+     - 166.32, 567.00, 97.92
+   * - soft blockage in channel L
+     - none
+     - below a 20 um band
+     - below a 20 um band
+   * - placed setup WNS (ns), after the tree
+     - +0.650, +1.002
+     - +0.667, +0.632
+     - +0.667, +0.812
+   * - global-route overflow, tightest area
+     - none, 102%
+     - none, 100%
+     - none, 95%
+   * - final density west, J, K, L
+     - 0.63, 0.39, 0.68, 0.29
+     - 0.65, 0.39, 0.69, 0.06
+     - 0.61, 0.38, 0.70, 0.08
+   * - channel L against its budget
+     - 6.3 times
+     - 1.30 times
+     - 1.05 times
+   * - nets through the gap beside R4 and R5
+     - 100
+     - 58
+     - 57
+   * - sign-off setup / hold (ns)
+     - +0.624 / +0.058
+     - +0.595 / +0.065
+     - +0.690 / +0.064
+
+The tightest area is the global router's fullest gcell group, which is in channel K in every run.
+Floorplan 25c is chosen: the shorter channel L gives channel K 38 um more rows, which takes the fullest area from
+102% to 95% and gains 0.07 ns of setup at sign-off.

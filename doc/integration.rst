@@ -358,3 +358,96 @@ The four scan chains hold 3,518 flops each (14,072 in all, the shift simulation 
 the lockup latch on chain 0 as in the released block.
 The derivative's platform is release 1.0's, delivered again with the typical Liberty and ``fill.json``, and its
 stage margins are its own (``stage_margins.txt`` in the derivative's hand-off).
+
+Compact derivative
+------------------
+
+``scppm_channel_e2_dense`` is the two-engine channel on a smaller outline, for a chip that carries two full-rate
+channels.
+Its function, ports, registers, resets, budgets, clocking and pin order are those of ``scppm_channel_e2``, so the
+text above applies to it but for the figures below, which come from run 27 (its layout, sign-off and own checks)
+and the hand-off made from it.
+
+.. list-table:: Which views a chip with two compact channels reads
+   :header-rows: 1
+
+   * - Step at the chip top
+     - View of ``scppm_channel_e2_dense``, from ``make dense-handoff``
+   * - placement and routing
+     - ``scppm_channel_e2_dense.lef``, the macro placed twice
+   * - GDS merge
+     - ``scppm_channel_e2_dense.gds``, whose top cell is ``scppm_channel_e2_dense``
+   * - timing at each corner
+     - ``scppm_channel_e2_dense_slow.lib`` and ``_fast.lib``, one cell for both instances
+   * - flat timing and gate-level simulation
+     - ``scppm_channel_e2_dense.v`` with ``_slow.spef`` and ``_fast.spef``, read once for each instance's path
+   * - the chip's own constraints
+     - ``scppm_channel_e2_dense_func.sdc`` and ``_shift.sdc``
+
+Both channels take the same views, and the name differs from the other two blocks' in every view, so one chip
+library can hold all three.
+
+.. list-table:: Outline, pins and supply of the compact derivative
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 2,422.56 by 1,825.74 um (4,422,965 um2), R0 or MX
+   * - tag pins, west edge, Metal3, 2.52 um pitch
+     - y = 1,457.82 to 1,621.62 um (centres)
+   * - frame pins, east edge, Metal3, 2.52 um pitch
+     - y = 719.88 to 845.88 um (centres)
+   * - clock, reset, AXI4-Lite and scan pins, north edge, Metal2, 4.80 um pitch
+     - x = 24.00 to 556.80 um (centres), in the released block's order
+   * - supply straps, TopMetal1, 4.0 um wide, y = 11.1 to 1,815.0 um
+     - 32 VDD straps with centres at x = 61.48 + 75.6 k um (k = 0 to 31), 32 VSS straps at x = 23.68 + 75.6 k um
+       (k = 0 to 31)
+   * - power at the workload, typical corner
+     - 67.4 mW (clock 15.2 mW, SRAMs 11.7 mW)
+   * - current at 1.20 V
+     - 56.1 mA a channel, 112.3 mA for two
+   * - the block's own static IR drop
+     - 0.75 mV (0.06% of 1.20 V) on VDD and 0.46 mV on VSS, fed at the TopMetal1 straps, against the block's
+       share of 1% (12 mV); the chip's TopMetal2 drop adds to it within the specification's 3%
+
+.. list-table:: Insertion delay of the compact derivative (run 27: mean from sign-off, range from the clock report)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the registers
+     - Registers, min to max
+     - SRAM clock pins, min to max
+   * - ``clk_core``
+     - slow
+     - 1.77 ns
+     - 1.61 to 1.89 ns
+     - 0.97 to 1.13 ns
+   * - ``clk_core``
+     - fast
+     - 0.79 ns
+     - 0.76 to 0.89 ns
+     - 0.49 to 0.60 ns
+   * - ``clk_ctrl``
+     - slow
+     - 1.80 ns
+     - 1.79 to 1.80 ns
+     -
+   * - ``clk_ctrl``
+     - fast
+     - 0.77 ns
+     - 0.77 to 0.78 ns
+     -
+
+Sign-off reads a register skew of 0.285 ns and a port skew of 0.119 ns, with a clock slew of 57 ps.
+The inter-clock hold slack is 0.11 ns at the fast corner and 0.27 ns at the slow one (``make
+dense-integration-timing`` on run 27's final DEF with the hand-off SPEF of each corner), so the chip must hold the
+skew between ``clk_core`` and ``clk_ctrl`` at each channel's ports within 0.10 ns, as for the other two blocks.
+Inter-clock setup slack is at least 3.62 ns.
+
+The four scan chains hold 3,518 flops each (14,072 in all, the shift simulation of run 27's routed netlist), with
+the lockup latch on chain 0.
+The derivative's platform is release 1.0's with the typical Liberty and ``fill.json``, its own stage margins and its
+own fit with Metal5 refitted (``rc_fit.tcl`` and the ``setRC.tcl`` written from it), and the derivative placed from
+the delivered platform gives the same placed DEF (``make dense-place-delivered``, ``22695cf0946994db``).

@@ -522,3 +522,168 @@ every endpoint that meets hold too narrowly for coupling and variation, whether 
 
 Run 23 signs off with the derivative's own margins. It has 177 hold cells more than run 21 (about 1,200 um2), all
 of them padding of endpoints that met hold, and 9 ps more hold slack at sign-off.
+
+Compact derivative
+------------------
+
+The compact derivative reads release 1.0's platform as release 1.1's derivative does, with one layer refitted and
+its own stage and hold margins: ``flow/e2_dense_rc_fit.tcl`` (``RC_FIT`` in ``flow/e2_dense.mk``),
+``flow/e2_dense_stage_margins.txt``, and ``HOLD_SLACK_MARGIN`` and ``SRAM_HOLD_MARGIN`` in
+``flow/e2_dense_layout.mk``.
+
+RC correlation
+~~~~~~~~~~~~~~
+
+Release 1.0's fit was checked first on run 26, the compact derivative's first signing layout.
+Metal5 failed: its estimate was 5.6% below extraction.
+Run 26 routes as much Metal5 on nets over 50 um as run 23 (782,649 um against 774,502 um) on a die 13.7% smaller,
+so the wires lie closer together and couple more.
+Extraction reads 0.152 fF/um on Metal5 there, against 0.145 fF/um in run 23, and Metal4 moves the same way
+(0.141 against 0.138 fF/um) but stays within 5%.
+Only Metal5's capacitance was refitted (``make dense-rc-refit``, ``scripts/fit_rc.py --refit Metal5``), from
+1.4378e-04 to 1.5226e-04 pF/um, and every other figure of the fit is release 1.0's.
+The derivative's platform carries that fit and the ``setRC.tcl`` written from it in place of release 1.0's two
+files, and every other file is release 1.0's.
+
+.. list-table:: Correlation on the compact derivative
+   :header-rows: 1
+
+   * - Item
+     - Run 26, release 1.0's fit
+     - Run 27, Metal5 refitted
+   * - Metal2, Metal3, Metal4, Metal5 capacitance, estimated over extracted
+     - 1.008, 1.006, 0.971, 0.944 (fails)
+     - 1.010, 1.012, 0.975, 1.001
+   * - estimate WNS (flow's record at global route)
+     - +0.726 ns
+     - +0.823 ns
+   * - extracted WNS of the 200 paths, path 200
+     - +0.774 ns, +1.467 ns
+     - +0.872 ns, +1.335 ns
+   * - slack, estimated minus extracted, mean and range
+     - -0.001 ns, -0.152 to +0.116 ns
+     - -0.025 ns, -0.222 to +0.106 ns
+   * - paths outside 0.261 ns
+     - 0 of 200
+     - 0 of 200
+
+Stage margins
+~~~~~~~~~~~~~
+
+``scripts/check_stage_margins.py --derive`` over runs 25a, 25b and 25c, the three floorplans of the floorplan
+chapter, each with release 1.1's derivative's margins and release 1.0's fit, wrote
+``flow/e2_dense_stage_margins.txt``.
+
+.. list-table:: The compact derivative's loss to sign-off's setup WNS by run, and its margins (ns)
+   :header-rows: 1
+
+   * - Stage
+     - 25a
+     - 25b
+     - 25c
+     - Margin
+     - Release 1.1's derivative
+   * - synthesis
+     - -2.906
+     - -2.878
+     - -2.973
+     - -2.87
+     - -2.67
+   * - design repair
+     - -1.691
+     - -1.111
+     - -1.205
+     - -1.11
+     - -1.30
+   * - detailed placement
+     - -1.015
+     - -1.006
+     - -1.130
+     - -1.00
+     - -1.14
+   * - placement repair
+     - +0.026
+     - +0.072
+     - -0.023
+     - +0.08
+     - -0.10
+   * - clock tree
+     - +0.378
+     - +0.037
+     - +0.122
+     - +0.38
+     - +0.37
+   * - global route
+     - +0.177
+     - -0.008
+     - +0.049
+     - +0.18
+     - +0.17
+   * - detailed route
+     - -0.001
+     - +0.001
+     - -0.000
+     - +0.01
+     - +0.01
+   * - ECO round
+     - -0.001
+     - -0.000
+     - -0.000
+     - +0.00
+     - +0.00
+
+Hold margins
+~~~~~~~~~~~~
+
+.. list-table:: Hold WNS at the fast corner after the tree and after routing, release 1.1's derivative's margins in the flow (ns)
+   :header-rows: 1
+
+   * - Run
+     - SRAM inputs, tree / routed
+     - Other endpoints, tree / routed
+     - Most lost by one endpoint, SRAM / other
+   * - 25a
+     - 0.090 / 0.039
+     - 0.060 / 0.037
+     - 0.087 / 0.078
+   * - 25b
+     - 0.090 / 0.035
+     - 0.062 / 0.035
+     - 0.079 / 0.077
+   * - 25c
+     - 0.090 / 0.039
+     - 0.060 / 0.046
+     - 0.100 / 0.066
+
+By the rule of release 1.1's derivative, the fall of each class's WNS (0.027 ns for the registers, 0.055 ns at the
+SRAM inputs) plus the ECO round's own 0.02 ns gives a ``HOLD_SLACK_MARGIN`` of 0.05 ns and a ``SRAM_HOLD_MARGIN``
+of 0.03 ns more.
+
+.. list-table:: Hold cells by run (the tree's repair, then the ECO round)
+   :header-rows: 1
+
+   * - Run
+     - Tree margins, registers / SRAM inputs (ns)
+     - Routed hold WNS, fast, flow (ns)
+     - Hold cells after routing
+     - Hold cells in all
+   * - 25c
+     - 0.06 / 0.09
+     - +0.039
+     - 635
+     - 848
+   * - 26
+     - 0.05 / 0.08
+     - +0.030
+     - 628
+     - 948
+   * - 27
+     - 0.05 / 0.08
+     - +0.022
+     - 688
+     - 1,127
+
+Runs 25c and 26 share the floorplan. The smaller margin of run 26 leaves more endpoints just above zero after
+routing, which the ECO round pads, so run 26 ends with 100 hold cells more. Run 27 differs from run 26 by the
+Metal5 fit and the grid's keep-out, and its ECO round pads 179 endpoints more; its 1,127 hold cells compare with
+1,193 in release 1.1's derivative.

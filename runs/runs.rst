@@ -248,12 +248,57 @@ Runs
      - none at global route
      - 0
      - 928,793 released; 1,461,835 two engines
+   * - 25a (compact: floorplan A)
+     - 08afd9c
+     - ECO round and sign-off's slack check; channels 166.32, 529.20, 135.72 um
+     - +0.623 (sign-off +0.624)
+     - 0
+     - +0.059 (sign-off +0.058)
+     - none at global route
+     - 0
+     - 1,463,617
+   * - 25b (compact: soft blockage in channel L)
+     - 08afd9c
+     - ECO round and sign-off's slack check
+     - +0.595 (sign-off +0.595)
+     - 0
+     - +0.065 (sign-off +0.065)
+     - none at global route
+     - 0
+     - 1,459,549
+   * - 25c (compact: channel L at 97.92 um)
+     - 08afd9c
+     - ECO round and sign-off's slack check
+     - +0.690 (sign-off +0.690)
+     - 0
+     - +0.064 (sign-off +0.064)
+     - none at global route
+     - 0
+     - 1,454,574
+   * - 26 (compact: own margins)
+     - 68b9b0f
+     - sign-off in full, SIGNOFF PASS; 11 of 12 project checks (RC correlation fails on Metal5)
+     - +0.700 (sign-off +0.693)
+     - 0
+     - +0.058 (sign-off +0.057)
+     - none at global route
+     - 0
+     - 1,455,038
+   * - 27 (compact: Metal5 refitted, grid keep-out)
+     - 1c0fcd7
+     - sign-off in full, SIGNOFF PASS; 12 project checks; hand-off
+     - +0.743 (sign-off +0.743)
+     - 0
+     - +0.055 (sign-off +0.054)
+     - none at global route
+     - 0
+     - 1,455,307
 
 Runs 10 to 15 are recorded in "Runs 10 to 15: sign-off's parasitics in the flow"; for runs 10 to 13 only the sign-off command's
 slack figures were kept, and their overflow, DRC and cell area were not recorded.
 Runs 16 to 18 are recorded in "Runs 16 to 18: release 1.0".
 Runs 21 to 23 are recorded in "Runs 21 to 23: the derivative's own margins and checks", run 24 in "Run 24: release
-1.1".
+1.1", and runs 25 to 27, of the compact derivative, in "Runs 25 to 27: the compact derivative".
 Runs 19 and 20, of the two-engine derivative, are recorded in "Run 19: two-engine synthesis, outline and bench" and
 "Run 20: first placement of the two-engine derivative"; run 20 compares six floorplan variants, and the row gives the
 chosen one, 20f.
