@@ -46,6 +46,14 @@ listed in the tools' README (Tools).
 ``flow.mk`` takes ``BUILD=DIR`` to keep a run out of ``build/``. Synthesis and layout use six threads and the
 placer's seed is fixed, so a run repeats exactly.
 
+``DERIVATIVE=e2`` builds the two-engine derivative with the settings of ``flow/e2.mk`` and
+``flow/e2_layout.mk``, and ``DERIVATIVE=e2_dense`` the compact derivative with those of ``flow/e2_dense.mk`` and
+``flow/e2_dense_layout.mk`` on top of them.
+The compact derivative's own settings are its outline at 65%, its channel heights, a soft blockage in channel L
+below the half B ports (``CHANNEL_L_PORT_BAND``), the grid's keep-out from the SRAMs' north and south edges
+(``SRAM_PDN_HALO``), a placement density of 0.66, its hold margins, and its own fit (``RC_FIT``), which the
+platform takes in place of ``platform/rc_fit.tcl`` with the ``setRC.tcl`` written from it.
+
 Platform
 --------
 

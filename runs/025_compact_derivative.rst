@@ -186,6 +186,38 @@ The right half is drawn from the router's guides, which count a wire in each gce
 reads above 1 where the router itself reported no overflow: it shows where routing is tight, not by how much.
 Channel K's west half is the fullest area, and channel L carries only its band and routes.
 
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules ran once on each derivative's layout, each with a copy of its sign-off configuration
+that sets ``extra_rules = true``, and ``signoff run COPY --only drc`` with an ``--out`` of its own, one after the
+other beside the runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Rules
+     - Result
+     - Run time, peak memory
+   * - release 1.1's derivative, final DEF ``dc6ddfc014bc89af``
+     - 862 (590 in the routine run)
+     - PASS, no marker
+     - 2,447 s, 5.2 GB
+   * - the compact derivative, run 27, final DEF ``ad8b7025f5dd1549``
+     - 862
+     - PASS, no marker
+     - 2,242 s, 4.8 GB
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2242 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The routine configuration keeps the extra rules off because of their run time; a release run of over 10,000 cells
+leaves them out as well.
+
 Release 1.1's derivative and the compact derivative
 ---------------------------------------------------
 
