@@ -570,3 +570,55 @@ margins in the flow (runs 25a to 25c, in the run record "Runs 25 to 27: the comp
 The tightest area is the global router's fullest gcell group, which is in channel K in every run.
 Floorplan 25c is chosen: the shorter channel L gives channel K 38 um more rows, which takes the fullest area from
 102% to 95% and gains 0.07 ns of setup at sign-off.
+
+Against release 1.1's derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative gives up 13.7% of the die for the same timing, power and drop.
+Its cells fill the west column and channel K to 0.61 and 0.70 at the end, against 0.46 and 0.58, and global routing
+uses about a fifth more of each layer, with no overflow.
+The figures are sign-off's and the flow's, from run 23 (in run 24's sign-off report, the same final DEF) and from
+run 27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scppm_channel_e2``, run 23 (run 24's report)
+     - ``scppm_channel_e2_dense``, run 27
+   * - die area
+     - 5,126,914 um2
+     - 4,422,965 um2 (-13.7%)
+   * - utilization at the floorplan, at the end
+     - 55.9%, 58.9%
+     - 64.9%, 68.2%
+   * - final cell density west, J, K, L
+     - 0.46, 0.35, 0.58, 0.04
+     - 0.61, 0.39, 0.70, 0.08
+   * - total wire length (sign-off)
+     - 4,018,923 um
+     - 3,928,012 um
+   * - global-route usage, Metal2, Metal3, Metal4, Metal5
+     - 16.4%, 24.0%, 16.1%, 9.1%
+     - 19.6%, 28.6%, 19.5%, 10.8%
+   * - setup, slow / hold, fast
+     - +0.742 / +0.061 ns
+     - +0.743 / +0.054 ns
+   * - hold cells
+     - 1,193
+     - 1,127
+   * - power at the workload, clock
+     - 67.8 mW, 15.6 mW
+     - 67.4 mW, 15.2 mW
+   * - static IR drop, VDD
+     - 1.04 mV (0.09%)
+     - 0.75 mV (0.06%)
+   * - ``clk_core`` insertion, slow / fast
+     - 1.82 / 0.80 ns
+     - 1.77 / 0.79 ns
+   * - register skew, port skew
+     - 0.303, 0.130 ns
+     - 0.285, 0.119 ns
+   * - placed cells
+     - 73,587
+     - 73,039
