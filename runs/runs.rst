@@ -293,12 +293,23 @@ Runs
      - none at global route
      - 0
      - 1,455,307
+   * - 28 (release 1.2)
+     - 3224c4a
+     - make signoff of all three designs, the three hand-offs and the three release runs from a clean clone; SIGNOFF
+       PASS
+     - +0.469 released; +0.742 two engines; +0.743 compact
+     - 0
+     - +0.065 released; +0.061 two engines; +0.054 compact
+     - none at global route
+     - 0
+     - 928,793 released; 1,461,835 two engines; 1,455,307 compact
 
 Runs 10 to 15 are recorded in "Runs 10 to 15: sign-off's parasitics in the flow"; for runs 10 to 13 only the sign-off command's
 slack figures were kept, and their overflow, DRC and cell area were not recorded.
 Runs 16 to 18 are recorded in "Runs 16 to 18: release 1.0".
 Runs 21 to 23 are recorded in "Runs 21 to 23: the derivative's own margins and checks", run 24 in "Run 24: release
-1.1", and runs 25 to 27, of the compact derivative, in "Runs 25 to 27: the compact derivative".
+1.1", runs 25 to 27, of the compact derivative, in "Runs 25 to 27: the compact derivative", and run 28 in "Run 28:
+release 1.2".
 Runs 19 and 20, of the two-engine derivative, are recorded in "Run 19: two-engine synthesis, outline and bench" and
 "Run 20: first placement of the two-engine derivative"; run 20 compares six floorplan variants, and the row gives the
 chosen one, 20f.
