@@ -181,7 +181,8 @@ Registers
      - CONTROL
      - WO
      - 0
-     - bit 0 RESTART: writing 1 sends the slot tracker back to search. Reads 0.
+     - bit 0 RESTART: writing 1 sends the slot tracker back to search. bit 1 CLEAR (counter-clear ECO only):
+       writing 1 clears the status counters, as described below; the released designs ignore this bit. Reads 0.
    * - 0x08
      - SLOT_WIDTH
      - RW
@@ -280,7 +281,7 @@ Registers
      - DECODE_MAX
      - RO
      - 0
-     - largest DECODE_LAST since the core reset
+     - largest DECODE_LAST since the core reset, or since the last CLEAR in the counter-clear ECO
    * - 0x54
      - FRAMES
      - RO
@@ -302,6 +303,35 @@ A register write made while a codeword is being decoded changes nothing in that 
 SLOT_WEIGHT act from the next codeword that the decoder starts, and the tracker settings from the next codeword
 period or the next search.
 
+Counter clear
+  This applies to the counter-clear ECO of the compact derivative (``scppm_channel_e2_dense_eco1``, release 1.3)
+  and to no other design.
+  A write of 1 to CONTROL bit 1 (byte strobe 0 set) clears the fourteen registers at 0x28 to 0x5C (TAGS to
+  PLACEHOLDERS, 448 bits) together, in one ``clk_core`` cycle, the clearing cycle.
+  The clearing cycle is the cycle in which the write reaches the core domain, one ``clk_core`` cycle after it is
+  accepted, as for RESTART.
+  No event is lost.
+  An event in the clearing cycle is counted after the clear, so a counter that increments in that cycle reads its
+  increment afterwards, and the sums over the intervals between clears equal the counts without clears.
+  TAGS, DECODED and DROPPED can count two events in one cycle, and read 2 after a clearing cycle with two events.
+  DROPPED remains a part of DECODED.
+  A codeword that finishes in the clearing cycle sets DECODE_LAST and DECODE_MAX to its busy cycles.
+  Otherwise both read 0 after the clear until the next codeword finishes.
+  A codeword in decode at the clear keeps its start, so its DECODE_LAST counts all its busy cycles, including
+  those before the clear.
+  RESTART and CLEAR written together both act.
+  The clear changes no setting, no tracker or decoder state, no frame and no frame number.
+  The rules for requests that meet are unchanged.
+  A read accepted in the same ``clk_ctrl`` cycle as the write returns the counts before the clear, and a read
+  accepted in any later cycle returns the cleared value plus what has been counted since.
+  ITERATIONS is taken when a codeword starts, so a codeword that started before an ITERATIONS write finishes with
+  the old count.
+  DECODE_MAX therefore reflects a new ITERATIONS only when the clear is written after DECODE_LAST has changed at
+  least once since the ITERATIONS write.
+  For example, at two engines with ITERATIONS changed from 15 to 6 and CLEAR written at once, the codeword in
+  decode finishes after the clear at 61,496 cycles, which DECODE_MAX keeps, while the following codewords take
+  about 46,100.
+
 Scan, ``scan_``
 ---------------
 
@@ -315,6 +345,8 @@ Scan, ``scan_``
    * - ``scan_mode``
      - 1 in test: the port resets act directly. 0 in functional operation.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - four chains of equal length, stitched in the layout. ``scan_out`` is low in the RTL.
+     - four chains of equal length, stitched in the layout. ``scan_out`` is low in the RTL. In the counter-clear
+       ECO one chain holds 3,519 registers and the other three 3,518, since the clear register joins the chain
+       nearest to it (the integration notes name the chain).
 
 In shift mode both clocks run at 25 MHz.
