@@ -45,6 +45,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-scppm_channel || status=1; \
 	$(MAKE) --no-print-directory signoff-scppm_channel_e2 || status=1; \
 	$(MAKE) --no-print-directory signoff-scppm_channel_e2_dense || status=1; \
+	$(MAKE) --no-print-directory signoff-scppm_channel_e2_dense_eco1 || status=1; \
 	exit $$status
 
 signoff-scppm_channel:
@@ -62,12 +63,14 @@ signoff-design: final
 	exit $$status
 
 # constraints, supplies and SRAM placement of the placed block
+PLACEMENT_CHECK_DEF ?= $(abspath $(BUILD))/layout/placed.def
+
 check-placement:
-	PLATFORM_DIR=$(abspath $(BUILD))/platform PLACED_DEF=$(abspath $(BUILD))/layout/placed.def \
+	PLATFORM_DIR=$(abspath $(BUILD))/platform PLACED_DEF=$(PLACEMENT_CHECK_DEF) \
 	    openroad -exit -no_init scripts/check_placement.tcl
 
 # scan shift and reset checks on the routed netlist, and its equivalence with the RTL
-FINAL_ODB = $(abspath $(BUILD))/layout/results/ihp-sg13g2/scppm_channel/eco/6_final.odb
+FINAL_ODB ?= $(abspath $(BUILD))/layout/results/ihp-sg13g2/scppm_channel/eco/6_final.odb
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FINAL_ODB) SCAN_DIR=$(abspath $(BUILD))/scan_final
@@ -225,6 +228,35 @@ signoff-scppm_channel_e2_dense:
 
 dense-%:
 	$(DENSE_MAKE) $*
+
+# the counter-clear ECO of the compact derivative, in a build folder of its own, on release 1.2's final database as
+# make dense-final rebuilds it: make eco1-TARGET runs a flow or project target there (eco1-eco-source, eco1-synth,
+# eco1-functional-eco ...)
+ECO1_BUILD = $(BUILD)/e2_dense_eco1
+ECO1_MAKE = $(MAKE) --no-print-directory DERIVATIVE=e2_dense_eco1 BUILD=$(ECO1_BUILD) \
+    RELEASE_PLATFORM=$(firstword $(wildcard $(abspath $(BUILD))/handoff/platform)) ECO_START_BUILD=$(abspath $(DENSE_BUILD))
+
+.PHONY: signoff-scppm_channel_e2_dense_eco1
+signoff-scppm_channel_e2_dense_eco1:
+	$(DENSE_MAKE) final
+	$(ECO1_MAKE) signoff-design
+
+eco1-%:
+	$(ECO1_MAKE) $*
+
+# the unit, deadline and counter-clear benches on the ECO's patched sources, run in its build folder
+ECO1_CLEAR_CASES = mid_traffic
+.PHONY: unit-eco1 eco1-deadline-bench counter-clear-bench
+unit-eco1: eco-source
+	RTL_DIR=$(BUILD)/source/rtl bash scripts/run_unit.sh $(BUILD)
+	RTL_DIR=$(BUILD)/source/rtl UNIT_ENGINES=2 bash scripts/run_unit.sh $(BUILD)
+
+eco1-deadline-bench: eco-source
+	RTL_DIR=$(BUILD)/source/rtl bash scripts/run_e2_bench.sh $(BUILD)
+
+counter-clear-bench: eco-source
+	BENCH_DIR=$(BUILD)/source/tests/e2 bash tests/e2/run_bench.sh $(BUILD)/counter_clear $(BUILD)/source/rtl \
+	    counter_clear_tb $(foreach case,$(ECO1_CLEAR_CASES),+test=$(case))
 
 -include flow.mk
 -include scripts/rc.mk

@@ -2,6 +2,7 @@
 include tools/tools.mk
 
 BUILD ?= build
+PYTHON ?= python3
 BUILD_DIR := $(abspath $(BUILD))
 RTL_FILES ?= rtl/scppm_pkg.sv $(filter-out rtl/scppm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_THREADS = 6
@@ -162,7 +163,9 @@ finish: route
 # final views for sign-off, from the flow or from the ECO
 FINAL_DIR ?= $(RESULTS_DIR)
 
-final: eco
+FINAL_STAGE ?= eco
+
+final: $(FINAL_STAGE)
 
 views:
 	cp $(FINAL_DIR)/6_final.def $(LAYOUT_DIR)/final.def
@@ -242,8 +245,11 @@ region-budget:
 gap-nets:
 	$(PYTHON) scripts/gap_nets.py $(RESULTS_DIR)/route.guide $(LAYOUT_DIR)/placed.def --platform $(PLATFORM_DIR)
 
+FLOORPLAN_CHECK_DEF ?= $(LAYOUT_DIR)/placed.def
+FLOORPLAN_REFERENCE_DEF ?= $(RESULTS_DIR)/2_floorplan.def
+
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def --floorplan-def $(RESULTS_DIR)/2_floorplan.def \
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --floorplan-def $(FLOORPLAN_REFERENCE_DEF) \
 	    --platform $(PLATFORM_DIR) --config flow/config.mk --utilisation $(OUTLINE_UTILISATION)
 
 early:
@@ -264,3 +270,66 @@ release-platform-list:
 	  echo "# (commit 0ffedd2, run 18): one line a file, sha256sum's format"; \
 	  cd $(HANDOFF_PLATFORM) && find . -type f | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; \
 	} > platform/release_1.0.sha256
+
+# A functional ECO (FINAL_STAGE = functional-eco, flow/e2_dense_eco1.mk): the sources copied and patched with
+# ECO_PATCHES, the patched RTL synthesised with the start design's settings, and the layout made by
+# FUNCTIONAL_ECO_SCRIPT on the start build's final database, whose DEF must still have its released hash.
+ECO_PATCHES ?=
+ECO_SOURCE_DIR_PATCHED = $(BUILD_DIR)/source
+ECO1_VARIANT = eco1
+ECO1_RESULTS_DIR = $(LAYOUT_DIR)/results/ihp-sg13g2/scppm_channel/$(ECO1_VARIANT)
+ECO1_REPORTS_DIR = $(LAYOUT_DIR)/reports/ihp-sg13g2/scppm_channel/$(ECO1_VARIANT)
+ECO1_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO1_VARIANT)
+
+.PHONY: eco-source functional-eco functional-eco-start functional-eco-stage
+
+ifneq ($(ECO_PATCHES),)
+$(ECO_SOURCE_DIR_PATCHED)/applied: $(ECO_PATCHES) $(shell find $(ECO_SOURCE_TREES) -type f 2>/dev/null)
+	rm -rf $(ECO_SOURCE_DIR_PATCHED)
+	mkdir -p $(ECO_SOURCE_DIR_PATCHED)
+	cp -r $(ECO_SOURCE_TREES) $(ECO_SOURCE_DIR_PATCHED)
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SOURCE_DIR_PATCHED) -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
+	    echo "applied $$patch"; \
+	done
+	touch $@
+
+$(RTL_FILES): $(ECO_SOURCE_DIR_PATCHED)/applied
+	@test -f $@
+
+eco-source: $(ECO_SOURCE_DIR_PATCHED)/applied
+endif
+
+# release 1.2's final database, as make rebuilt it, copied in once its DEF hash is checked
+functional-eco-start:
+	test -n "$(ECO_START_BUILD)" && test -f $(ECO_START_BUILD)/layout/final.def
+	hash=$$(sha256sum < $(ECO_START_BUILD)/layout/final.def | cut -c1-16); \
+	if [ "$$hash" != "$(ECO_START_DEF_HASH)" ]; then \
+	    echo "FAIL start database: final DEF $$hash, not the released $(ECO_START_DEF_HASH)"; exit 1; \
+	fi; \
+	echo "start database: final DEF $$hash, the released one"
+	rm -rf $(ECO1_RESULTS_DIR) $(ECO1_REPORTS_DIR) $(LAYOUT_DIR)/start
+	mkdir -p $(ECO1_RESULTS_DIR) $(ECO1_REPORTS_DIR) $(LAYOUT_DIR)/start $(RESULTS_DIR)
+	cp $(ECO_START_BUILD)/layout/results/ihp-sg13g2/scppm_channel/eco/6_final.odb $(ECO1_RESULTS_DIR)/6_start.odb
+	cp $(ECO_START_BUILD)/layout/results/ihp-sg13g2/scppm_channel/eco/6_1_fill.sdc $(ECO1_RESULTS_DIR)/6_start.sdc
+	cp $(ECO_START_BUILD)/layout/results/ihp-sg13g2/scppm_channel/base/scan_order.txt $(LAYOUT_DIR)/start/scan_order.txt
+	cp $(ECO_START_BUILD)/layout/final.def $(ECO_START_BUILD)/layout/final.v $(ECO_START_BUILD)/layout/stage_slack.txt \
+	    $(ECO_START_BUILD)/layout/placed.def $(LAYOUT_DIR)/start/
+	cp $(ECO_START_BUILD)/layout/results/ihp-sg13g2/scppm_channel/base/2_floorplan.def $(LAYOUT_DIR)/start/
+
+# the ECO stage, then the flow's final report and GDS merge in the ECO's own flow variant
+functional-eco-stage: $(SYNTH_DIR)/scppm_channel.v $(PLATFORM_DIR)/config.mk $(LAYOUT_DIR)/outline.mk
+	$(PYTHON) $(FUNCTIONAL_ECO_PATCH) $(LAYOUT_DIR)/start/final.v $(SYNTH_DIR)/scppm_channel.v \
+	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --output $(ECO1_RESULTS_DIR)/patch.tcl \
+	    --summary $(ECO1_REPORTS_DIR)/patch_cells.txt
+	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/$(FUNCTIONAL_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_$(ECO1_VARIANT) \
+	    ECO1_START_DIR=$(LAYOUT_DIR)/start ECO1_PATCH_TCL=$(ECO1_RESULTS_DIR)/patch.tcl
+	$(ECO1_FLOW) do-6_report do-gds
+	$(MAKE) --no-print-directory -f flow.mk views FINAL_DIR=$(ECO1_RESULTS_DIR)
+	cp $(ECO1_RESULTS_DIR)/scan_order.txt $(LAYOUT_DIR)/scan_order.txt
+	cat $(LAYOUT_DIR)/start/stage_slack.txt $(ECO1_REPORTS_DIR)/stage_slack_6_$(ECO1_VARIANT).txt > $(LAYOUT_DIR)/stage_slack.txt
+	cat $(LAYOUT_DIR)/stage_slack.txt
+
+functional-eco: $(SYNTH_DIR)/scppm_channel.v $(PLATFORM_DIR)/config.mk
+	$(MAKE) --no-print-directory -f flow.mk functional-eco-start
+	$(MAKE) --no-print-directory -f flow.mk functional-eco-stage

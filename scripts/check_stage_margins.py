@@ -55,7 +55,7 @@ def signoff_wns(report):
     return float(figures["setup_slack_ns"])
 
 
-def read_margins(path):
+def read_margins(path, stages=STAGES):
     margins = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
@@ -64,7 +64,7 @@ def read_margins(path):
         if not found:
             raise CannotRun(f"{path}:{number}: unparsed line: {line}")
         margins[found[1]] = float(found[2])
-    missing = [stage for stage in STAGES if stage not in margins]
+    missing = [stage for stage in stages if stage not in margins]
     if missing:
         raise CannotRun(f"{path} has no margin for {', '.join(missing)}")
     return margins
@@ -115,14 +115,15 @@ def derive(runs, output, final_margin):
 
 
 def check(args):
-    margins = read_margins(args.margins)
+    stages = STAGES + args.stage
+    margins = read_margins(args.margins, stages)
     figures = stage_wns(args.stage_slack, args.synth_wns)
-    missing = [stage for stage in STAGES if stage not in figures]
+    missing = [stage for stage in stages if stage not in figures]
     if missing:
         raise CannotRun(f"no setup WNS for {', '.join(missing)} in {args.stage_slack}")
     misses = []
     print(f"{'stage':24} {'WNS ns':>8} {'margin ns':>10} {'headroom':>9}")
-    for stage in STAGES:
+    for stage in stages:
         headroom = figures[stage] - margins[stage]
         miss = headroom < 0
         misses += [stage] if miss else []
@@ -130,7 +131,7 @@ def check(args):
     if misses:
         print(f"stage margins FAIL: {', '.join(misses)} below margin")
         return 1
-    print(f"stage margins PASS: every stage from synthesis through the ECO round meets its margin")
+    print(f"stage margins PASS: every stage from synthesis through the last ECO meets its margin")
     return 0
 
 
@@ -142,6 +143,7 @@ def main():
     parser.add_argument("--derive", nargs="+", metavar="LABEL:STAGE_SLACK:SYNTH_WNS:SIGNOFF_REPORT[:LAST_STAGE]",
                         help="runs to derive the margins from, each with its sign-off report.json, and the last stage "
                              "that the run counts for where the flow has changed after it")
+    parser.add_argument("--stage", action="append", default=[], help="a further stage to check, such as an ECO's")
     parser.add_argument("--final-margin", type=float, default=0.0, help="ns that sign-off itself must keep")
     args = parser.parse_args()
     try:

@@ -19,6 +19,9 @@ rc-refit:
 	$(PYTHON) scripts/fit_rc.py --def $(RC_DEF) --platform $(PLATFORM_DIR) --run "$(RC_RUN)" \
 	    --work $(RC_WORK)/fit --threads $(RC_THREADS) --refit $(RC_REFIT_LAYERS) --base platform/rc_fit.tcl --output $(RC_FIT)
 
+STAGE_MARGINS_CHECK ?= $(STAGE_MARGINS)
+STAGE_MARGINS_EXTRA ?=
+
 stage-margins:
 	$(PYTHON) scripts/check_stage_margins.py --stage-slack $(LAYOUT_DIR)/stage_slack.txt --synth-wns $(SYNTH_DIR)/wns.rpt \
-	    --margins $(STAGE_MARGINS)
+	    --margins $(STAGE_MARGINS_CHECK) $(foreach stage,$(STAGE_MARGINS_EXTRA),--stage $(stage))

@@ -4,7 +4,8 @@ set -u
 build=${1:-build}/e2_bench
 shift || true
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-sources=(rtl/scppm_pkg.sv $(ls rtl/*.sv | grep -v scppm_pkg) tb/models/sg13g2_slgcp_1.v
+rtl=${RTL_DIR:-rtl}
+sources=($rtl/scppm_pkg.sv $(ls $rtl/*.sv | grep -v scppm_pkg) tb/models/sg13g2_slgcp_1.v
          $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 top=deadline_tb
 

@@ -11,7 +11,7 @@ shift 3
 runs=("$@")
 [ ${#runs[@]} -gt 0 ] || runs=("")
 
-bench=tests/e2/$top.sv
+bench=${BENCH_DIR:-tests/e2}/$top.sv
 [ -f "$bench" ] || bench=tests/unit/$top.sv
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 for file in "$bench" "$rtl/scppm_pkg.sv" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"; do
