@@ -246,13 +246,18 @@ eco1-%:
 
 # the unit, deadline and counter-clear benches on the ECO's patched sources, run in its build folder
 ECO1_CLEAR_CASES = mid_traffic
-.PHONY: unit-eco1 eco1-deadline-bench counter-clear-bench
+.PHONY: unit-eco1 eco1-deadline-bench counter-clear-bench scan-shift-start-order
 unit-eco1: eco-source
 	RTL_DIR=$(BUILD)/source/rtl bash scripts/run_unit.sh $(BUILD)
 	RTL_DIR=$(BUILD)/source/rtl UNIT_ENGINES=2 bash scripts/run_unit.sh $(BUILD)
 
 eco1-deadline-bench: eco-source
 	RTL_DIR=$(BUILD)/source/rtl bash scripts/run_e2_bench.sh $(BUILD)
+
+# the shift with release 1.2's chain order on the ECO's netlist, which must fail
+scan-shift-start-order:
+	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FINAL_ODB) SCAN_DIR=$(abspath $(BUILD))/scan_start_order \
+	    SCAN_ORDER=$(abspath $(BUILD))/layout/start/scan_order.txt
 
 counter-clear-bench: eco-source
 	BENCH_DIR=$(BUILD)/source/tests/e2 bash tests/e2/run_bench.sh $(BUILD)/counter_clear $(BUILD)/source/rtl \

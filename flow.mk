@@ -327,7 +327,8 @@ functional-eco-stage: $(SYNTH_DIR)/scppm_channel.v $(PLATFORM_DIR)/config.mk $(L
 	$(ECO1_FLOW) do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow.mk views FINAL_DIR=$(ECO1_RESULTS_DIR)
 	cp $(ECO1_RESULTS_DIR)/scan_order.txt $(LAYOUT_DIR)/scan_order.txt
-	cat $(LAYOUT_DIR)/start/stage_slack.txt $(ECO1_REPORTS_DIR)/stage_slack_6_$(ECO1_VARIANT).txt > $(LAYOUT_DIR)/stage_slack.txt
+	cat $(LAYOUT_DIR)/start/stage_slack.txt $(ECO1_REPORTS_DIR)/stage_slack_6_$(ECO1_VARIANT)_grt.txt \
+	    $(ECO1_REPORTS_DIR)/stage_slack_6_$(ECO1_VARIANT).txt > $(LAYOUT_DIR)/stage_slack.txt
 	cat $(LAYOUT_DIR)/stage_slack.txt
 
 functional-eco: $(SYNTH_DIR)/scppm_channel.v $(PLATFORM_DIR)/config.mk

@@ -250,6 +250,11 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/6_eco1_grt.odb
+
+# the global-route record, which the RC correlation repeats on the written database
+estimate_parasitics -global_routing
+read_block_sdc
+record_routed_stage 6_eco1_grt
 puts "eco1: $added cells added, $removed removed, $resized resized, $moved moved, [llength $touched] nets rerouted"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco1_drc.rpt -or_seed $::env(OR_SEED) \

@@ -31,8 +31,12 @@ PATH_CLASSES_SDC = ../eco1/6_1_fill.sdc
 FLOORPLAN_CHECK_DEF = $(BUILD_DIR)/layout/final.def
 FLOORPLAN_REFERENCE_DEF = $(BUILD_DIR)/layout/start/2_floorplan.def
 PLACEMENT_CHECK_DEF = $(BUILD_DIR)/layout/final.def
-STAGE_MARGINS_CHECK = flow/e2_dense_eco1_stage_margins.txt
+STAGE_MARGINS = flow/e2_dense_eco1_stage_margins.txt
 STAGE_MARGINS_EXTRA = 6_eco1
 
 # the correlation's estimate is the ECO's own incremental global route, written as a database of its own
 RC_ESTIMATE_DB = $(ECO1_FINAL_DIR)/6_eco1_grt.odb
+RC_ESTIMATE_STAGE = 6_eco1_grt
+
+# the hand-off of the ECO's layout, under the compact derivative's macro name
+HANDOFF_DATABASE = $(ECO1_FINAL_DIR)/6_final.odb
