@@ -259,6 +259,31 @@ scan-shift-start-order:
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FINAL_ODB) SCAN_DIR=$(abspath $(BUILD))/scan_start_order \
 	    SCAN_ORDER=$(abspath $(BUILD))/layout/start/scan_order.txt
 
+# The ECO rebuilt from the platform that its hand-off delivers, on the same start database, must give the same final
+# DEF; then its views against release 1.2's, and a planted change in a copy that the compare must find.
+ECO1_EQUAL_VIEWS = lef-size lef-pins lib-pins netlist-ports scppm_channel_e2_dense_func.sdc scppm_channel_e2_dense_shift.sdc
+.PHONY: eco1-final-delivered eco1-view-compare eco1-view-compare-bad
+eco1-final-delivered:
+	test -d $(ECO1_BUILD)/handoff/platform
+	rm -rf $(ECO1_BUILD)_delivered
+	$(MAKE) --no-print-directory DERIVATIVE=e2_dense_eco1 BUILD=$(ECO1_BUILD)_delivered \
+	    RELEASE_PLATFORM=$(abspath $(ECO1_BUILD))/handoff/platform \
+	    RELEASE_PLATFORM_MARGINS=flow/e2_dense_eco1_stage_margins.txt DELIVERED=1 \
+	    ECO_START_BUILD=$(abspath $(DENSE_BUILD)) functional-eco
+	cmp $(ECO1_BUILD)_delivered/layout/final.def $(ECO1_BUILD)/layout/final.def
+	echo "final DEF from the delivered platform: equal to the ECO's, $$(sha256sum < $(ECO1_BUILD)/layout/final.def | cut -c1-16)"
+
+eco1-view-compare:
+	$(PYTHON) scripts/handoff_view_compare.py $(DENSE_BUILD)/handoff $(ECO1_BUILD)/handoff scppm_channel_e2_dense \
+	    --equal $(ECO1_EQUAL_VIEWS)
+
+eco1-view-compare-bad:
+	rm -rf $(ECO1_BUILD)/handoff_bad && mkdir -p $(ECO1_BUILD)/handoff_bad
+	cp -r $(DENSE_BUILD)/handoff/. $(ECO1_BUILD)/handoff_bad/
+	sed -i '0,/RECT/s/RECT \([0-9.]*\)/RECT 1\1/' $(ECO1_BUILD)/handoff_bad/scppm_channel_e2_dense.lef
+	$(PYTHON) scripts/handoff_view_compare.py $(DENSE_BUILD)/handoff $(ECO1_BUILD)/handoff_bad scppm_channel_e2_dense \
+	    --equal $(ECO1_EQUAL_VIEWS)
+
 counter-clear-bench: eco-source
 	BENCH_DIR=$(BUILD)/source/tests/e2 bash tests/e2/run_bench.sh $(BUILD)/counter_clear $(BUILD)/source/rtl \
 	    counter_clear_tb $(foreach case,$(ECO1_CLEAR_CASES),+test=$(case))

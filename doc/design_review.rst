@@ -257,3 +257,60 @@ It also checks the bank word counts (473 words at one and two engines, 630 at th
 decisions, the signal-format sums, the four periods that a codeword spans, the SRAM word counts, the outline, and the
 pin counts of ``scppm_channel`` against the edges.
 It reads the SRAM and site sizes from the kit's LEF and fails when the kit is missing.
+
+Counter-clear ECO
+-----------------
+
+The plan for the counter-clear ECO of the compact derivative was reviewed after release 1.2 against the released
+RTL, interface chapter, scan chapter and run records, by reading only.
+Its cases are numbered E1 to E5 within this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The scan shift takes its chain order from the file that global placement writes, which the ECO does not
+       run, so it would list 14,072 flops against 14,073 in the netlist and shift nothing, while the interface
+       chapter promised chains of equal length.
+     - serious
+     - The ECO stage writes its own chain order, the shift runs on the ECO's final netlist, and the interface
+       chapter and integration notes give one chain of 3,519 flops and three of 3,518.
+     - ``make eco1-scan-shift-final`` in the ECO's make signoff; ``make eco1-scan-shift-start-order``, the same
+       shift with release 1.2's order, fails as it must
+   * - E2
+     - The RC correlation reads the flow's own global-route database, which an incremental global route does not
+       write, so the check would compare release 1.2's estimate with the ECO's extraction or be left out.
+     - serious
+     - Every final-layout check runs on the ECO's files or fails. The ECO stage writes its incremental global route
+       as ``6_eco1_grt.odb`` and records its WNS, which the correlation repeats, and the stage margins include the
+       ECO stage.
+     - the ECO's own checks in its make signoff (runs 29 and 30)
+   * - E3
+     - The clock leaves were built to 8 sinks, the Liberty fanout limit, so a ninth sink fails the electrical
+       checks and a new clock buffer fails the frozen clock tree.
+     - minor
+     - The clear register hangs on the nearest clock leaf with fewer than 8 sinks, and its scan enable and reset
+       likewise.
+     - sign-off's electrical and frozen items on the ECO layout (runs 29 and 30)
+   * - E4
+     - At two engines, ITERATIONS changed from 15 to 6 with CLEAR written at once: the codeword in decode keeps 15
+       iterations and finishes after the clear at 61,496 cycles, so DECODE_MAX holds it while later codewords take
+       about 46,100.
+     - minor
+     - The interface chapter says that DECODE_MAX reflects a new ITERATIONS only for a clear written after
+       DECODE_LAST has changed once since the ITERATIONS write.
+     - the counter-clear bench's ITERATIONS case
+   * - E5
+     - The plan counted 14 clock gates on counters where there are 9, and claimed the clock tree and grid as
+       released, which the frozen clock-tree item (cells, places and sinks) cannot show, since the router may
+       move clock trunks and Metal5 wires.
+     - minor
+     - Nine gates in four units. The integration notes claim unchanged only what the frozen table or the compare
+       of the views shows, and list the netlist, Liberty, SPEF and GDS as changed.
+     - the frozen items in sign-off and ``make eco1-view-compare`` after the ECO's hand-off
