@@ -245,7 +245,8 @@ eco1-%:
 	$(ECO1_MAKE) $*
 
 # the unit, deadline and counter-clear benches on the ECO's patched sources, run in its build folder
-ECO1_CLEAR_CASES = mid_traffic
+ECO1_CLEAR_COUNTERS = tags markers_found markers_missed lock_losses periods overruns decoded truncated dropped decode_last \
+    decode_max frames crc_errors placeholders
 .PHONY: unit-eco1 eco1-deadline-bench counter-clear-bench scan-shift-start-order
 unit-eco1: eco-source
 	RTL_DIR=$(BUILD)/source/rtl bash scripts/run_unit.sh $(BUILD)
@@ -286,7 +287,10 @@ eco1-view-compare-bad:
 
 counter-clear-bench: eco-source
 	BENCH_DIR=$(BUILD)/source/tests/e2 bash tests/e2/run_bench.sh $(BUILD)/counter_clear $(BUILD)/source/rtl \
-	    counter_clear_tb $(foreach case,$(ECO1_CLEAR_CASES),+test=$(case))
+	    counter_clear_tb "+test=traffic" "+test=finish" "+test=in_decode" "+test=restart" "+test=read_order" \
+	    "+test=after_reset" "+test=iterations" \
+	    $(foreach counter,$(filter-out decode_last decode_max,$(ECO1_CLEAR_COUNTERS)),"+test=meet +counter=$(counter)") \
+	    $(foreach counter,$(ECO1_CLEAR_COUNTERS),"+test=intervals +counter=$(counter)")
 
 -include flow.mk
 -include scripts/rc.mk

@@ -109,7 +109,7 @@ extra_rules = false
 [[extra_bench]]
 top = "counter_clear_tb"
 files = ["build/e2_dense_eco1/source/tests/e2/counter_clear_tb.sv"]
-plusargs = ["+test=mid_traffic"]
+plusargs = ["+test=intervals +counter=tags", "+test=intervals +counter=decoded", "+test=intervals +counter=frames"]
 
 # Frames decoded at one iteration from an erasure channel, compared bit for bit with the model's decisions. One
 # iteration leaves decision errors, which move when either engine's window store or its boundary metrics change;
