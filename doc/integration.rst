@@ -451,3 +451,54 @@ the lockup latch on chain 0.
 The derivative's platform is release 1.0's with the typical Liberty and ``fill.json``, its own stage margins and its
 own fit with Metal5 refitted (``rc_fit.tcl`` and the ``setRC.tcl`` written from it), and the derivative placed from
 the delivered platform gives the same placed DEF (``make dense-place-delivered``, ``22695cf0946994db``).
+
+Counter-clear ECO
+-----------------
+
+``scppm_channel_e2_dense_eco1`` is the compact derivative with CONTROL bit 1 CLEAR (chapter "Interface", section
+Counter clear), made as a functional ECO on release 1.2's final layout.
+It is handed off under the compact derivative's macro name, ``scppm_channel_e2_dense``, so that the chip swaps it in
+for release 1.2's views.
+Figures below come from run 29 (the ECO stage on release 1.2's final database as make rebuilt it, final DEF
+``77d1f30a87df3eda``, repeated by hash in a second run).
+
+What the ECO holds unchanged is what sign-off's frozen table compares with release 1.2's final DEF: the ports, the
+placement of every start cell (none moved, none removed), the pin shapes, the pin order, the outline and the clock
+tree's cells, places and sinks (the clear register excepted, a new sink on a leaf that had 2 of its 8), and the
+TopMetal1 layer.
+Nothing else is claimed unchanged.
+The router rebuilt the wires of 1,157 nets, so Metal1 to Metal5 wiring, clock trunks included, may differ from
+release 1.2's anywhere those nets run.
+
+.. list-table:: Views of the ECO against release 1.2's
+   :header-rows: 1
+
+   * - View
+     - Against release 1.2
+     - What the chip must run again
+   * - ``scppm_channel_e2_dense.v``
+     - changed: 623 cells added (517 logic cells of the patch, 105 buffers of the clear's tree and the new loads,
+       the clear register), none removed or resized; ports equal
+     - the chip's netlist read, flat timing, gate-level simulation, equivalence of the chip netlist
+   * - ``scppm_channel_e2_dense_slow.lib``, ``_fast.lib``
+     - changed: written again from the ECO's layout, so its tables can differ; pins equal by the view compare
+     - timing at every corner, with the inter-clock skew rule below checked again
+   * - ``scppm_channel_e2_dense_slow.spef``, ``_fast.spef``
+     - changed: extracted from the ECO's layout
+     - flat timing with parasitics
+   * - ``scppm_channel_e2_dense.gds``
+     - changed: the new cells and the rerouted wires
+     - the GDS merge, DRC and LVS of the chip
+   * - ``scppm_channel_e2_dense.lef``
+     - outline and pins as the frozen table holds them; the view compare gives the rest
+     - nothing where the view compare finds it equal
+   * - ``scppm_channel_e2_dense_func.sdc``, ``_shift.sdc``
+     - as the view compare finds them
+     - the chip's constraints, where changed
+
+The scan chains hold 3,519 flops on chain 0, which takes the clear register between ``cfg_restart`` and the slot
+tracker's correlator, and 3,518 on chains 1 to 3 (14,073 in all, the shift simulation of run 29's routed netlist on
+the ECO's own chain order).
+The test program's chain 0 pattern grows by one bit.
+The block's outline, pins, supply straps and reset, clock and scan-enable connections are as in release 1.2, and its
+power, drop and insertion delays are given in the run record of run 29.
