@@ -255,6 +255,13 @@ unit-eco1: eco-source
 eco1-deadline-bench: eco-source
 	RTL_DIR=$(BUILD)/source/rtl bash scripts/run_e2_bench.sh $(BUILD)
 
+# the patch applied to a copy, and the ECO's lock, design description and benches (its design's bench with the
+# counter_clear run, and the extra bench's interval runs) on the patched sources, as CI runs them
+.PHONY: eco1-signoff-bench
+eco1-signoff-bench:
+	$(ECO1_MAKE) eco-source
+	signoff run signoff/scppm_channel_e2_dense_eco1.toml --only lock,design,bench --out $(ECO1_BUILD)/signoff/bench
+
 # the shift with release 1.2's chain order on the ECO's netlist, which must fail
 scan-shift-start-order:
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FINAL_ODB) SCAN_DIR=$(abspath $(BUILD))/scan_start_order \

@@ -44,7 +44,7 @@ for target in ${CHECKS:-plan-check check-cases model-check unit signoff-ci place
     check-long-cases unit-e2 e2-signoff-lock e2-deadline-bench e2-cases-check e2-engines e2-exact-frames e2-strobe-reset \
     e2-mutant-catch e2-mutant-proofs e2-place e2-check-placement e2-check-floorplan e2-path-classes e2-region-area \
     e2-early equivalence-points e2-equivalence-points outline-check dense-place dense-check-placement dense-check-floorplan \
-    dense-signoff-early}; do
+    dense-signoff-early eco1-signoff-bench}; do
   check $target make --no-print-directory $target BUILD=$build ${CHECK_MAKE_ARGS:-}
 done
 for target in ${NEGATIVE_CHECKS-equivalence-swap mutant-proofs-bad e2-mutant-catch-bad equivalence-points-bad outline-check-bad}; do
