@@ -264,6 +264,7 @@ Counter-clear ECO
 The plan for the counter-clear ECO of the compact derivative was reviewed after release 1.2 against the released
 RTL, interface chapter, scan chapter and run records, by reading only.
 Its cases are numbered E1 to E5 within this section.
+E6 was not found by the review: the counter-clear bench found it in run 29, whose RTL followed the reviewed plan.
 
 .. list-table::
    :header-rows: 1
@@ -279,10 +280,11 @@ Its cases are numbered E1 to E5 within this section.
        run, so it would list 14,072 flops against 14,073 in the netlist and shift nothing, while the interface
        chapter promised chains of equal length.
      - serious
-     - The ECO stage writes its own chain order, the shift runs on the ECO's final netlist, and the interface
-       chapter and integration notes give one chain of 3,519 flops and three of 3,518.
-     - ``make eco1-scan-shift-final`` in the ECO's make signoff; ``make eco1-scan-shift-start-order``, the same
-       shift with release 1.2's order, fails as it must
+     - In run 29 the ECO stage wrote its own chain order, with one chain of 3,519 flops, and the shift with
+       release 1.2's order failed on its netlist as it must. Since run 30 the ECO adds no register (E6), so its
+       chains are release 1.2's; the ECO stage still writes the chain order that the shift reads, and the shift
+       still runs on the ECO's final netlist.
+     - ``make eco1-scan-shift-final`` in the ECO's make signoff (runs 29 and 30)
    * - E2
      - The RC correlation reads the flow's own global-route database, which an incremental global route does not
        write, so the check would compare release 1.2's estimate with the ECO's extraction or be left out.
@@ -295,8 +297,9 @@ Its cases are numbered E1 to E5 within this section.
      - The clock leaves were built to 8 sinks, the Liberty fanout limit, so a ninth sink fails the electrical
        checks and a new clock buffer fails the frozen clock tree.
      - minor
-     - The clear register hangs on the nearest clock leaf with fewer than 8 sinks, and its scan enable and reset
-       likewise.
+     - In run 29 the clear register hung on the nearest clock leaf with fewer than 8 sinks, and its scan enable
+       and reset likewise. Since run 30 the ECO adds no register (E6), so no clock, reset or scan-enable net
+       changes, and the frozen clock tree is compared with no exception.
      - sign-off's electrical and frozen items on the ECO layout (runs 29 and 30)
    * - E4
      - At two engines, ITERATIONS changed from 15 to 6 with CLEAR written at once: the codeword in decode keeps 15
@@ -314,3 +317,15 @@ Its cases are numbered E1 to E5 within this section.
      - Nine gates in four units. The integration notes claim unchanged only what the frozen table or the compare
        of the views shows, and list the netlist, Liberty, SPEF and GDS as changed.
      - the frozen items in sign-off and ``make eco1-view-compare`` after the ECO's hand-off
+   * - E6
+     - With the clear pulse registered as RESTART's, a read accepted with the clear takes its data one
+       ``clk_core`` cycle before the clearing cycle, so the events of the cycle between (up to two tags) are
+       counted before the clear, read by no one and cleared: the interval sums come out short, against the
+       specification's rule that no event is lost. The plan and the review took the registered pulse as sound.
+     - serious
+     - The clear is decoded from the write's first core cycle with no register, so the clearing cycle is the
+       cycle at whose end the same-cycle read takes its data (interface chapter, "Counter clear"). The patch
+       adds no register.
+     - the counter-clear bench's meet and interval cases (``make eco1-counter-clear-bench``, 33 runs), which fail
+       on run 29's RTL and pass on run 30's; ``make eco1-counter-clear-bench-released``, in which all 33 fail on
+       release 1.2's RTL

@@ -308,8 +308,9 @@ Counter clear
   and to no other design.
   A write of 1 to CONTROL bit 1 (byte strobe 0 set) clears the fourteen registers at 0x28 to 0x5C (TAGS to
   PLACEHOLDERS, 448 bits) together, in one ``clk_core`` cycle, the clearing cycle.
-  The clearing cycle is the cycle in which the write reaches the core domain, one ``clk_core`` cycle after it is
-  accepted, as for RESTART.
+  The clearing cycle is the first ``clk_core`` cycle after the write is accepted, at whose end the write reaches
+  the core domain: from that edge on, the counters hold the cleared value plus the events of the clearing cycle.
+  RESTART, whose pulse is registered at that edge, acts one cycle later.
   No event is lost.
   An event in the clearing cycle is counted after the clear, so a counter that increments in that cycle reads its
   increment afterwards, and the sums over the intervals between clears equal the counts without clears.
@@ -322,8 +323,11 @@ Counter clear
   RESTART and CLEAR written together both act.
   The clear changes no setting, no tracker or decoder state, no frame and no frame number.
   The rules for requests that meet are unchanged.
-  A read accepted in the same ``clk_ctrl`` cycle as the write returns the counts before the clear, and a read
-  accepted in any later cycle returns the cleared value plus what has been counted since.
+  A read accepted in the same ``clk_ctrl`` cycle as the write takes its data at the end of the clearing cycle,
+  before the clear takes effect, so it returns the counts of every cycle before the clearing cycle; a read accepted
+  in any later cycle returns the cleared value plus what has been counted since.
+  No event falls between the two, so reading a counter with each clear gives intervals that sum to its count
+  without clears.
   ITERATIONS is taken when a codeword starts, so a codeword that started before an ITERATIONS write finishes with
   the old count.
   DECODE_MAX therefore reflects a new ITERATIONS only when the clear is written after DECODE_LAST has changed at
@@ -345,8 +349,7 @@ Scan, ``scan_``
    * - ``scan_mode``
      - 1 in test: the port resets act directly. 0 in functional operation.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - four chains of equal length, stitched in the layout. ``scan_out`` is low in the RTL. In the counter-clear
-       ECO one chain holds 3,519 registers and the other three 3,518, since the clear register joins the chain
-       nearest to it (the integration notes name the chain).
+     - four chains of equal length, stitched in the layout. ``scan_out`` is low in the RTL. The counter-clear ECO
+       adds no register, so its chains are release 1.2's.
 
 In shift mode both clocks run at 25 MHz.

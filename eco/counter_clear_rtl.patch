@@ -29,7 +29,7 @@ index 2858986..0cf6fcb 100644
    end
  
 diff --git a/rtl/core_regs.sv b/rtl/core_regs.sv
-index 7278ddc..b40b67f 100644
+index 7278ddc..12feabd 100644
 --- a/rtl/core_regs.sv
 +++ b/rtl/core_regs.sv
 @@ -19,6 +19,7 @@ module core_regs
@@ -40,19 +40,21 @@ index 7278ddc..b40b67f 100644
    output logic [3:0]  cfg_iterations,
    output logic [7:0]  cfg_slot_weight,
  
-@@ -79,10 +80,12 @@ module core_regs
-       core_ready <= 1'b0;
-       write_seen <= 1'b1;
-       cfg_restart <= 1'b0;
-+      cfg_clear <= 1'b0;
-     end else begin
-       core_ready <= 1'b1;
-       write_seen <= reg_wr_valid;
-       cfg_restart <= write & (reg_wr_addr == CONTROL_ADDR) & reg_wr_strb[0] & reg_wr_data[0];
-+      cfg_clear <= write & (reg_wr_addr == CONTROL_ADDR) & reg_wr_strb[0] & reg_wr_data[1];
-     end
-   end
+@@ -74,6 +75,14 @@ module core_regs
  
+   assign write = reg_wr_valid & ~write_seen;
+ 
++  // CLEAR acts in the write's first core cycle itself, with no register, so that a read accepted in the write's
++  // control cycle, whose data is taken at the end of that core cycle, sees every event before the clearing cycle
++  // and no event falls between the two (chapter "Interface", "Counter clear")
++  // (the net is kept through synthesis, so that the ECO finds it by name)
++  (* keep *) logic clear_pulse;
++  assign clear_pulse = write & (reg_wr_addr == CONTROL_ADDR) & reg_wr_strb[0] & reg_wr_data[1];
++  assign cfg_clear = clear_pulse;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       core_ready <= 1'b0;
 diff --git a/rtl/decoder.sv b/rtl/decoder.sv
 index 25eecc1..3de37f0 100644
 --- a/rtl/decoder.sv
