@@ -79,125 +79,17 @@ proc eco_reconnect {name pin net} {
     $iterm connect [find_net $net]
 }
 
-proc eco_register {name master_name near next_state output} {
-    set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
-    [$inst findITerm D] connect [find_net $next_state]
-    [$inst findITerm Q] connect [find_net $output]
-    $inst setLocation {*}[[find_inst $near] getLocation]
-    $inst setPlacementStatus PLACED
-    set ::clear_register $inst
-    set ::clear_reference [find_inst $near]
-}
-
-# Nets of one buffer tree, from its root: a buffer's output stays in the tree.
-proc tree_nets {root} {
-    set nets [list $root]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {![string match sg13g2_buf_* [$master getName]]} continue
-            set output [[$iterm getInst] findITerm X]
-            if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-        }
-    }
-    return $nets
-}
-
-proc tree_root {net} {
-    while 1 {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return $net }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
-
-proc loads {net} {
-    set count 0
-    foreach iterm [$net getITerms] { incr count [$iterm isInputSignal] }
-    return $count
-}
-
-proc driver_distance {net x y} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return 1e12 }
-    lassign [[$driver getInst] getLocation] dx dy
-    expr {abs($dx - $x) + abs($dy - $y)}
-}
-
-# The nearest net of a tree that drives fewer than 8 inputs, the Liberty fanout limit to which the clock leaves and
-# the reset and scan-enable trees were built, so that the new register needs no new buffer on them.
-proc nearest_net {nets x y} {
-    set best ""
-    set best_distance 1e12
-    foreach net $nets {
-        if {[loads $net] >= 8} continue
-        set distance [driver_distance $net $x $y]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "eco1: no net with a free load in a tree of [llength $nets] nets" }
-    return $best
-}
-
 remove_fillers
 set before [layout_state $block]
 global_route -start_incremental
 
 set eco_cells {}
 source $::env(ECO1_PATCH_TCL)
-puts "eco1: [llength $eco_cells] logic cells and [$clear_register getName] added"
+puts "eco1: [llength $eco_cells] logic cells added, no register"
 
-# the clear register on the nearest clock leaf, reset net and scan-enable net with a free load
-lassign [$clear_register getLocation] x y
-set leaves {}
-foreach net [$block getNets] {
-    if {[string match clknet_leaf_*_clk_core [$net getName]]} { lappend leaves $net }
-}
-foreach {pin nets} [list CLK $leaves \
-        RESET_B [tree_nets [tree_root [[$clear_reference findITerm RESET_B] getNet]]] \
-        SCE [tree_nets [tree_root [[$clear_reference findITerm SCE] getNet]]]] {
-    set net [nearest_net $nets $x $y]
-    [$clear_register findITerm $pin] connect $net
-    puts "eco1: [$clear_register getName] $pin on [$net getName], [loads $net] loads, [format %.1f [expr {[driver_distance $net $x $y] / 1000.0}]] um from its driver"
-}
-
-# Scan: the register joins its chain behind the nearest clk_core register that another register follows, away
-# from the control registers and the reset synchronizers, and the ECO writes the chain order anew.
-set order_in [open $::env(ECO1_START_DIR)/scan_order.txt]
-set order [split [string trimright [read $order_in]] \n]
-close $order_in
-set best_index -1
-set best_distance 1e12
-for {set index 0} {$index < [llength $order] - 1} {incr index} {
-    lassign [split [lindex $order $index] " "] chain name kind
-    lassign [split [lindex $order [expr {$index + 1}]] " "] next_chain next_name next_kind
-    if {$kind ne "" || $next_kind ne "" || $chain ne $next_chain} continue
-    if {[string match u_axil_regs.* $name] || [string match *reset* $name] || [string match *reset* $next_name]} continue
-    set previous [find_inst $name]
-    if {[[[$previous findITerm CLK] getNet] getName] eq "" || [string match *clk_ctrl* [[[$previous findITerm CLK] getNet] getName]]} continue
-    lassign [$previous getLocation] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$distance < $best_distance} {
-        set best_index $index
-        set best_distance $distance
-    }
-}
-if {$best_index < 0} { error "eco1: no place in a scan chain" }
-lassign [split [lindex $order $best_index] " "] chain previous_name
-lassign [split [lindex $order [expr {$best_index + 1}]] " "] chain next_name
-set next [find_inst $next_name]
-set scan_net [[$next findITerm SCD] getNet]
-[$clear_register findITerm SCD] connect $scan_net
-[$next findITerm SCD] disconnect
-[$next findITerm SCD] connect [[$clear_register findITerm Q] getNet]
-set order [linsert $order [expr {$best_index + 1}] "$chain [$clear_register getName]"]
-set order_out [open $::env(RESULTS_DIR)/scan_order.txt w]
-puts $order_out [join $order \n]
-close $order_out
-puts "eco1: [$clear_register getName] on chain $chain between $previous_name and $next_name, [format %.1f [expr {$best_distance / 1000.0}]] um from the first"
+# The clear has no register, so no clock leaf, reset, scan-enable or chain changes: the ECO writes release 1.2's
+# chain order as its own, for the shift on its final netlist.
+file copy -force $::env(ECO1_START_DIR)/scan_order.txt $::env(RESULTS_DIR)/scan_order.txt
 
 # The clear's buffer tree, and buffers wherever the new loads break a limit. Start cells are kept from resizing,
 # since a larger cell in a locked row would overlap its neighbour.
@@ -280,7 +172,7 @@ puts $report "cells_removed $removed"
 puts $report "cells_resized $resized"
 puts $report "cells_moved $moved"
 puts $report "nets_rerouted [llength $touched]"
-puts $report "scan_chain $chain [$clear_register getName] after $previous_name"
+puts $report "scan_chains unchanged"
 close $report
 
 extract_corner_parasitics $::env(RESULTS_DIR)/6_eco1

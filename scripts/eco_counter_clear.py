@@ -5,7 +5,8 @@ Every counter bit keeps its released next-state logic, and the clear is put in f
 whose D is Q plus its increment, the increment is D minus Q, so only bit 0 (and bit 1 where two events can come in
 one cycle) needs more than an AND with the inverted clear. Counters that count one event behind a clock gate take
 that event from the gate's enable. DECODE_LAST's hold multiplexer, found by simulating its cone, gives the figure that both decode-time registers
-take under the clear. The clear register's own next state is copied from the resynthesised netlist.
+take under the clear. The clear pulse, which has no register, is copied from the resynthesised netlist, where
+synthesis keeps its net by name.
 """
 import argparse
 import re
@@ -43,8 +44,9 @@ GATES = [
     "u_frame_reassembler.u_errors_gate.u_cell",
     "u_frame_reassembler.u_fillers_gate.u_cell",
 ]
-CLEAR_REGISTER = "u_core_regs.cfg_clear"
-CLEAR_NET = "u_core_regs.cfg_clear"
+# the clear pulse in the resynthesised netlist, and the register next to which its logic is placed
+CLEAR_PULSE = "u_core_regs.clear_pulse"
+CLEAR_NEAR = "u_core_regs.cfg_restart"
 WIDTH = 32
 
 
@@ -257,14 +259,15 @@ def cone(netlist, net, limit):
 
 def write_patch(start, new, functions, output, summary_path):
     patch = Patch()
-    clear = CLEAR_NET
-    lines = []
 
-    # the clear register and its next state, from the resynthesised netlist
-    new_register = new.register(CLEAR_REGISTER)
-    new_master, new_pins = new.cells[new_register]
+    # the clear pulse: its logic, behind registers only, copied from the resynthesised netlist
+    pulse = [net for net in new.driver if plain(net) == CLEAR_PULSE]
+    if len(pulse) != 1:
+        raise PatchError(f"net {CLEAR_PULSE}: {len(pulse)} drivers in the resynthesised netlist")
+    pulse = pulse[0]
+    near = start.register(CLEAR_NEAR)
     mapped = {}
-    for name in cone(new, new_pins["D"], 40):
+    for name in cone(new, pulse, 40):
         master, pins = new.cells[name]
         connections = {}
         for pin, net in pins.items():
@@ -275,19 +278,15 @@ def write_patch(start, new, functions, output, summary_path):
             elif net.split("[")[0] in new.inputs:
                 connections[pin] = database_name(net)
             else:
-                source, _ = new.driver[net]
-                connections[pin] = start.cells[start.register(plain(source).split("$")[0])][1]["Q"]
-                connections[pin] = database_name(connections[pin])
+                source, source_pin = new.driver[net]
+                if source_pin != "Q":
+                    raise PatchError(f"{name}: input {pin} comes from {source} pin {source_pin}, not a register's Q")
+                connections[pin] = database_name(start.cells[start.register(plain(source).split("$")[0])][1]["Q"])
         output_pin = [pin for pin in pins if pin in OUTPUT_PINS][0]
-        mapped[pins[output_pin]] = patch.cell(master, start.register("u_core_regs.cfg_restart"), "core registers",
-                                              connections)
-    restart = start.register("u_core_regs.cfg_restart")
-    next_state = mapped.get(new_pins["D"])
-    if next_state is None:
-        raise PatchError(f"{new_register}: its D net was not copied")
-    # a scan flop, as the released registers are after scan insertion
-    patch.lines.append(f"eco_register {{{instance_name(new_register)}}} {start.cells[restart][0]} "
-                       f"{{{instance_name(restart)}}} {{{next_state}}} {{{clear}}}")
+        mapped[pins[output_pin]] = patch.cell(master, near, "core registers", connections)
+    clear = mapped.get(pulse)
+    if clear is None:
+        raise PatchError(f"net {CLEAR_PULSE} was not copied")
 
     # the gates open on a clear as well
     for gate in GATES:
@@ -357,7 +356,7 @@ def write_patch(start, new, functions, output, summary_path):
     for unit in ["slot tracker", "deinterleaver", "decoder control", "frame reassembler", "core registers"]:
         summary.append(f"{unit:20} {patch.by_unit[unit]:6d}")
     summary.append(f"{'logic cells':20} {patch.count:6d}")
-    summary.append(f"{'registers':20} {1:6d}")
+    summary.append(f"{'registers':20} {0:6d}")
     summary.append(f"registers patched: {sum(1 for line in patch.lines if line.startswith('eco_reconnect') and ' D ' in line)}"
                    f", clock-gate enables: {sum(1 for line in patch.lines if ' GATE ' in line)}")
     with open(summary_path, "w") as channel:

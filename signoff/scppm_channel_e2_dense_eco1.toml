@@ -11,13 +11,12 @@ synth = "build/e2_dense_eco1/synth/scppm_channel.v"
 def = "build/e2_dense_eco1/layout/final.def"
 gds = "build/e2_dense_eco1/layout/final.gds"
 
-# release 1.2's final layout, copied in by make once its DEF hash (ad8b7025f5dd1549) is checked
+# release 1.2's final layout, copied in by make once its DEF hash (ad8b7025f5dd1549) is checked; the ECO adds no
+# register, so the clock tree is compared with no exception
 [frozen]
 start = "build/e2_dense_eco1/layout/start/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1"]
-except = ["u_core_regs.cfg_clear$_DFF_PP0_"]
-reason = "the clear register is the one register that the ECO adds, a new sink on a clock leaf that had 2 of its 8"
 
 # the ECO's own figures: no start cell moved or removed, and what was added, resized and rerouted
 [[goal]]
