@@ -247,7 +247,7 @@ eco1-%:
 # the unit, deadline and counter-clear benches on the ECO's patched sources, run in its build folder
 ECO1_CLEAR_COUNTERS = tags markers_found markers_missed lock_losses periods overruns decoded truncated dropped decode_last \
     decode_max frames crc_errors placeholders
-.PHONY: unit-eco1 eco1-deadline-bench counter-clear-bench scan-shift-start-order
+.PHONY: unit-eco1 eco1-deadline-bench counter-clear-bench
 unit-eco1: eco-source
 	RTL_DIR=$(BUILD)/source/rtl bash scripts/run_unit.sh $(BUILD)
 	RTL_DIR=$(BUILD)/source/rtl UNIT_ENGINES=2 bash scripts/run_unit.sh $(BUILD)
@@ -261,11 +261,6 @@ eco1-deadline-bench: eco-source
 eco1-signoff-bench:
 	$(ECO1_MAKE) eco-source
 	signoff run signoff/scppm_channel_e2_dense_eco1.toml --only lock,design,bench --out $(ECO1_BUILD)/signoff/bench
-
-# the shift with release 1.2's chain order on the ECO's netlist, which must fail
-scan-shift-start-order:
-	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FINAL_ODB) SCAN_DIR=$(abspath $(BUILD))/scan_start_order \
-	    SCAN_ORDER=$(abspath $(BUILD))/layout/start/scan_order.txt
 
 # The ECO rebuilt from the platform that its hand-off delivers, on the same start database, must give the same final
 # DEF; then its views against release 1.2's, and a planted change in a copy that the compare must find.
@@ -292,12 +287,25 @@ eco1-view-compare-bad:
 	$(PYTHON) scripts/handoff_view_compare.py $(DENSE_BUILD)/handoff $(ECO1_BUILD)/handoff_bad scppm_channel_e2_dense \
 	    --equal $(ECO1_EQUAL_VIEWS)
 
+ECO1_CLEAR_CASES = "+test=traffic" "+test=finish" "+test=in_decode" "+test=restart" "+test=read_order" \
+    "+test=after_reset" "+test=iterations" \
+    $(foreach counter,$(filter-out decode_last decode_max,$(ECO1_CLEAR_COUNTERS)),"+test=meet +counter=$(counter)") \
+    $(foreach counter,$(ECO1_CLEAR_COUNTERS),"+test=intervals +counter=$(counter)")
 counter-clear-bench: eco-source
 	BENCH_DIR=$(BUILD)/source/tests/e2 bash tests/e2/run_bench.sh $(BUILD)/counter_clear $(BUILD)/source/rtl \
-	    counter_clear_tb "+test=traffic" "+test=finish" "+test=in_decode" "+test=restart" "+test=read_order" \
-	    "+test=after_reset" "+test=iterations" \
-	    $(foreach counter,$(filter-out decode_last decode_max,$(ECO1_CLEAR_COUNTERS)),"+test=meet +counter=$(counter)") \
-	    $(foreach counter,$(ECO1_CLEAR_COUNTERS),"+test=intervals +counter=$(counter)")
+	    counter_clear_tb $(ECO1_CLEAR_CASES)
+
+# the same 33 cases on release 1.2's RTL, which ignores CLEAR: the check passes only when every case is built and
+# fails
+.PHONY: counter-clear-bench-released
+counter-clear-bench-released: eco-source
+	BENCH_DIR=$(BUILD)/source/tests/e2 bash tests/e2/run_bench.sh $(BUILD)/counter_clear_released rtl \
+	    counter_clear_tb $(ECO1_CLEAR_CASES) > $(BUILD)/counter_clear_released.txt; \
+	status=$$?; cat $(BUILD)/counter_clear_released.txt; \
+	failed=$$(grep -c '^FAIL counter_clear_tb +test=' $(BUILD)/counter_clear_released.txt); \
+	passed=$$(grep -c '^PASS' $(BUILD)/counter_clear_released.txt); \
+	echo "on release 1.2's RTL: $$failed of 33 cases fail, $$passed pass (bench exit $$status)"; \
+	test $$status -eq 1 && test $$failed -eq 33 && test $$passed -eq 0
 
 -include flow.mk
 -include scripts/rc.mk

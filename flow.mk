@@ -205,6 +205,14 @@ clock-report:
 	    CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC) \
 	    CLOCK_REPORT_FILE=$(LAYOUT_DIR)/clock_report.txt
 
+# worst paths through a functional ECO's added cells, on its final database and extraction
+eco-paths:
+	cp $(ECO_PATHS_SPEF) $(LAYOUT_DIR)/eco_paths.spef
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths \
+	    ECO_PATHS_ODB=$(PATH_CLASSES_ODB) ECO_PATHS_SDC=$(PATH_CLASSES_SDC) ECO_PATHS_SPEF=$(LAYOUT_DIR)/eco_paths.spef \
+	    ECO_PATHS_FILE=$(LAYOUT_DIR)/eco_paths.txt
+	cat $(LAYOUT_DIR)/eco_paths.txt
+
 # every endpoint's worst setup and hold slack after the tree, on placement estimates, for the hold losses
 ENDPOINT_ODB ?= 4_cts.odb
 ENDPOINT_SDC ?= 4_cts.sdc

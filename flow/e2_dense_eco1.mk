@@ -19,7 +19,7 @@ FUNCTIONAL_ECO_SCRIPT = flow/counter_clear_eco.tcl
 FUNCTIONAL_ECO_PATCH = scripts/eco_counter_clear.py
 
 # the project's checks of the ECO's final layout, run by its make signoff: each reads the ECO's own files
-SIGNOFF_OWN_CHECKS = unit-eco1 eco1-deadline-bench counter-clear-bench scan-shift-final reset-xcheck clock-report \
+SIGNOFF_OWN_CHECKS = unit-eco1 eco1-deadline-bench counter-clear-bench counter-clear-bench-released scan-shift-final reset-xcheck clock-report \
     check-floorplan check-placement path-classes region-area equivalence-final stage-margins rc-correlation
 ECO1_FINAL_DIR = $(BUILD_DIR)/layout/results/ihp-sg13g2/scppm_channel/eco1
 FINAL_ODB = $(ECO1_FINAL_DIR)/6_final.odb
@@ -28,6 +28,7 @@ CLOCK_REPORT_ODB = ../eco1/6_final.odb
 CLOCK_REPORT_SDC = ../eco1/6_1_fill.sdc
 PATH_CLASSES_ODB = ../eco1/6_final.odb
 PATH_CLASSES_SDC = ../eco1/6_1_fill.sdc
+ECO_PATHS_SPEF = $(ECO1_FINAL_DIR)/6_final_extracted.spef
 FLOORPLAN_CHECK_DEF = $(BUILD_DIR)/layout/final.def
 FLOORPLAN_REFERENCE_DEF = $(BUILD_DIR)/layout/start/2_floorplan.def
 PLACEMENT_CHECK_DEF = $(BUILD_DIR)/layout/final.def
