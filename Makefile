@@ -255,6 +255,17 @@ unit-eco1: eco-source
 eco1-deadline-bench: eco-source
 	RTL_DIR=$(BUILD)/source/rtl bash scripts/run_e2_bench.sh $(BUILD)
 
+# The survivors of the ECO's mutant draw that the two-engine derivative's tests answer, on the patched RTL in the
+# ECO's build (make eco1-clear-mutant-catch, make eco1-clear-mutant-proofs): every
+# caught mutant of the two-engine table applied to a copy of the patched RTL must fail its run, and the tag
+# counter's gate enable stuck open, on its patched line, is proved to change no output.
+.PHONY: clear-mutant-catch clear-mutant-proofs
+clear-mutant-catch: eco-source
+	RTL_DIR=$(BUILD)/source/rtl bash tests/e2/mutant_catch.sh tests/cases/mutants_e2/catch.tsv $(BUILD)/mutant_catch
+
+clear-mutant-proofs: eco-source
+	$(MUTANT_PROOFS_RUN) tests/equivalence/mutants/proofs_eco1.json $(BUILD)/mutant_proofs/proved
+
 # the patch applied to a copy, and the ECO's lock, design description and benches (its design's bench with the
 # counter_clear run, and the extra bench's interval runs) on the patched sources, as CI runs them
 .PHONY: eco1-signoff-bench

@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # usage: tests/e2/mutant_catch.sh TABLE OUT
-# Each row of TABLE names a patch in the table's folder, a bench and the plusargs of one run. Every bench must
+# Each row of TABLE names a patch in the table's folder, a bench and the plusargs of one run, on the RTL in RTL_DIR
+# (rtl/ unless set) with the benches in BENCH_DIR (tests/e2 unless set). Every bench must
 # pass on the clean RTL, and each run must fail on a copy of the RTL with its patch applied. A patch that does
 # not apply or a bench that does not build is an error, never a catch.
 set -u
 table=$1
 out=$(realpath -m "$2")
 patches=$(dirname "$table")
+rtl_dir=${RTL_DIR:-rtl}
 [ -f "$table" ] || { echo "mutant catch: $table is missing"; exit 1; }
 
 names=()
@@ -35,7 +37,7 @@ for bench in $(printf '%s\n' "${benches[@]}" | sort -u); do
     [ "${benches[$index]}" = "$bench" ] && clean_runs+=("${runs[$index]}")
   done
   mapfile -t clean_runs < <(printf '%s\n' "${clean_runs[@]}" | sort -u)
-  if ! bash tests/e2/run_bench.sh "$out/clean/$bench" rtl "$bench" "${clean_runs[@]}"; then
+  if ! bash tests/e2/run_bench.sh "$out/clean/$bench" "$rtl_dir" "$bench" "${clean_runs[@]}"; then
     echo "mutant catch: $bench does not pass on the clean RTL"
     errors=$((errors + 1))
   fi
@@ -49,7 +51,7 @@ for index in "${!names[@]}"; do
   copy=$out/mutants/$name
   if [ ! -d "$copy/rtl" ]; then
     mkdir -p "$copy"
-    cp -r rtl "$copy/rtl"
+    cp -r "$rtl_dir" "$copy/rtl"
     if ! patch -p1 -s -d "$copy" < "$patches/$name.patch" > "$copy/patch.log" 2>&1; then
       echo "ERROR $name: the patch does not apply (see $copy/patch.log)"
       rm -rf "$copy/rtl"
