@@ -459,15 +459,16 @@ Counter-clear ECO
 Counter clear), made as a functional ECO on release 1.2's final layout.
 It is handed off under the compact derivative's macro name, ``scppm_channel_e2_dense``, so that the chip swaps it in
 for release 1.2's views.
-Figures below come from run 29 (the ECO stage on release 1.2's final database as make rebuilt it, final DEF
-``77d1f30a87df3eda``, repeated by hash in a second run).
+Figures below come from run 30 (the ECO stage on release 1.2's final database as make rebuilt it, final DEF
+``b9f7a8d64b9363a4``).
+Run 29 made an earlier form with a clear register, which lost the events of one cycle between a read and the clear
+(design review, "Counter-clear ECO", E6); it is not handed off.
 
 What the ECO holds unchanged is what sign-off's frozen table compares with release 1.2's final DEF: the ports, the
-placement of every start cell (none moved, none removed), the pin shapes, the pin order, the outline and the clock
-tree's cells, places and sinks (the clear register excepted, a new sink on a leaf that had 2 of its 8), and the
-TopMetal1 layer.
+placement of every start cell (none moved, none removed), the pin shapes, the pin order, the outline, the clock
+tree's cells, places and sinks (with no exception, since the ECO adds no register) and the TopMetal1 layer.
 Nothing else is claimed unchanged.
-The router rebuilt the wires of 1,157 nets, so Metal1 to Metal5 wiring, clock trunks included, may differ from
+The router rebuilt the wires of 1,146 nets, so Metal1 to Metal5 wiring, clock trunks included, may differ from
 release 1.2's anywhere those nets run.
 
 .. list-table:: Views of the ECO against release 1.2's
@@ -477,8 +478,8 @@ release 1.2's anywhere those nets run.
      - Against release 1.2
      - What the chip must run again
    * - ``scppm_channel_e2_dense.v``
-     - changed: 623 cells added (517 logic cells of the patch, 105 buffers of the clear's tree and the new loads,
-       the clear register), none removed or resized; ports equal
+     - changed: 616 cells added (513 logic cells of the patch and 103 buffers of the clear's tree and the new
+       loads), none removed or resized; ports equal
      - the chip's netlist read, flat timing, gate-level simulation, equivalence of the chip netlist
    * - ``scppm_channel_e2_dense_slow.lib``, ``_fast.lib``
      - changed: written again from the ECO's layout, so its tables can differ; pins equal by the view compare
@@ -496,9 +497,11 @@ release 1.2's anywhere those nets run.
      - as the view compare finds them
      - the chip's constraints, where changed
 
-The scan chains hold 3,519 flops on chain 0, which takes the clear register between ``cfg_restart`` and the slot
-tracker's correlator, and 3,518 on chains 1 to 3 (14,073 in all, the shift simulation of run 29's routed netlist on
-the ECO's own chain order).
-The test program's chain 0 pattern grows by one bit.
+The ECO adds no register: the scan chains are release 1.2's, four of 3,518 flops (14,072 in all, the shift
+simulation of run 30's routed netlist on the chain order that the ECO writes, a copy of release 1.2's), and the
+test program's patterns keep their lengths.
+The clear is decoded in the core register block from the write's ``clk_ctrl`` registers and reaches the counters
+in the same ``clk_core`` cycle, a path from ``clk_ctrl`` to ``clk_core`` within one core period that the block's
+constraints time like the other register writes.
 The block's outline, pins, supply straps and reset, clock and scan-enable connections are as in release 1.2, and its
-power, drop and insertion delays are given in the run record of run 29.
+power, drop and insertion delays are given in the run record of run 30.

@@ -20,7 +20,7 @@ FUNCTIONAL_ECO_PATCH = scripts/eco_counter_clear.py
 
 # the project's checks of the ECO's final layout, run by its make signoff: each reads the ECO's own files
 SIGNOFF_OWN_CHECKS = unit-eco1 eco1-deadline-bench counter-clear-bench counter-clear-bench-released \
-    clear-mutant-catch clear-mutant-proofs scan-shift-final reset-xcheck clock-report \
+    clear-mutant-catch clear-mutant-proofs equivalence-points scan-shift-final reset-xcheck clock-report \
     check-floorplan check-placement path-classes region-area equivalence-final stage-margins rc-correlation
 ECO1_FINAL_DIR = $(BUILD_DIR)/layout/results/ihp-sg13g2/scppm_channel/eco1
 FINAL_ODB = $(ECO1_FINAL_DIR)/6_final.odb

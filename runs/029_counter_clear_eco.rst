@@ -122,3 +122,51 @@ netlist and the chain order disagree); the reset X check of the final netlist, e
 with the patched RTL, the floorplan, placement, read-data placement and region checks, the clock report, the stage
 margins with the ECO stage (+0.606 ns against 0.00) and the RC correlation on ``6_eco1_grt.odb`` (layers 0.975 to
 1.009) pass.
+
+Sign-off
+--------
+
+The first full sign-off of run 29d (files of commit ``cd01d12``) passed 28 checks, the frozen items among them (no
+start cell moved or removed; 623 cells added, none resized), equivalence with the resynthesised netlist, both
+modes' slack at every corner, routing, antennas, IR drop, DRC and LVS, and the bench with the counter_clear run.
+Three failed: coverage and mutants, whose builds could not compile the counter-clear bench's recursive event lookup
+(fixed in commit ``2d7a021`` by a loop), and the run record, which had no row yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.2 (run 27)
+     - ECO (run 29d)
+   * - setup slack, slow corner
+     - +0.743 ns
+     - +0.607 ns
+   * - hold slack, fast corner
+     - +0.054 ns
+     - +0.052 ns
+   * - power at the workload
+     - 67.4 mW
+     - 67.4 mW
+   * - wire length
+     - 3,928,010 um
+     - about 3,948,400 um
+   * - cell area
+     - 1,455,307 um2
+     - about 1,461,500 um2
+   * - DRC, LVS
+     - pass
+     - pass
+
+With the bench fixed, coverage and mutants build, but the extra bench's run ``+test=intervals +counter=tags`` fails
+in both: its interval sums of TAGS come out 2 short of the run without clears (17,938 against 17,940).
+The bench takes the read accepted in the clear's ``clk_ctrl`` cycle as the last value before the clear.
+Read from the RTL, that read's data is sampled at the ``clk_core`` edge at which the clear pulse is registered, one
+cycle before the counters clear, so the events of that one cycle (up to two tags) fall in neither interval.
+The counter itself loses no event, but the interface chapter's rule that no event is lost, with the sums over the
+intervals equal to the counts without clears, does not hold.
+The bench's meet cases show the same cycle: ``+test=meet +counter=tags`` on this RTL reads an event one cycle before
+the clearing cycle neither with the clear nor after it ("an event at offset 1 from the clear was lost"), and the
+other meet cases, ``finish`` and ``read_order`` fail in the same way.
+So the registered pulse, which the plan and its review took as sound, cannot meet the specification; run 30
+decodes the clear with no register (design review, "Counter-clear ECO", E6).
+Run 29's layout is not signed off and not handed off.

@@ -303,6 +303,26 @@ Runs
      - none at global route
      - 0
      - 928,793 released; 1,461,835 two engines; 1,455,307 compact
+   * - 29 (counter-clear ECO, clear register)
+     - b73ac7d
+     - ECO stage on release 1.2's final database; sign-off: layout, timing and frozen checks pass, coverage and
+       mutants fail on the counter-clear bench; not signed off
+     - +0.606 (flow's extraction)
+     - 0
+     - +0.052 (flow's extraction)
+     - not reported by the incremental global route
+     - 0
+     - 1,461,516
+   * - 30 (counter-clear ECO, no clear register)
+     - 56bb0e6
+     - ECO stage on release 1.2's final database; sign-off in full, SIGNOFF PASS; 14 project checks, three more by
+       their targets
+     - +0.631 (sign-off +0.631)
+     - 0
+     - +0.055 (sign-off +0.054)
+     - not reported by the incremental global route
+     - 0
+     - 1,461,420
 
 Runs 10 to 15 are recorded in "Runs 10 to 15: sign-off's parasitics in the flow"; for runs 10 to 13 only the sign-off command's
 slack figures were kept, and their overflow, DRC and cell area were not recorded.
@@ -310,6 +330,8 @@ Runs 16 to 18 are recorded in "Runs 16 to 18: release 1.0".
 Runs 21 to 23 are recorded in "Runs 21 to 23: the derivative's own margins and checks", run 24 in "Run 24: release
 1.1", runs 25 to 27, of the compact derivative, in "Runs 25 to 27: the compact derivative", and run 28 in "Run 28:
 release 1.2".
+Runs 29 and 30, of the counter-clear ECO, are recorded in "Run 29: the counter-clear ECO" and "Run 30: the
+counter-clear ECO with no clear register".
 Runs 19 and 20, of the two-engine derivative, are recorded in "Run 19: two-engine synthesis, outline and bench" and
 "Run 20: first placement of the two-engine derivative"; run 20 compares six floorplan variants, and the row gives the
 chosen one, 20f.

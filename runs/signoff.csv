@@ -45,3 +45,21 @@ scppm_channel_e2_dense,setup_slack_ns,0.742737
 scppm_channel_e2_dense,synth_cells,58039
 scppm_channel_e2_dense,timed_endpoints,73607
 scppm_channel_e2_dense,wire_length_um,3.92801e+06
+scppm_channel_e2_dense_eco1,bench_decode_cycles,46122
+scppm_channel_e2_dense_eco1,bench_engines,2
+scppm_channel_e2_dense_eco1,cell_area_um2,1.46142e+06
+scppm_channel_e2_dense_eco1,core_area_um2,4.33167e+06
+scppm_channel_e2_dense_eco1,die_area_um2,4.42296e+06
+scppm_channel_e2_dense_eco1,eco_cells_added,616
+scppm_channel_e2_dense_eco1,eco_cells_resized,0
+scppm_channel_e2_dense_eco1,eco_nets_rerouted,1347
+scppm_channel_e2_dense_eco1,excepted_endpoints,10
+scppm_channel_e2_dense_eco1,exceptions,10
+scppm_channel_e2_dense_eco1,hold_slack_ns,0.05447
+scppm_channel_e2_dense_eco1,max_delays_ns,26.085
+scppm_channel_e2_dense_eco1,period_ns,8.695
+scppm_channel_e2_dense_eco1,power_mw,67.3793
+scppm_channel_e2_dense_eco1,setup_slack_ns,0.631435
+scppm_channel_e2_dense_eco1,synth_cells,58314
+scppm_channel_e2_dense_eco1,timed_endpoints,73607
+scppm_channel_e2_dense_eco1,wire_length_um,3.94891e+06
