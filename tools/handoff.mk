@@ -41,6 +41,10 @@ handoff_signoff_file = $(shell sed -n 's/^$(1) *= *"\(.*\)" *$$/\1/p' $(SIGNOFF_
 HANDOFF_PLATFORM_NAMED = $(if $(DERIVATIVE),lib/sg13g2_stdcell_typ_1p20V_25C.lib lib/$(HANDOFF_SRAM)_typ_1p20V_25C.lib fill.json)
 HANDOFF_PLATFORM_UNLOGGED = config.mk rcx_patterns.rules sg13g2.lyt cells/dont_use.txt $(HANDOFF_PLATFORM_NAMED)
 
+# a functional ECO's layout is its start database with the ECO stage, so the platform that it delivers holds what
+# the start build's flow read as well (HANDOFF_START_LOGS, that build's log folder)
+HANDOFF_START_LOGS ?=
+
 # the stage margins that the build was held to, and the fit it read
 HANDOFF_STAGE_MARGINS = $(or $(STAGE_MARGINS),flow/stage_margins.txt)
 HANDOFF_RC_FIT = $(or $(RC_FIT),platform/rc_fit.tcl)
@@ -108,7 +112,7 @@ handoff:
 	done
 
 # platform, fitted RC and stage margins, as the run read them
-	python3 scripts/handoff_platform.py list $(PLATFORM_DIR) $(LAYOUT_DIR)/logs $(SYNTH_DIR) \
+	python3 scripts/handoff_platform.py list $(PLATFORM_DIR) $(LAYOUT_DIR)/logs $(HANDOFF_START_LOGS) $(SYNTH_DIR) \
 	    --unlogged $(HANDOFF_PLATFORM_UNLOGGED) > $(HANDOFF_WORK)/platform_read.txt
 	mkdir -p $(HANDOFF_DIR)/platform
 	cut -f1 $(HANDOFF_WORK)/platform_read.txt | (cd $(PLATFORM_DIR) && xargs cp --parents -t $(HANDOFF_DIR)/platform)
