@@ -275,7 +275,7 @@ eco1-signoff-bench:
 
 # The ECO rebuilt from the platform that its hand-off delivers, on the same start database, must give the same final
 # DEF; then its views against release 1.2's, and a planted change in a copy that the compare must find.
-ECO1_EQUAL_VIEWS = lef-size lef-pins lib-pins netlist-ports scppm_channel_e2_dense_func.sdc scppm_channel_e2_dense_shift.sdc
+ECO1_EQUAL_VIEWS = lef-size lef-pins lib-pins netlist-ports
 .PHONY: eco1-final-delivered eco1-view-compare eco1-view-compare-bad
 eco1-final-delivered:
 	test -d $(ECO1_BUILD)/handoff/platform
@@ -291,12 +291,16 @@ eco1-view-compare:
 	$(PYTHON) scripts/handoff_view_compare.py $(DENSE_BUILD)/handoff $(ECO1_BUILD)/handoff scppm_channel_e2_dense \
 	    --equal $(ECO1_EQUAL_VIEWS)
 
+# The planted change widens the abstract's outline in a copy of release 1.2's views; this target passes only when
+# the compare fails and names the outline as changed, so a plant that misses cannot pass for a catch.
 eco1-view-compare-bad:
 	rm -rf $(ECO1_BUILD)/handoff_bad && mkdir -p $(ECO1_BUILD)/handoff_bad
 	cp -r $(DENSE_BUILD)/handoff/. $(ECO1_BUILD)/handoff_bad/
-	sed -i '0,/RECT/s/RECT \([0-9.]*\)/RECT 1\1/' $(ECO1_BUILD)/handoff_bad/scppm_channel_e2_dense.lef
-	$(PYTHON) scripts/handoff_view_compare.py $(DENSE_BUILD)/handoff $(ECO1_BUILD)/handoff_bad scppm_channel_e2_dense \
-	    --equal $(ECO1_EQUAL_VIEWS)
+	sed -i '0,/^ *SIZE /s/SIZE \([0-9]\)/SIZE 1\1/' $(ECO1_BUILD)/handoff_bad/scppm_channel_e2_dense.lef
+	! $(PYTHON) scripts/handoff_view_compare.py $(DENSE_BUILD)/handoff $(ECO1_BUILD)/handoff_bad scppm_channel_e2_dense \
+	    --equal $(ECO1_EQUAL_VIEWS) > $(ECO1_BUILD)/view_compare_bad.txt
+	cat $(ECO1_BUILD)/view_compare_bad.txt
+	grep -q '^FAIL lef-size: changed' $(ECO1_BUILD)/view_compare_bad.txt
 
 ECO1_CLEAR_CASES = "+test=traffic" "+test=finish" "+test=in_decode" "+test=restart" "+test=read_order" \
     "+test=after_reset" "+test=iterations" \

@@ -40,5 +40,7 @@ STAGE_MARGINS_EXTRA = 6_eco1
 RC_ESTIMATE_DB = $(ECO1_FINAL_DIR)/6_eco1_grt.odb
 RC_ESTIMATE_STAGE = 6_eco1_grt
 
-# the hand-off of the ECO's layout, under the compact derivative's macro name
+# the hand-off of the ECO's layout, under the compact derivative's macro name, with the platform files that release
+# 1.2's flow read for the start database
 HANDOFF_DATABASE = $(ECO1_FINAL_DIR)/6_final.odb
+HANDOFF_START_LOGS = $(ECO_START_BUILD)/layout/logs

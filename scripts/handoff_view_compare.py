@@ -61,6 +61,13 @@ def main():
         equal = digest(old) == digest(new)
         results[view] = equal
         detail = ""
+        # a view equal byte for byte is equal in each of its parts
+        if equal and view.endswith(".lef"):
+            results["lef-size"] = results["lef-pins"] = True
+        elif equal and view.endswith(".lib"):
+            results["lib-pins"] = results.get("lib-pins", True)
+        elif equal and view.endswith(".v"):
+            results["netlist-ports"] = True
         if not equal and view.endswith(".lef"):
             first, second = lef_parts(old), lef_parts(new)
             results["lef-size"] = first["size"] == second["size"]
@@ -81,8 +88,10 @@ def main():
                       f"{len(second['instances'] - first['instances'])} instances added, "
                       f"{len(first['instances'] - second['instances'])} removed")
         elif not equal:
-            lines_old, lines_new = old.read_bytes().count(b"\n"), new.read_bytes().count(b"\n")
-            detail = f"{lines_old} lines before, {lines_new} after"
+            text_old, text_new = old.read_bytes().split(b"\n"), new.read_bytes().split(b"\n")
+            detail = f"{len(text_old) - 1} lines before, {len(text_new) - 1} after"
+            if len(text_old) == len(text_new):
+                detail += f", {sum(a != b for a, b in zip(text_old, text_new))} differ"
         print(f"{view:44} {'equal' if equal else 'changed':8} {detail}")
 
     for part in args.equal:
