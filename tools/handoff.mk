@@ -262,7 +262,10 @@ handoff-bad-platform:
 	python3 scripts/handoff_platform.py check $(HANDOFF_BAD)/delivered $(PLATFORM_DIR) $(HANDOFF_WORK)/platform_read.txt \
 	    --extra platform/rc_fit.tcl=$(HANDOFF_RC_FIT) platform/stage_margins.txt=$(HANDOFF_STAGE_MARGINS)
 
+# a DEF that sign-off did not read, in place of the final one: the placed DEF, or a functional ECO's start DEF
+HANDOFF_BAD_PROVENANCE_DEF ?= $(LAYOUT_DIR)/placed.def
+
 handoff-bad-provenance:
 	python3 scripts/handoff_provenance.py $(HANDOFF_SIGNOFF)/report.json $(EQUIV_DIR)/placed/out/report.json \
-	    $(call handoff_signoff_file,def)=$(LAYOUT_DIR)/placed.def \
+	    $(call handoff_signoff_file,def)=$(HANDOFF_BAD_PROVENANCE_DEF) \
 	    $(call handoff_signoff_file,gds)=$(LAYOUT_DIR)/final.gds
