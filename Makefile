@@ -194,6 +194,8 @@ handoff-faults:
 	for fault in $(HANDOFF_FAULTS); do \
 	    if $(MAKE) --no-print-directory handoff-bad-$$fault > $(BUILD)/handoff/work/bad_$$fault.log 2>&1; then \
 	        echo "FAIL handoff-bad-$$fault passed on its planted fault"; exit 1; \
+	    elif ! grep -q FAIL $(BUILD)/handoff/work/bad_$$fault.log; then \
+	        echo "FAIL handoff-bad-$$fault stopped without naming a fault: $$(tail -1 $(BUILD)/handoff/work/bad_$$fault.log)"; exit 1; \
 	    else \
 	        echo "PASS handoff-bad-$$fault failed, as it must: $$(grep -m1 FAIL $(BUILD)/handoff/work/bad_$$fault.log)"; \
 	    fi; \

@@ -460,7 +460,8 @@ Counter clear), made as a functional ECO on release 1.2's final layout.
 It is handed off under the compact derivative's macro name, ``scppm_channel_e2_dense``, so that the chip swaps it in
 for release 1.2's views.
 Figures below come from run 30 (the ECO stage on release 1.2's final database as make rebuilt it, final DEF
-``b9f7a8d64b9363a4``).
+``b9f7a8d64b9363a4``); the views are compared by ``make eco1-view-compare`` on that build's hand-off against
+release 1.2's, rebuilt in the same build folder (25 of 35 files equal).
 Run 29 made an earlier form with a clear register, which lost the events of one cycle between a read and the clear
 (design review, "Counter-clear ECO", E6); it is not handed off.
 
@@ -491,11 +492,22 @@ release 1.2's anywhere those nets run.
      - changed: the new cells and the rerouted wires
      - the GDS merge, DRC and LVS of the chip
    * - ``scppm_channel_e2_dense.lef``
-     - outline and pins as the frozen table holds them; the view compare gives the rest
-     - nothing where the view compare finds it equal
+     - equal byte for byte (view compare)
+     - nothing
    * - ``scppm_channel_e2_dense_func.sdc``, ``_shift.sdc``
-     - as the view compare finds them
-     - the chip's constraints, where changed
+     - changed in 446 of 711 and 706 lines: the port budgets' ``-reference_pin`` names another register of the
+       same clock (``axil_rdata[5]`` for ``axil_rdata[23]``), since the reference follows the clock arrivals, which
+       the rerouted trunks moved; every value is equal
+     - the chip reads the block's constraints again
+   * - ``platform/``
+     - equal file for file, except ``stage_margins.txt``, which adds the ECO stage's margin
+     - nothing, unless the chip rebuilds the block
+
+The inter-clock hold slack is 0.11 ns at the fast corner and 0.27 ns at the slow one, and setup slack at least
+3.62 ns (``make eco1-integration-timing`` on run 30's final DEF with the ECO's hand-off SPEF of each corner), as for
+release 1.2, so the skew rule between ``clk_core`` and ``clk_ctrl`` at the ports stays 0.10 ns.
+The ECO rebuilt from the platform that its hand-off delivers, on release 1.2's final database, gives the same final
+DEF (``make eco1-final-delivered``).
 
 The ECO adds no register: the scan chains are release 1.2's, four of 3,518 flops (14,072 in all, the shift
 simulation of run 30's routed netlist on the chain order that the ECO writes, a copy of release 1.2's), and the

@@ -44,3 +44,4 @@ RC_ESTIMATE_STAGE = 6_eco1_grt
 # 1.2's flow read for the start database
 HANDOFF_DATABASE = $(ECO1_FINAL_DIR)/6_final.odb
 HANDOFF_START_LOGS = $(ECO_START_BUILD)/layout/logs
+HANDOFF_BAD_PROVENANCE_DEF = $(BUILD_DIR)/layout/start/final.def

@@ -21,7 +21,11 @@ def main():
     inputs = signoff.get('inputs', {})
     for pair in sys.argv[3:]:
         name, _, path = pair.partition('=')
-        digest = hashlib.sha256(open(path, 'rb').read()).hexdigest()
+        try:
+            digest = hashlib.sha256(open(path, 'rb').read()).hexdigest()
+        except OSError as error:
+            faults.append(f'{path} cannot be read: {error.strerror}')
+            continue
         recorded = inputs.get(name)
         print(f'provenance: {path} {digest[:16]}, sign-off read {name} as {(recorded or "nothing")[:16]}')
         if recorded != digest:
