@@ -644,3 +644,43 @@ runs its test on the clean RTL, which must pass, and on the copy, which must fai
 engines); it takes about 45 minutes and fails, so it runs in no check list.
 The catch by ``exact_frames_tb`` of ``pass_inner`` rests on one seed of the generated channel, on which stale
 boundary metrics move six decisions of codeword 2; other seeds moved none to ten.
+
+Counter-clear ECO
+-----------------
+
+The counter-clear ECO of the compact derivative (chapter "Interface", section Counter clear) brings its tests as a
+patch in ``eco/``, which make applies to a copy of ``tb/`` and ``tests/`` in the ECO's build folder, beside the
+patched RTL: a ``counter_clear`` run in the design's own bench, which clears at two quiet points of traffic in which
+every counter counts and holds each counter read just before and after to what the ports show, and the bench
+``counter_clear_tb``, written from the interface chapter, with one case a run:
+
+* ``traffic``: clears at quiet points of traffic for every counter;
+* ``meet``, for each of the twelve event counters: a clear moved cycle by cycle across one of the counter's events
+  (two-event counters with two events), each trial read before the clear, with it and after it, so that every
+  event is counted once, before the clearing cycle or after it;
+* ``finish``: a codeword finishing in the clearing cycle, which DECODE_LAST and DECODE_MAX take;
+* ``in_decode``: a codeword in decode at the clear, whose DECODE_LAST counts its busy cycles from its start;
+* ``restart``: RESTART and CLEAR in one write;
+* ``read_order``: reads accepted in the write's ``clk_ctrl`` cycle and in the next;
+* ``after_reset``: a clear written in the first cycle after a core reset and after a control reset;
+* ``iterations``: the sequence of the design review's case E4, ITERATIONS changed from 15 to 6 with CLEAR written
+  at once;
+* ``intervals``, for each of the fourteen registers: the same traffic run twice, with random clears and with
+  writes of 0 at the same cycles, each with a read of the counter accepted together with the write; the sums over
+  the intervals must equal the counts without clears (for DECODE_LAST and DECODE_MAX, each interval's reading
+  against the decodes that ended in it).
+
+``make eco1-counter-clear-bench`` runs the 33 cases on the patched RTL, and ``make
+eco1-counter-clear-bench-released`` runs them on release 1.2's RTL, which ignores CLEAR, and passes only when all
+33 are built and fail.
+In run 29, whose RTL registered the clear pulse, 15 cases failed: every meet case, ``finish``, ``read_order`` and
+the TAGS interval sum, each for an event in the cycle before the clearing cycle (design review, "Counter-clear ECO",
+E6); since run 30 all 33 pass.
+The ECO's sign-off configuration runs three interval cases and the exact-frames bench as extra benches.
+
+The ECO's mutant draw gives the same survivors as the two-engine derivative's, two of them on lines that the patch
+moved or changed.
+``make eco1-clear-mutant-catch`` applies the two-engine derivative's eight caught mutants to copies of the patched
+RTL (8 of 8 runs fail), and ``make eco1-clear-mutant-proofs`` proves again, on the patched ``tracker_counter``, that
+the tag counter's gate enable stuck open changes no output (``count_tags_gate_eco1``).
+Both run among the ECO's own checks in its make signoff.
