@@ -239,8 +239,11 @@ ECO1_MAKE = $(MAKE) --no-print-directory DERIVATIVE=e2_dense_eco1 BUILD=$(ECO1_B
     RELEASE_PLATFORM=$(firstword $(wildcard $(abspath $(BUILD))/handoff/platform)) ECO_START_BUILD=$(abspath $(DENSE_BUILD))
 
 .PHONY: signoff-scppm_channel_e2_dense_eco1
+# The compact derivative's final round runs again whenever make final is called, and its GDS merge then writes a
+# GDS with a new hash, which its sign-off did not read; so the ECO builds release 1.2's final database only where
+# none is built yet (the ECO stage checks its DEF hash in either case).
 signoff-scppm_channel_e2_dense_eco1:
-	$(DENSE_MAKE) final
+	test -f $(DENSE_BUILD)/layout/final.def || $(DENSE_MAKE) final
 	$(ECO1_MAKE) signoff-design
 
 eco1-%:
