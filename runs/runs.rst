@@ -333,6 +333,16 @@ Runs
      - as runs 18, 23, 27 and 30
      - 0
      - 928,793 released; 1,461,835 two engines; 1,455,307 compact; 1,461,420 ECO
+   * - 32 (release 1.3)
+     - 377b9f6
+     - make signoff of all four designs, the four hand-offs with their checks and the four release runs from a
+       clean clone; all SIGNOFF PASS, every project and hand-off check passes; release 1.3
+     - +0.469 released; +0.742 two engines; +0.743 compact; +0.631 ECO
+     - 0
+     - +0.065 released; +0.061 two engines; +0.054 compact; +0.054 ECO
+     - as runs 18, 23, 27 and 30
+     - 0
+     - 928,793 released; 1,461,835 two engines; 1,455,307 compact; 1,461,420 ECO
 
 Runs 10 to 15 are recorded in "Runs 10 to 15: sign-off's parasitics in the flow"; for runs 10 to 13 only the sign-off command's
 slack figures were kept, and their overflow, DRC and cell area were not recorded.
@@ -341,7 +351,8 @@ Runs 21 to 23 are recorded in "Runs 21 to 23: the derivative's own margins and c
 1.1", runs 25 to 27, of the compact derivative, in "Runs 25 to 27: the compact derivative", and run 28 in "Run 28:
 release 1.2".
 Runs 29 and 30, of the counter-clear ECO, are recorded in "Run 29: the counter-clear ECO" and "Run 30: the
-counter-clear ECO with no clear register", and run 31 in "Run 31: release 1.3 attempted, one hand-off failed".
+counter-clear ECO with no clear register", run 31 in "Run 31: release 1.3 attempted, one hand-off failed", and
+run 32 in "Run 32: release 1.3".
 Runs 19 and 20, of the two-engine derivative, are recorded in "Run 19: two-engine synthesis, outline and bench" and
 "Run 20: first placement of the two-engine derivative"; run 20 compares six floorplan variants, and the row gives the
 chosen one, 20f.
