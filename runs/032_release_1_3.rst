@@ -171,7 +171,36 @@ Stricter antenna probe
 The kit's antenna deck counts a gate's net as protected by any driver that the net reaches, even one that only a
 higher metal joins.
 A copy of that deck that counts a diode on a net only where the layer being judged joins it (the change that the
-sign-off command's help gives for this kit) ran on the ECO's GDS of run 30 in KLayout as a probe, not as a project
-check and not committed: 31 rule categories, no marker, 21 minutes, 3.7 GB.
-The probe was not run on a layout with a known violation, so it is not shown to find one; it was not run on the
-other three designs.
+sign-off command's help gives for this kit) ran in KLayout as a probe, not as a project check, and is not
+committed.
+On a small layout written for it (one inverter whose input pin is joined on Metal1 to about 10,000 um2 of Metal1) it
+reports the planted antenna on Metal1 and, cumulatively, on every layer above.
+On the four final GDS files it reports no marker in any of its 31 rule categories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - GDS (SHA-256)
+     - Markers
+     - Run time, peak memory
+   * - ``scppm_channel``, this run
+     - ``3c8e1f2ecca817c7``
+     - 0
+     - 11 minutes, 2.8 GB
+   * - ``scppm_channel_e2``, this run
+     - ``e138390f57368248``
+     - 0
+     - 17 minutes, 3.8 GB
+   * - ``scppm_channel_e2_dense``, this run
+     - ``4b67bac49b0cd5b0``
+     - 0
+     - 16 minutes, 3.6 GB
+   * - ``scppm_channel_e2_dense_eco1``, run 30's build (same final DEF as this run)
+     - ``a337a6e4a1d6acb3``
+     - 0
+     - 21 minutes, 3.7 GB
+
+The four runs on the designs ran beside other work, so their times are not comparable.
+A GDS written again from the same database has another hash (the merge stamps it), so the ECO's differs from this
+run's ``85348441a0a66640``.
