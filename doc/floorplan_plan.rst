@@ -622,3 +622,116 @@ run 27.
    * - placed cells
      - 73,587
      - 73,039
+
+Spare cells
+-----------
+
+The spare-cell design ``scppm_channel_e2_dense_eco2`` is release 1.3's counter-clear layout with clusters of spare
+cells, so that a later change can be made in the metal layers alone.
+Its function, netlist apart from the spares, start cells, clock tree, pins and power grid are release 1.3's.
+
+Clusters
+~~~~~~~~
+
+Every cluster holds the same generic mix, with two tie cells of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Number
+     - Inputs tied to
+   * - ``sg13g2_inv_2``
+     - 2
+     - tie-low
+   * - ``sg13g2_buf_4``
+     - 1
+     - tie-low
+   * - ``sg13g2_nand2_1``
+     - 2
+     - tie-high
+   * - ``sg13g2_nor2_1``
+     - 2
+     - tie-high
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - tie-high
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - tie-high
+   * - ``sg13g2_mux2_1``
+     - 1
+     - tie-low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - tie-low
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - tie-low (D, SCD, SCE, CLK and RESET_B)
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     -
+
+The spare flop is the design's own scan flop, so a used one can join a chain.
+Its reset is tied active, so its output is 0 in every mode, and its clock, scan enable and scan input are tied low,
+so it is on no clock tree and no chain.
+Spare outputs are left open.
+A cluster takes 45.60 um of sites for its spares and 3.84 um for its ties (186.9 um2), placed as two rows of about
+25 um.
+Its 27 inputs share the two ties, 13 on tie-low and 14 on tie-high, because a tie net carries a constant and has
+no slew or delay to hold.
+Every cell is named ``spare_<cluster>_<cell>``, for example ``spare_17_nand2_1`` and ``spare_17_tielo``, with the
+clusters numbered from 0, so that a query or sign-off's exceptions find them by name.
+
+Grid
+~~~~
+
+Every register of the block must have a whole cluster, every cell of it by its centre, within 150 um (Manhattan)
+of its own centre.
+Each standard-cell region gets its own lattice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows (um)
+     - Lattice
+   * - west column
+     - x 10.08 to 763.20, y 11.34 to 1,814.40
+     - diamond lattice of radius 120 um
+   * - channel J
+     - x 763.20 to 2,412.48, y 1,496.88 to 1,580.04
+     - one line along the middle of the channel
+   * - channel K
+     - x 763.20 to 2,412.48, y 540.54 to 1,024.38
+     - diamond lattice of radius 120 um
+   * - channel L
+     - x 763.20 to 2,412.48, y 11.34 to 68.04
+     - one line along the middle of the channel
+
+A diamond lattice of radius r has rows r apart, with points 2r apart in a row and every other row shifted by r,
+starting at the region's south-west corner, so that every point of the plane lies within r (Manhattan) of a point.
+Points that fall outside the region are moved onto its nearest edge, which brings them no further from any point
+inside.
+A channel lower than the radius gets a single line of n points at the centres of n equal lengths, where n is the
+smallest count with W / 2n + H / 2 at most r for a channel of width W and height H.
+The 30 um between the radius and the rule's 150 um is left for the cluster's own extent (about 17 um from its
+centre) and for legalization, which moves a cluster's cells to the nearest free sites where the lattice point falls
+on placed cells.
+``scripts/check_spares.py`` measures the rule on the final layout, from the DEF, and fails on any register that has
+no whole cluster within 150 um.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal change takes a spare's inputs off its tie nets and connects them, and connects its output.
+It adds, removes, moves and resizes no cell and leaves the fill as it is, so the base layers stay.
+A used spare flop's clock, reset and scan enable each go to the nearest driver on the same net as the RTL
+register's that drives fewer than 8 loads, the Liberty fanout limit to which these trees were built: an ungated
+``clk_core`` leaf, or the leaf of the RTL register's own clock gate where it sits behind one; the core reset; and
+``scan_en``.
+Where no reset or ``scan_en`` driver is in reach, a spare ``sg13g2_buf_4`` on that net serves as a new leaf; a
+clock leaf is never extended that way, because it would add an unbalanced stage to the tree.
+The flop's scan input and output join the nearest chain, and the change writes its own chain order.
+The change is routed on Metal1 to Metal3 with Via1 and Via2 only, with every other net held as it is, so that only
+those five masks are cut again.

@@ -108,8 +108,9 @@ A frame carries the 7,526 user bits of one codeword: user bit 0 is in bit 31 of 
      - placeholder
      - 1 when the codeword was not decoded; the data beats are then zero
    * - 12
-     - zero
-     - always 0
+     - truncated
+     - 1 when the frame's codeword was decoded with fewer iterations than it was due (metal-only ECO only, see
+       Truncated flag); always 0 in every other design
    * - 11:0
      - sequence
      - frame number, 0 for the first frame after a core reset, incrementing by one each frame and wrapping
@@ -175,8 +176,9 @@ Registers
      - CONFIG
      - RO
      - 0x5C50_0001
-     - bits 31:16 block identifier 0x5C50; bits 3:0 ENGINES, the number of decoder engines. The two-engine
-       derivative reads 0x5C50_0002.
+     - bits 31:16 block identifier 0x5C50; bits 7:4 REVISION, 1 in the metal-only ECO
+       (``scppm_channel_e2_dense_eco3``) and 0 in every other design; bits 3:0 ENGINES, the number of decoder
+       engines. The two-engine derivative and its ECOs read 0x5C50_0002, and the metal-only ECO 0x5C50_0012.
    * - 0x04
      - CONTROL
      - WO
@@ -336,6 +338,23 @@ Counter clear
   decode finishes after the clear at 61,496 cycles, which DECODE_MAX keeps, while the following codewords take
   about 46,100.
 
+Truncated flag
+  This applies to the metal-only ECO of the compact derivative (``scppm_channel_e2_dense_eco3``, release 1.4)
+  and to no other design, whose ``frm_tuser`` bit 12 stays 0.
+  Bit 12 is 1 on every beat of a frame whose codeword the decoder cut short at the deadline, with fewer iterations
+  than the ITERATIONS value taken when the codeword started.
+  That is the event that TRUNCATED counts.
+  The bit is 0 on every frame decoded with all its iterations and on every placeholder.
+  A cut codeword whose frame is dropped because the previous frame is still held leaves as a placeholder with bit 12
+  at 0, so the frames sent with bit 12 can count fewer than TRUNCATED, and over any run the frames sent with bit
+  12 plus the cut codewords dropped equal TRUNCATED once every frame has been sent.
+  An ITERATIONS write during a decode changes nothing for that codeword: a codeword that started at 15 iterations
+  and is cut after 8 is flagged, even when ITERATIONS has since been written to 2, and a codeword that completes
+  the iterations taken at its start is not.
+  A codeword lost to sync is a placeholder and is not flagged.
+  Frame order, sequence numbers, the other status bits, the counters, the clear and the timing at the ports are
+  those of the counter-clear ECO.
+
 Scan, ``scan_``
 ---------------
 
@@ -350,6 +369,9 @@ Scan, ``scan_``
      - 1 in test: the port resets act directly. 0 in functional operation.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - four chains of equal length, stitched in the layout. ``scan_out`` is low in the RTL. The counter-clear ECO
-       adds no register, so its chains are release 1.2's.
+       adds no register, so its chains are release 1.2's, and the spare-cell design's unused spare flops are on no
+       chain, so its chains are release 1.3's. The metal-only ECO stitches each spare flop that it uses into the
+       chain nearest to it, so its chains differ by at most the number of flops used; the integration notes give
+       their lengths.
 
 In shift mode both clocks run at 25 MHz.
