@@ -46,6 +46,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-scppm_channel_e2 || status=1; \
 	$(MAKE) --no-print-directory signoff-scppm_channel_e2_dense || status=1; \
 	$(MAKE) --no-print-directory signoff-scppm_channel_e2_dense_eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-scppm_channel_e2_dense_eco2 || status=1; \
 	exit $$status
 
 signoff-scppm_channel:
@@ -326,6 +327,45 @@ counter-clear-bench-released: eco-source
 	passed=$$(grep -c '^PASS' $(BUILD)/counter_clear_released.txt); \
 	echo "on release 1.2's RTL: $$failed of 33 cases fail, $$passed pass (bench exit $$status)"; \
 	test $$status -eq 1 && test $$failed -eq 33 && test $$passed -eq 0
+
+# the spare-cell design and the metal-only ECO, each in a build folder of its own: make eco2-TARGET and eco3-TARGET
+ECO2_BUILD = $(BUILD)/e2_dense_eco2
+ECO2_MAKE = $(MAKE) --no-print-directory DERIVATIVE=e2_dense_eco2 BUILD=$(ECO2_BUILD) \
+    RELEASE_PLATFORM=$(firstword $(wildcard $(abspath $(BUILD))/handoff/platform)) ECO_START_BUILD=$(abspath $(ECO1_BUILD))
+ECO3_BUILD = $(BUILD)/e2_dense_eco3
+ECO3_MAKE = $(MAKE) --no-print-directory DERIVATIVE=e2_dense_eco3 BUILD=$(ECO3_BUILD) \
+    RELEASE_PLATFORM=$(firstword $(wildcard $(abspath $(BUILD))/handoff/platform)) ECO_START_BUILD=$(abspath $(ECO2_BUILD))
+
+.PHONY: signoff-scppm_channel_e2_dense_eco2 check-spares check-spares-bad scan-shift-untied-spare
+signoff-scppm_channel_e2_dense_eco2:
+	test -f $(DENSE_BUILD)/layout/final.def || $(DENSE_MAKE) final
+	test -f $(ECO1_BUILD)/layout/final.def || $(ECO1_MAKE) final
+	$(ECO2_MAKE) signoff-design
+
+eco2-%:
+	$(ECO2_MAKE) $*
+
+# the spares' mix, ties and distance rule on the final layout
+check-spares:
+	$(PYTHON) scripts/check_spares.py $(BUILD)/layout/final.def --platform $(BUILD)/platform
+
+# every spare flop moved to the die's origin in memory: the check must fail on the distance rule
+check-spares-bad:
+	! $(PYTHON) scripts/check_spares.py $(BUILD)/layout/final.def --platform $(BUILD)/platform --bad-input \
+	    > $(BUILD)/check_spares_bad.txt
+	tail -1 $(BUILD)/check_spares_bad.txt
+	grep -q '^spares: FAIL, [0-9]* registers have no whole cluster' $(BUILD)/check_spares_bad.txt
+
+# the shift's netlist check with one spare flop clocked in a copy, which must fail
+scan-shift-untied-spare:
+	$(MAKE) --no-print-directory scan-netlist SCAN_DATABASE=$(FINAL_ODB) SCAN_DIR=$(abspath $(BUILD))/scan_final
+	! $(PYTHON) scripts/scan_shift_check.py $(abspath $(BUILD))/scan_final/scppm_channel_scan.v $(SCAN_ORDER) \
+	    $(abspath $(BUILD))/scan_final --untie-spare-clock > $(BUILD)/scan_untied_spare.txt
+	cat $(BUILD)/scan_untied_spare.txt
+	grep -q 'scan shift: FAIL' $(BUILD)/scan_untied_spare.txt
+
+eco3-%:
+	$(ECO3_MAKE) $*
 
 -include flow.mk
 -include scripts/rc.mk

@@ -342,3 +342,48 @@ functional-eco-stage: $(SYNTH_DIR)/scppm_channel.v $(PLATFORM_DIR)/config.mk $(L
 functional-eco: $(SYNTH_DIR)/scppm_channel.v $(PLATFORM_DIR)/config.mk
 	$(MAKE) --no-print-directory -f flow.mk functional-eco-start
 	$(MAKE) --no-print-directory -f flow.mk functional-eco-stage
+
+# Layout ECOs after release 1.3 (FINAL_STAGE = layout-eco, flow/e2_dense_eco2.mk and flow/e2_dense_eco3.mk):
+# LAYOUT_ECO_SCRIPT on the final database of the start build's ECO variant (ECO_START_VARIANT), whose DEF must still
+# have ECO_START_DEF_HASH, in a flow variant of its own (LAYOUT_ECO_VARIANT)
+LAYOUT_ECO_VARIANT ?= eco2
+ECO_START_VARIANT ?= eco1
+LAYOUT_ECO_PREREQUISITES ?=
+LAYOUT_ECO_ARGS ?=
+LAYOUT_ECO_PLAN ?=
+LAYOUT_ECO_RESULTS_DIR = $(LAYOUT_DIR)/results/ihp-sg13g2/scppm_channel/$(LAYOUT_ECO_VARIANT)
+LAYOUT_ECO_REPORTS_DIR = $(LAYOUT_DIR)/reports/ihp-sg13g2/scppm_channel/$(LAYOUT_ECO_VARIANT)
+LAYOUT_ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=$(LAYOUT_ECO_VARIANT)
+ECO_START_RESULTS_DIR = $(ECO_START_BUILD)/layout/results/ihp-sg13g2/scppm_channel/$(ECO_START_VARIANT)
+
+.PHONY: layout-eco layout-eco-start layout-eco-stage
+
+layout-eco-start:
+	test -n "$(ECO_START_BUILD)" && test -f $(ECO_START_BUILD)/layout/final.def
+	hash=$$(sha256sum < $(ECO_START_BUILD)/layout/final.def | cut -c1-16); \
+	if [ "$$hash" != "$(ECO_START_DEF_HASH)" ]; then \
+	    echo "FAIL start database: final DEF $$hash, not the released $(ECO_START_DEF_HASH)"; exit 1; \
+	fi; \
+	echo "start database: final DEF $$hash, as released"
+	rm -rf $(LAYOUT_ECO_RESULTS_DIR) $(LAYOUT_ECO_REPORTS_DIR) $(LAYOUT_DIR)/start
+	mkdir -p $(LAYOUT_ECO_RESULTS_DIR) $(LAYOUT_ECO_REPORTS_DIR) $(LAYOUT_DIR)/start $(RESULTS_DIR)
+	cp $(ECO_START_RESULTS_DIR)/6_final.odb $(LAYOUT_ECO_RESULTS_DIR)/6_start.odb
+	cp $(ECO_START_RESULTS_DIR)/6_1_fill.sdc $(LAYOUT_ECO_RESULTS_DIR)/6_start.sdc
+	cp $(ECO_START_BUILD)/layout/final.def $(ECO_START_BUILD)/layout/final.v $(ECO_START_BUILD)/layout/final.gds \
+	    $(ECO_START_BUILD)/layout/stage_slack.txt $(ECO_START_BUILD)/layout/scan_order.txt $(LAYOUT_DIR)/start/
+	cp $(ECO_START_BUILD)/layout/start/placed.def $(ECO_START_BUILD)/layout/start/2_floorplan.def $(LAYOUT_DIR)/start/
+
+layout-eco-stage: $(PLATFORM_DIR)/config.mk $(LAYOUT_DIR)/outline.mk $(LAYOUT_ECO_PREREQUISITES)
+	$(LAYOUT_ECO_PLAN)
+	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_$(LAYOUT_ECO_VARIANT) \
+	    ECO_START_DIR=$(LAYOUT_DIR)/start $(LAYOUT_ECO_ARGS)
+	$(LAYOUT_ECO_FLOW) do-6_report do-gds
+	$(MAKE) --no-print-directory -f flow.mk views FINAL_DIR=$(LAYOUT_ECO_RESULTS_DIR)
+	cp $(LAYOUT_ECO_RESULTS_DIR)/scan_order.txt $(LAYOUT_DIR)/scan_order.txt
+	cat $(LAYOUT_DIR)/start/stage_slack.txt $(LAYOUT_ECO_REPORTS_DIR)/stage_slack_6_$(LAYOUT_ECO_VARIANT)_grt.txt \
+	    $(LAYOUT_ECO_REPORTS_DIR)/stage_slack_6_$(LAYOUT_ECO_VARIANT).txt > $(LAYOUT_DIR)/stage_slack.txt
+	cat $(LAYOUT_ECO_REPORTS_DIR)/6_$(LAYOUT_ECO_VARIANT)_changes.txt
+
+layout-eco: $(PLATFORM_DIR)/config.mk $(LAYOUT_ECO_PREREQUISITES)
+	$(MAKE) --no-print-directory -f flow.mk layout-eco-start
+	$(MAKE) --no-print-directory -f flow.mk layout-eco-stage

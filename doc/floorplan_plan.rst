@@ -680,7 +680,7 @@ A cluster takes 45.60 um of sites for its spares and 3.84 um for its ties (186.9
 25 um.
 Its 27 inputs share the two ties, 13 on tie-low and 14 on tie-high, because a tie net carries a constant and has
 no slew or delay to hold.
-Every cell is named ``spare_<cluster>_<cell>``, for example ``spare_17_nand2_1`` and ``spare_17_tielo``, with the
+Every cell is named ``spare_<cluster>_<cell>``, for example ``spare_17_nand2_1_0`` (the first of two), ``spare_17_xor2_1`` and ``spare_17_tielo``, with the
 clusters numbered from 0, so that a query or sign-off's exceptions find them by name.
 
 Grid

@@ -71,6 +71,29 @@ def scan_enable_tree(cells, loads):
     return buffers, depth, fanout, reached, wanted
 
 
+def spare_flops(cells):
+    """Spare scan flops whose clock is tied: on no chain, so left out of the shift."""
+    ties = {pins.get("L_LO", pins.get("L_HI")) for cell, name, pins in cells if cell in ("sg13g2_tielo", "sg13g2_tiehi")}
+    return {index for index, (cell, name, pins) in enumerate(cells)
+            if name.lstrip("\\").startswith("spare_") and "SCE" in pins
+            and (pins.get("CLK") in ties or re.fullmatch(r"1'b[01]", pins.get("CLK", "")))}
+
+
+def untie_spare_clock(netlist, cells, spares, output):
+    """Copy the netlist with the first spare flop's clock on the clock of the first chained register."""
+    index = min(spares)
+    name = cells[index][1]
+    clock = next(pins["CLK"] for number, (cell, other, pins) in enumerate(cells)
+                 if "SCE" in pins and number not in spares)
+    with open(netlist) as source:
+        text = source.read()
+    match = re.search(r"\b\w+\s+" + re.escape(name) + r"\s*\((.*?)\);", text, re.S)
+    pins = re.sub(r"\.CLK\s*\([^()]*\)", f".CLK({clock})", match.group(1), count=1)
+    with open(output, "w") as copy:
+        copy.write(text[:match.start(1)] + pins + text[match.end(1):])
+    return name
+
+
 def cut_chain(netlist, members, chain, output):
     """Copy the netlist with the scan input of the chain's middle register tied low."""
     name = members[chain][len(members[chain]) // 2]
@@ -95,6 +118,8 @@ def main():
     parser.add_argument("work", help="folder for the log")
     parser.add_argument("--cut", type=int, metavar="CHAIN",
                         help="cut this chain in a copy of the netlist; the check must then fail")
+    parser.add_argument("--untie-spare-clock", action="store_true",
+                        help="clock a spare flop in a copy of the netlist; the check must then fail")
     arguments = parser.parse_args()
     simulate = os.environ.get("SIMULATE", "tools/simulate.sh")
 
@@ -105,10 +130,24 @@ def main():
     lengths, members = read_order(arguments.order)
 
     # every scan register of the netlist is on a chain, and scan_en reaches every scan enable through a tree
-    with open(arguments.netlist) as netlist:
-        cells, loads = read_cells(netlist.read())
-    registers = sum(1 for cell, name, pins in cells if cell.startswith("sg13g2_sdf"))
+    netlist = arguments.netlist
+    with open(netlist) as source:
+        cells, loads = read_cells(source.read())
+    if arguments.untie_spare_clock:
+        spares = spare_flops(cells)
+        if not spares:
+            sys.exit("scan shift: no spare flop to untie")
+        netlist = os.path.join(arguments.work, "untied_netlist.v")
+        name = untie_spare_clock(arguments.netlist, cells, spares, netlist)
+        print(f"scan shift: spare flop {name} clocked in a copy of the netlist")
+        with open(netlist) as source:
+            cells, loads = read_cells(source.read())
+    spares = spare_flops(cells)
+    registers = sum(1 for index, (cell, name, pins) in enumerate(cells)
+                    if cell.startswith("sg13g2_sdf") and index not in spares)
     buffers, depth, fanout, reached, wanted = scan_enable_tree(cells, loads)
+    wanted -= spares
+    print(f"scan shift: {len(spares)} spare flops with a tied clock left out")
     print(f"scan shift: scan_en tree of {buffers} buffers, {depth} levels, largest fanout {fanout}, "
           f"{len(reached)} of {len(wanted)} scan enables reached")
     if fanout > FANOUT_LIMIT or reached != wanted:
@@ -120,7 +159,6 @@ def main():
     if max(lengths) - min(lengths) > 1:
         sys.exit("scan shift: FAIL, chain lengths differ by more than one")
 
-    netlist = arguments.netlist
     if arguments.cut is not None:
         netlist = os.path.join(arguments.work, "cut_netlist.v")
         name = cut_chain(arguments.netlist, members, arguments.cut, netlist)
