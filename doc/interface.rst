@@ -346,8 +346,9 @@ Truncated flag
   That is the event that TRUNCATED counts.
   The bit is 0 on every frame decoded with all its iterations and on every placeholder.
   A cut codeword whose frame is dropped because the previous frame is still held leaves as a placeholder with bit 12
-  at 0, so the frames sent with bit 12 can count fewer than TRUNCATED, and over any run the frames sent with bit
-  12 plus the cut codewords dropped equal TRUNCATED once every frame has been sent.
+  at 0, so the frames sent with bit 12 can count fewer than TRUNCATED.
+  Counted from a core reset or a clear, once every frame of the codewords counted has been sent, the frames sent
+  with bit 12 plus the cut codewords dropped equal TRUNCATED.
   An ITERATIONS write during a decode changes nothing for that codeword: a codeword that started at 15 iterations
   and is cut after 8 is flagged, even when ITERATIONS has since been written to 2, and a codeword that completes
   the iterations taken at its start is not.
