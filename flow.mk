@@ -345,12 +345,16 @@ functional-eco: $(SYNTH_DIR)/scppm_channel.v $(PLATFORM_DIR)/config.mk
 
 # Layout ECOs after release 1.3 (FINAL_STAGE = layout-eco, flow/e2_dense_eco2.mk and flow/e2_dense_eco3.mk):
 # LAYOUT_ECO_SCRIPT on the final database of the start build's ECO variant (ECO_START_VARIANT), whose DEF must still
-# have ECO_START_DEF_HASH, in a flow variant of its own (LAYOUT_ECO_VARIANT)
+# have ECO_START_DEF_HASH, in a flow variant of its own (LAYOUT_ECO_VARIANT). With LAYOUT_ECO_HELD, the script
+# writes the patched DEF and the nets it changed, only those are routed, in a scratch session with every other net
+# held, and their wiring is spliced into the patched DEF, which the finishing script reads as the final database.
 LAYOUT_ECO_VARIANT ?= eco2
 ECO_START_VARIANT ?= eco1
 LAYOUT_ECO_PREREQUISITES ?=
 LAYOUT_ECO_ARGS ?=
 LAYOUT_ECO_PLAN ?=
+LAYOUT_ECO_STAGE = 6_$(LAYOUT_ECO_VARIANT)
+LAYOUT_ECO_HELD ?=
 LAYOUT_ECO_RESULTS_DIR = $(LAYOUT_DIR)/results/ihp-sg13g2/scppm_channel/$(LAYOUT_ECO_VARIANT)
 LAYOUT_ECO_REPORTS_DIR = $(LAYOUT_DIR)/reports/ihp-sg13g2/scppm_channel/$(LAYOUT_ECO_VARIANT)
 LAYOUT_ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=$(LAYOUT_ECO_VARIANT)
@@ -377,6 +381,18 @@ layout-eco-stage: $(PLATFORM_DIR)/config.mk $(LAYOUT_DIR)/outline.mk $(LAYOUT_EC
 	$(LAYOUT_ECO_PLAN)
 	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LAYOUT_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_$(LAYOUT_ECO_VARIANT) \
 	    ECO_START_DIR=$(LAYOUT_DIR)/start $(LAYOUT_ECO_ARGS)
+ifneq ($(LAYOUT_ECO_HELD),)
+	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal_route.tcl RUN_LOG_NAME_STEM=$(LAYOUT_ECO_STAGE)_route \
+	    METAL_ECO_PATCHED_DEF=$(LAYOUT_ECO_RESULTS_DIR)/$(LAYOUT_ECO_STAGE)_patched.def \
+	    METAL_ECO_ROUTES=$(LAYOUT_ECO_RESULTS_DIR)/metal_routes.txt \
+	    METAL_ECO_ROUTED_DEF=$(LAYOUT_ECO_RESULTS_DIR)/$(LAYOUT_ECO_STAGE)_routed.def \
+	    METAL_ECO_DRC=$(LAYOUT_ECO_REPORTS_DIR)/$(LAYOUT_ECO_STAGE)_drc.rpt
+	$(PYTHON) scripts/splice_routes.py $(LAYOUT_ECO_RESULTS_DIR)/$(LAYOUT_ECO_STAGE)_patched.def \
+	    $(LAYOUT_ECO_RESULTS_DIR)/$(LAYOUT_ECO_STAGE)_routed.def $(LAYOUT_ECO_RESULTS_DIR)/metal_routes.txt \
+	    --output $(LAYOUT_ECO_RESULTS_DIR)/$(LAYOUT_ECO_STAGE)_spliced.def
+	$(LAYOUT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/layout_eco_finish.tcl RUN_LOG_NAME_STEM=$(LAYOUT_ECO_STAGE)_finish \
+	    LAYOUT_ECO_STAGE=$(LAYOUT_ECO_STAGE)
+endif
 	$(LAYOUT_ECO_FLOW) do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow.mk views FINAL_DIR=$(LAYOUT_ECO_RESULTS_DIR)
 	cp $(LAYOUT_ECO_RESULTS_DIR)/scan_order.txt $(LAYOUT_DIR)/scan_order.txt

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] stage_timing.tcl]
 source [file join [file dirname [info script]] corner_parasitics.tcl]
+source [file join [file dirname [info script]] layout_state.tcl]
 
 # release 1.3's final database, copied in by make once its DEF hash was checked
 load_design 6_start.odb 6_start.sdc
@@ -8,20 +9,6 @@ read_block_sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDefUnits]
-
-proc layout_state {block} {
-    set state {}
-    foreach inst [$block getInsts] {
-        dict set state inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        dict set state net [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]]
-    }
-    return $state
-}
 
 remove_fillers
 set before [layout_state $block]
