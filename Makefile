@@ -47,6 +47,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-scppm_channel_e2_dense || status=1; \
 	$(MAKE) --no-print-directory signoff-scppm_channel_e2_dense_eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-scppm_channel_e2_dense_eco2 || status=1; \
+	$(MAKE) --no-print-directory signoff-scppm_channel_e2_dense_eco3 || status=1; \
 	exit $$status
 
 signoff-scppm_channel:
@@ -336,7 +337,7 @@ ECO3_BUILD = $(BUILD)/e2_dense_eco3
 ECO3_MAKE = $(MAKE) --no-print-directory DERIVATIVE=e2_dense_eco3 BUILD=$(ECO3_BUILD) \
     RELEASE_PLATFORM=$(firstword $(wildcard $(abspath $(BUILD))/handoff/platform)) ECO_START_BUILD=$(abspath $(ECO2_BUILD))
 
-.PHONY: signoff-scppm_channel_e2_dense_eco2 check-spares check-spares-bad scan-shift-untied-spare
+.PHONY: signoff-scppm_channel_e2_dense_eco2 check-spares check-spares-bad scan-shift-untied-spare check-placement-spares-kept
 signoff-scppm_channel_e2_dense_eco2:
 	test -f $(DENSE_BUILD)/layout/final.def || $(DENSE_MAKE) final
 	test -f $(ECO1_BUILD)/layout/final.def || $(ECO1_MAKE) final
@@ -356,16 +357,56 @@ check-spares-bad:
 	tail -1 $(BUILD)/check_spares_bad.txt
 	grep -q '^spares: FAIL, [0-9]* registers have no whole cluster' $(BUILD)/check_spares_bad.txt
 
+# the placement check with the spare flops kept among the unclocked pins, which must fail
+check-placement-spares-kept:
+	! SPARES_LEFT_OUT=0 $(MAKE) --no-print-directory check-placement > $(BUILD)/check_placement_spares_kept.txt 2>&1
+	grep -m1 'unclocked register/latch pins' $(BUILD)/check_placement_spares_kept.txt
+
 # the shift's netlist check with one spare flop clocked in a copy, which must fail
 scan-shift-untied-spare:
 	$(MAKE) --no-print-directory scan-netlist SCAN_DATABASE=$(FINAL_ODB) SCAN_DIR=$(abspath $(BUILD))/scan_final
 	! $(PYTHON) scripts/scan_shift_check.py $(abspath $(BUILD))/scan_final/scppm_channel_scan.v $(SCAN_ORDER) \
-	    $(abspath $(BUILD))/scan_final --untie-spare-clock > $(BUILD)/scan_untied_spare.txt
+	    $(abspath $(BUILD))/scan_final --untie-spare-clock > $(BUILD)/scan_untied_spare.txt 2>&1
 	cat $(BUILD)/scan_untied_spare.txt
 	grep -q 'scan shift: FAIL' $(BUILD)/scan_untied_spare.txt
 
+.PHONY: signoff-scppm_channel_e2_dense_eco3 scan-shift-start-order mask-compare mask-compare-bad
+signoff-scppm_channel_e2_dense_eco3:
+	test -f $(DENSE_BUILD)/layout/final.def || $(DENSE_MAKE) final
+	test -f $(ECO1_BUILD)/layout/final.def || $(ECO1_MAKE) final
+	test -f $(ECO2_BUILD)/layout/final.def || $(ECO2_MAKE) final
+	$(ECO3_MAKE) signoff-design
+
 eco3-%:
 	$(ECO3_MAKE) $*
+
+# the metal-only design's netlist shifted with the start design's chain order, which lacks the used spare flop and
+# must fail
+scan-shift-start-order:
+	$(MAKE) --no-print-directory scan-netlist SCAN_DATABASE=$(FINAL_ODB) SCAN_DIR=$(abspath $(BUILD))/scan_final
+	! $(PYTHON) scripts/scan_shift_check.py $(abspath $(BUILD))/scan_final/scppm_channel_scan.v \
+	    $(BUILD)/layout/start/scan_order.txt $(abspath $(BUILD))/scan_final > $(BUILD)/scan_start_order.txt 2>&1
+	cat $(BUILD)/scan_start_order.txt
+	grep -q 'scan shift: FAIL' $(BUILD)/scan_start_order.txt
+
+# The masks that changed from the start design's GDS to the final one; only Metal1 to Metal3 with Via1 and Via2 may.
+MASKS_ALLOWED = Metal1 Via1 Metal2 Via2 Metal3
+MASK_START_GDS ?= $(BUILD)/layout/start/final.gds
+mask-compare:
+	$$PYTHON_EXE scripts/mask_compare.py $(MASK_START_GDS) $(BUILD)/layout/final.gds \
+	    --report $(BUILD)/layout/masks.txt
+	masks=$$(sed -n 's/^masks changed: [0-9]* (\(.*\))$$/\1/p' $(BUILD)/layout/masks.txt | tr -d ','); \
+	test -n "$$masks"; \
+	for mask in $$masks; do \
+	    case " $(MASKS_ALLOWED) " in *" $$mask "*) ;; *) echo "FAIL mask $$mask changed"; exit 1;; esac; \
+	done; \
+	echo "PASS masks changed: $$masks"
+
+# the same compare from release 1.3's GDS, before the spares, which must fail on the base layers
+mask-compare-bad:
+	! $(MAKE) --no-print-directory mask-compare BUILD=$(BUILD) \
+	    MASK_START_GDS=$(ECO_START_BUILD)/layout/start/final.gds > $(BUILD)/mask_compare_bad.txt 2>&1
+	grep '^FAIL mask' $(BUILD)/mask_compare_bad.txt
 
 -include flow.mk
 -include scripts/rc.mk
@@ -376,3 +417,4 @@ eco3-%:
 -include tools/handoff.mk
 -include tools/equiv_points.mk
 -include tests/e2/tests.mk
+-include tests/e2/truncated_flag.mk

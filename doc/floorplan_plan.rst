@@ -676,12 +676,12 @@ The spare flop is the design's own scan flop, so a used one can join a chain.
 Its reset is tied active, so its output is 0 in every mode, and its clock, scan enable and scan input are tied low,
 so it is on no clock tree and no chain.
 Spare outputs are left open.
-A cluster takes 45.60 um of sites for its spares and 3.84 um for its ties (186.9 um2), placed as two rows of about
-25 um.
+A cluster takes 45.60 um of sites for its spares and 3.84 um for its ties (186.9 um2).
 Its 27 inputs share the two ties, 13 on tie-low and 14 on tie-high, because a tie net carries a constant and has
 no slew or delay to hold.
-Every cell is named ``spare_<cluster>_<cell>``, for example ``spare_17_nand2_1_0`` (the first of two), ``spare_17_xor2_1`` and ``spare_17_tielo``, with the
-clusters numbered from 0, so that a query or sign-off's exceptions find them by name.
+Every cell is named ``spare_<cluster>_<cell>``, for example ``spare_17_nand2_1_0`` (the first of two),
+``spare_17_xor2_1`` and ``spare_17_tielo``, with the clusters numbered from 0, so that a query or sign-off's
+exceptions find them by name.
 
 Grid
 ~~~~
@@ -715,11 +715,27 @@ Points that fall outside the region are moved onto its nearest edge, which bring
 inside.
 A channel lower than the radius gets a single line of n points at the centres of n equal lengths, where n is the
 smallest count with W / 2n + H / 2 at most r for a channel of width W and height H.
-The 30 um between the radius and the rule's 150 um is left for the cluster's own extent (about 17 um from its
-centre) and for legalization, which moves a cluster's cells to the nearest free sites where the lattice point falls
-on placed cells.
-``scripts/check_spares.py`` measures the rule on the final layout, from the DEF, and fails on any register that has
-no whole cluster within 150 um.
+``scripts/spare_plan.py`` reads release 1.3's final DEF, with its fill taken as free sites, and puts every cell of a
+cluster, the flop first, in the free sites whose centre is nearest to the cluster's point.
+The 30 um between the radius of 120 um and the rule's 150 um is left for the cluster's own extent and for the
+free sites that it takes.
+Where the placed cells are dense, a flop's 35 free sites can lie up to 77 um from its point, so the plan measures
+the rule on its own result, and a register left without a whole cluster in reach gets one more cluster, placed the
+same way around the register itself.
+On release 1.3's layout the lattice gives 156 clusters (85 in the west column, 11 in channel J, 51 in channel K and
+9 in channel L) and 3 more are added, 159 in all, 2,226 cells and 29,714 um2 (2.0% of the cell area).
+That is more than a 150 um grid without displacement would need, because every cell of a cluster must be in reach,
+not its centre.
+The places are legal, so legalization with every start cell locked moves none of them, and the stage checks this.
+The tie nets are then routed incrementally.
+``scripts/check_spares.py`` measures the rule again on the final layout, from the DEF, and fails on any register
+that has no whole cluster within 150 um, on a cluster whose mix or ties are wrong, and on a tie net that reaches
+another cluster.
+On the spare-cell design's layout the farthest register has a whole cluster within 149.9 um.
+
+Thirty clusters have a tie net that the router took partly onto Metal4.
+A metal change that unties one of their spares routes that tie net again and would recut Metal4, so the metal-only
+change takes spares only from the other 129 clusters.
 
 Using the spares
 ~~~~~~~~~~~~~~~~
@@ -735,3 +751,6 @@ clock leaf is never extended that way, because it would add an unbalanced stage 
 The flop's scan input and output join the nearest chain, and the change writes its own chain order.
 The change is routed on Metal1 to Metal3 with Via1 and Via2 only, with every other net held as it is, so that only
 those five masks are cut again.
+A net that only gains a pin keeps its wiring and gets a branch from the new pin to its nearest old pin.
+A net that loses a pin, such as a tie net or the scan link that a used flop is stitched into, is routed again
+whole, so the change picks only such nets whose wiring lies on Metal1 to Metal3.

@@ -22,7 +22,8 @@ LAYOUT_ECO_ARGS = SPARE_PLAN_TCL=$(LAYOUT_DIR)/results/ihp-sg13g2/scppm_channel/
 # the project's checks of the final layout: release 1.3's, with the spares' distance rule
 SIGNOFF_OWN_CHECKS = unit-eco1 eco1-deadline-bench counter-clear-bench counter-clear-bench-released \
     clear-mutant-catch clear-mutant-proofs equivalence-points scan-shift-final reset-xcheck clock-report \
-    check-floorplan check-placement path-classes region-area check-spares check-spares-bad scan-shift-untied-spare \
+    check-floorplan check-placement check-placement-spares-kept path-classes region-area check-spares check-spares-bad \
+    scan-shift-untied-spare \
     equivalence-final stage-margins rc-correlation
 ECO2_FINAL_DIR = $(BUILD_DIR)/layout/results/ihp-sg13g2/scppm_channel/eco2
 FINAL_ODB = $(ECO2_FINAL_DIR)/6_final.odb

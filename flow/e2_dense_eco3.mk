@@ -23,3 +23,28 @@ LAYOUT_ECO_ARGS = METAL_ECO_PATCH=$(CURDIR)/flow/truncated_flag_patch.tcl
 
 # only the patch's nets are routed, on Metal1 to Metal3, with every other net held
 LAYOUT_ECO_HELD = 1
+
+# the project's checks of the final layout: release 1.3's, the flag's cases, the shift on the ECO's own chain order
+# (and with the spare-cell design's, which must fail), and the masks that changed
+SIGNOFF_OWN_CHECKS = unit-eco1 eco1-deadline-bench counter-clear-bench counter-clear-bench-released \
+    truncated-flag-bench truncated-flag-bench-released equivalence-points scan-shift-final scan-shift-start-order \
+    reset-xcheck clock-report check-floorplan check-placement path-classes region-area mask-compare mask-compare-bad \
+    equivalence-final stage-margins rc-correlation
+FINAL_ODB = $(ECO3_FINAL_DIR)/6_final.odb
+CLOCK_REPORT_ODB = ../eco3/6_final.odb
+CLOCK_REPORT_SDC = ../eco3/6_1_fill.sdc
+PATH_CLASSES_ODB = ../eco3/6_final.odb
+PATH_CLASSES_SDC = ../eco3/6_1_fill.sdc
+ECO_PATHS_SPEF = $(ECO3_FINAL_DIR)/6_final_extracted.spef
+STAGE_MARGINS = flow/e2_dense_eco3_stage_margins.txt
+STAGE_MARGINS_EXTRA = 6_eco1 6_eco2 6_eco3
+
+# the correlation's estimate is the global route of the patched netlist
+RC_ESTIMATE_DB = $(ECO3_FINAL_DIR)/6_eco3_grt.odb
+RC_ESTIMATE_STAGE = 6_eco3_grt
+
+# the hand-off under the compact derivative's macro name, with the platform files that the earlier stages read
+HANDOFF_DATABASE = $(ECO3_FINAL_DIR)/6_final.odb
+HANDOFF_START_LOGS = $(ECO_START_BUILD)/layout/logs $(abspath $(ECO_START_BUILD)/../e2_dense_eco1)/layout/logs \
+    $(abspath $(ECO_START_BUILD)/../e2_dense)/layout/logs
+HANDOFF_BAD_PROVENANCE_DEF = $(BUILD_DIR)/layout/start/final.def

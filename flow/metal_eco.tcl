@@ -88,15 +88,20 @@ proc tree_root {inst pin} {
 }
 
 # the nearest driver of a tree that drives fewer loads than the Liberty fanout limit
+# a clock leaf drives registers and gates only, no buffer of the tree
+proc is_leaf {name} {
+    foreach iterm [[find_net $name] getITerms] {
+        if {![$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
 proc tree_leaf {root point {leaves_only 0}} {
     set best {}
     foreach name [tree_nets $root] {
         set net [find_net $name]
         if {[loads $net] >= $::fanout_limit} continue
-        if {$leaves_only && [llength [lmap iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || ![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} continue
-            set iterm
-        }]]} continue
+        if {$leaves_only && ![is_leaf $name]} continue
         set source [$net getFirstOutput]
         if {$source eq "NULL"} continue
         set gap [distance [centre [$source getInst]] $point]
@@ -130,11 +135,11 @@ proc wire_layers {net} {
 }
 set lower_layers {Metal1 Metal2 Metal3 Metal1/Metal2 Metal2/Metal3}
 
-# The unused spare of a master whose centre is nearest to a point. A spare is used once the patch takes it, and
-# only a cluster whose tie nets lie on Metal1 to Metal3 gives one, since those nets are routed again.
+# Unused spares of a master. Only a cluster whose tie nets lie on Metal1 to Metal3 gives one, since those nets are
+# routed again when a spare leaves them.
 set used {}
-proc take_spare {master point} {
-    set best {}
+proc usable_spares {master} {
+    set found {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {![string match spare_* $name] || [[$inst getMaster] getName] ne $master || $name in $::used} continue
@@ -144,20 +149,50 @@ proc take_spare {master point} {
                 if {$layer ni $::lower_layers} { set upper 1 }
             }
         }
-        if {$upper} continue
+        if {!$upper} { lappend found $inst }
+    }
+    return $found
+}
+
+proc use_spare {inst gap} {
+    lappend ::used [$inst getName]
+    puts [format "metal eco: %s, %.1f um from its point" [$inst getName] [expr {double($gap) / $::units}]]
+    return $inst
+}
+
+# the usable spare whose centre is nearest to a point
+proc take_spare {master point} {
+    set best {}
+    foreach inst [usable_spares $master] {
         set gap [distance [centre $inst] $point]
         if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $inst] }
     }
     if {$best eq ""} { error "metal eco: no spare $master left" }
-    set inst [lindex $best 1]
-    lappend ::used [$inst getName]
-    puts [format "metal eco: %s for %s, %.1f um from its point" [$inst getName] $master \
-        [expr {double([lindex $best 0]) / $::units}]]
-    return $inst
+    return [use_spare [lindex $best 1] [lindex $best 0]]
+}
+
+# The spare flop for a register: the one with the least distance to its point plus the distance to its nearest
+# clock leaf of the reference register's clock with room for a load, since that branch is the longest new wire.
+proc take_spare_flop {point reference} {
+    set leaves {}
+    foreach name [tree_nets [tree_root [find_inst $reference] CLK]] {
+        if {[is_leaf $name] && [loads [find_net $name]] < $::fanout_limit} {
+            lappend leaves [centre [[[find_net $name] getFirstOutput] getInst]]
+        }
+    }
+    set best {}
+    foreach inst [usable_spares sg13g2_sdfrbpq_1] {
+        set here [centre $inst]
+        set reach [tcl::mathfunc::min {*}[lmap leaf $leaves { distance $leaf $here }]]
+        set gap [expr {[distance $here $point] + $reach}]
+        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $inst] }
+    }
+    if {$best eq ""} { error "metal eco: no spare flop left" }
+    return [use_spare [lindex $best 1] [lindex $best 0]]
 }
 
 # A used spare flop joins the nearest chain at the link nearest to it whose scan net the patch may route again.
-proc join_chain {flop} {
+proc join_chain {flop scan_out} {
     set order {}
     set channel [open $::env(ECO_START_DIR)/scan_order.txt]
     while {[gets $channel line] >= 0} { lappend order $line }
@@ -187,23 +222,23 @@ proc join_chain {flop} {
     puts [format "metal eco: %s joins chain %s before %s, link %s" [$flop getName] $chain [$next getName] \
         [$link getName]]
     connect $flop SCD [$link getName]
-    connect $next SCD [$flop getName]_q
+    connect $next SCD $scan_out
     set order [linsert $order $index [list $chain [$flop getName]]]
     set channel [open $::env(RESULTS_DIR)/scan_order.txt w]
     puts -nonewline $channel [join $order \n]\n
     close $channel
 }
 
-# a used spare flop on the clock, reset and scan enable of a register of the same domain, and on a chain
-proc hook_flop {flop reference} {
+# A used spare flop on the clock, reset and scan enable of a register of the same domain, and on a chain, whose
+# next register takes its scan data from scan_out.
+proc hook_flop {flop reference scan_out} {
     set point [centre $flop]
     set reference [find_inst $reference]
     foreach pin {CLK RESET_B SCE} {
         set root [expr {$pin eq "SCE" ? "scan_en" : [tree_root $reference $pin]}]
         connect $flop $pin [tree_leaf $root $point [expr {$pin eq "CLK"}]]
     }
-    connect $flop Q [$flop getName]_q
-    join_chain $flop
+    join_chain $flop $scan_out
 }
 
 set before [layout_state $block]

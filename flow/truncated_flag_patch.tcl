@@ -15,29 +15,43 @@ set read_bit [find_net _041453_]
 set tuser [find_inst {u_frame_reassembler.frm_tuser[12]$_DFFE_PP0P_}]
 set repeater [find_inst rebuffer15485]
 
-# flag register beside decoder control: flag = commit ? truncate : flag
+# Flag register beside decoder control: flag = commit ? truncate : flag. Commit comes from a small gate, so a spare
+# buffer beside it drives the way to the multiplexer. Another drives the flag east and the next register of the
+# chain, whose scan data it also delays for hold.
 set middle [list [expr {([lindex [centre [driver $commit]] 0] + [lindex [centre [driver $truncate]] 0]) / 2}] \
     [expr {([lindex [centre [driver $commit]] 1] + [lindex [centre [driver $truncate]] 1]) / 2}]]
-set flag [take_spare sg13g2_sdfrbpq_1 $middle]
-hook_flop $flag {u_decoder.u_ctrl.pass_decisions$_DFFE_PP0P_}
+set flag [take_spare_flop $middle {u_decoder.u_ctrl.pass_decisions$_DFFE_PP0P_}]
 set flag_q [$flag getName]_q
+connect $flag Q $flag_q
+set flag_buffer [take_spare sg13g2_buf_4 [centre $flag]]
+connect $flag_buffer A $flag_q
+connect $flag_buffer X eco3_flag
+hook_flop $flag {u_decoder.u_ctrl.pass_decisions$_DFFE_PP0P_} eco3_flag
+set commit_buffer [take_spare sg13g2_buf_4 [centre [driver $commit]]]
+connect $commit_buffer A _034254_
+connect $commit_buffer X eco3_commit
 set flag_select [take_spare sg13g2_mux2_1 [centre $flag]]
-connect $flag_select S _034254_
+connect $flag_select S eco3_commit
 connect $flag_select A0 $flag_q
 connect $flag_select A1 _036630_
 connect $flag_select X eco3_flag_next
 connect $flag D eco3_flag_next
 
-# Bit 12 set at the end of the check: a NAND beside the reassembler's control, a spare buffer to drive the 1.6 mm
+# Bit 12 set at the end of the check: a NAND beside the reassembler's control, two spare buffers along the 1.6 mm
 # to frm_tuser[12], and there a multiplexer that loads 1 or the old next state.
 set set_gate [take_spare sg13g2_nand2_1 [centre [driver $check_end]]]
 connect $set_gate A _028641_
-connect $set_gate B $flag_q
+connect $set_gate B eco3_flag
 connect $set_gate Y eco3_tuser_set_n
 set set_buffer [take_spare sg13g2_buf_4 [centre $set_gate]]
 connect $set_buffer A eco3_tuser_set_n
-connect $set_buffer X eco3_tuser_set_n_far
+connect $set_buffer X eco3_tuser_set_n_near
 set tuser_select [take_spare sg13g2_mux2_1 [centre $tuser]]
+set halfway [list [expr {([lindex [centre $set_buffer] 0] + [lindex [centre $tuser_select] 0]) / 2}] \
+    [expr {([lindex [centre $set_buffer] 1] + [lindex [centre $tuser_select] 1]) / 2}]]
+set repeater_buffer [take_spare sg13g2_buf_4 $halfway]
+connect $repeater_buffer A eco3_tuser_set_n_near
+connect $repeater_buffer X eco3_tuser_set_n_far
 connect $tuser_select S eco3_tuser_set_n_far
 connect $tuser_select A0 [own_tie $tuser_select high]
 connect $tuser_select A1 _038898_

@@ -63,3 +63,20 @@ scppm_channel_e2_dense_eco1,setup_slack_ns,0.631435
 scppm_channel_e2_dense_eco1,synth_cells,58314
 scppm_channel_e2_dense_eco1,timed_endpoints,73607
 scppm_channel_e2_dense_eco1,wire_length_um,3.94891e+06
+scppm_channel_e2_dense_eco2,bench_decode_cycles,46122
+scppm_channel_e2_dense_eco2,bench_engines,2
+scppm_channel_e2_dense_eco2,cell_area_um2,1.49114e+06
+scppm_channel_e2_dense_eco2,core_area_um2,4.33167e+06
+scppm_channel_e2_dense_eco2,die_area_um2,4.42296e+06
+scppm_channel_e2_dense_eco2,excepted_endpoints,10
+scppm_channel_e2_dense_eco2,exceptions,10
+scppm_channel_e2_dense_eco2,hold_slack_ns,0.055774
+scppm_channel_e2_dense_eco2,max_delays_ns,26.085
+scppm_channel_e2_dense_eco2,period_ns,8.695
+scppm_channel_e2_dense_eco2,power_mw,67.3909
+scppm_channel_e2_dense_eco2,setup_slack_ns,0.619408
+scppm_channel_e2_dense_eco2,spare_cells_added,2226
+scppm_channel_e2_dense_eco2,spare_nets_rerouted,770
+scppm_channel_e2_dense_eco2,synth_cells,58314
+scppm_channel_e2_dense_eco2,timed_endpoints,73607
+scppm_channel_e2_dense_eco2,wire_length_um,3.96767e+06

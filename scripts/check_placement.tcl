@@ -15,6 +15,31 @@ read_sdc constraints/scppm_channel_func.sdc
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set findings [string trim [sta::redirect_string_end]]
 
+# Spare flops have their clock on a tie cell, so check_setup lists them as unclocked; they alone are taken out of
+# that finding (SPARES_LEFT_OUT=0 keeps them in).
+proc tied_spare {pin} {
+    if {![regexp {^(spare_\d+_sdfrbpq_1)/CLK$} $pin -> name]} { return 0 }
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return 0 }
+    return [string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]]
+}
+if {[regexp {Warning: There are (\d+) unclocked register/latch pins\.\n((?:  \S+\n?)+)} $findings block count pins]
+    && [expr {[info exists ::env(SPARES_LEFT_OUT)] ? $::env(SPARES_LEFT_OUT) : 1}]} {
+    set others [lmap pin [split [string trim $pins] \n] {
+        set pin [string trim $pin]
+        if {[tied_spare $pin]} continue
+        set pin
+    }]
+    set left_out [expr {$count - [llength $others]}]
+    if {[llength $others]} {
+        set kept "Warning: There are [llength $others] unclocked register/latch pins.\n  [join $others "\n  "]\n"
+    } else {
+        set kept ""
+    }
+    set findings [string trim [string map [list $block $kept] $findings]]
+    puts "note: $left_out spare flops with a tied clock left out of the unclocked pins"
+}
+
 # the reset ports reach only their synchronisers' first stages, which set_max_delay bounds; check_setup still
 # counts those two endpoints as unconstrained, so they alone are taken out of its finding
 set bounded {u_core_reset.stage[0]$_DFF_P_/D u_ctrl_reset.stage[0]$_DFF_P_/D}

@@ -205,6 +205,8 @@ def main():
     unit = assign_units(components, nets)
     area = collections.defaultdict(float)
     cells = collections.Counter()
+    spare_area = collections.defaultdict(float)
+    spare_cells = 0
     for name, component in components.items():
         master = component["master"]
         if master == SRAM or master not in sizes:
@@ -215,6 +217,11 @@ def main():
         w, h = sizes[master]
         cx, cy = component["x"] + w / 2, component["y"] + h / 2
         region = next((r for r, (x0, y0, x1, y1) in bounds.items() if x0 <= cx < x1 and y0 <= cy < y1), "elsewhere")
+        # spare cells belong to no unit and no budget, and are listed apart
+        if name.startswith("spare_"):
+            spare_area[region] += w * h
+            spare_cells += 1
+            continue
         label = unit.get(name, "unassigned")
         area[label, region] += w * h
         cells[label] += 1
@@ -237,6 +244,9 @@ def main():
             continue
         row = [area[label, r] for r in regions]
         print(f"{label}\t{cells[label]}\t" + "\t".join(f"{v:.0f}" for v in row) + f"\t{sum(row):.0f}")
+    if spare_cells:
+        row = [spare_area[r] for r in regions]
+        print(f"spares, not budgeted\t{spare_cells}\t" + "\t".join(f"{v:.0f}" for v in row) + f"\t{sum(row):.0f}")
     totals = [sum(area[label, r] for label in UNIT_ORDER) for r in regions]
     print("logic\t\t" + "\t".join(f"{v:.0f}" for v in totals) + f"\t{sum(totals):.0f}")
     free = [free_area(bounds[r], halos) for r in REGIONS]
