@@ -408,6 +408,34 @@ mask-compare-bad:
 	    MASK_START_GDS=$(ECO_START_BUILD)/layout/start/final.gds > $(BUILD)/mask_compare_bad.txt 2>&1
 	grep '^FAIL mask' $(BUILD)/mask_compare_bad.txt
 
+# A layout ECO rebuilt from the platform that its hand-off delivers, on the same start database, must give the same
+# final DEF (make eco2-final-delivered, eco3-final-delivered); then its views against those of the design that it
+# starts from (make eco2-view-compare, eco3-view-compare), and a planted change that the compare must find.
+LAYOUT_ECO_EQUAL_VIEWS = lef-size lef-pins lib-pins netlist-ports
+START_HANDOFF = $(ECO_START_BUILD)/handoff
+.PHONY: final-delivered view-compare view-compare-bad
+final-delivered:
+	test -d $(BUILD)/handoff/platform
+	rm -rf $(BUILD)_delivered
+	$(MAKE) --no-print-directory DERIVATIVE=$(DERIVATIVE) BUILD=$(BUILD)_delivered \
+	    RELEASE_PLATFORM=$(abspath $(BUILD))/handoff/platform RELEASE_PLATFORM_MARGINS=$(STAGE_MARGINS) DELIVERED=1 \
+	    ECO_START_BUILD=$(ECO_START_BUILD) layout-eco
+	cmp $(BUILD)_delivered/layout/final.def $(BUILD)/layout/final.def
+	echo "final DEF from the delivered platform: equal to the ECO's, $$(sha256sum < $(BUILD)/layout/final.def | cut -c1-16)"
+
+view-compare:
+	$(PYTHON) scripts/handoff_view_compare.py $(START_HANDOFF) $(BUILD)/handoff scppm_channel_e2_dense \
+	    --equal $(LAYOUT_ECO_EQUAL_VIEWS)
+
+view-compare-bad:
+	rm -rf $(BUILD)/handoff_bad && mkdir -p $(BUILD)/handoff_bad
+	cp -r $(START_HANDOFF)/. $(BUILD)/handoff_bad/
+	sed -i '0,/^ *SIZE /s/SIZE \([0-9]\)/SIZE 1\1/' $(BUILD)/handoff_bad/scppm_channel_e2_dense.lef
+	! $(PYTHON) scripts/handoff_view_compare.py $(START_HANDOFF) $(BUILD)/handoff_bad scppm_channel_e2_dense \
+	    --equal $(LAYOUT_ECO_EQUAL_VIEWS) > $(BUILD)/view_compare_bad.txt
+	cat $(BUILD)/view_compare_bad.txt
+	grep -q '^FAIL lef-size: changed' $(BUILD)/view_compare_bad.txt
+
 -include flow.mk
 -include scripts/rc.mk
 -include tools/tools.mk

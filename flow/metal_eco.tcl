@@ -245,8 +245,9 @@ set before [layout_state $block]
 set new_nets {}
 source $::env(METAL_ECO_PATCH)
 
-# Nets whose pins only grew keep their wires and get a branch from each new pin to the nearest old one; nets that
-# lost a pin are routed again, which the lower layers must be able to carry.
+# A net that only gained a pin and has wiring above Via2 keeps its wires and gets a branch from the new pin to its
+# nearest old one; every other changed net is routed again, which the lower layers must be able to carry. A branch
+# on a tie net, which lies on the lower layers, left partial parasitics at sign-off, so such a net is routed whole.
 set after [layout_state $block]
 set routes [open $::env(RESULTS_DIR)/metal_routes.txt w]
 set rerouted 0
@@ -262,7 +263,8 @@ dict for {name pins} [dict get $after net] {
     set net [find_net $name]
     set gained [lmap pin $pins { if {$pin in $old} continue; set pin }]
     set lost [lmap pin $old { if {$pin in $pins} continue; set pin }]
-    if {![llength $lost] && [llength $gained] == 1 && [$net getWire] ne "NULL"} {
+    set upper [lmap layer [wire_layers $net] { if {$layer in $lower_layers} continue; set layer }]
+    if {![llength $lost] && [llength $gained] == 1 && [llength $upper]} {
         lassign [lindex $gained 0] inst_name pin_name
         set point [centre [find_inst $inst_name]]
         set best {}
@@ -273,7 +275,6 @@ dict for {name pins} [dict get $after net] {
         puts $routes [join [list grow $name $inst_name $pin_name {*}[lindex $best 1]] " "]
         continue
     }
-    set upper [lmap layer [wire_layers $net] { if {$layer in $lower_layers} continue; set layer }]
     if {[llength $upper]} { puts "metal eco: $name is routed again and loses its wiring on $upper" }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     puts $routes "route $name"

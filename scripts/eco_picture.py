@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of an ECO's final layout: the start cells in grey and the cells that the ECO added in red."""
+"""Picture of an ECO's final layout: the start cells in grey, the cells that the ECO added in red, and with --routes
+the wiring of the nets that a metal change routed, and the spare cells on them, in blue."""
 import argparse
 import sys
 from pathlib import Path
@@ -18,6 +19,7 @@ def main():
     parser.add_argument("start_def")
     parser.add_argument("final_def")
     parser.add_argument("--png", required=True)
+    parser.add_argument("--routes", help="a metal change's net list ('route NET' or 'grow NET ...' a line)")
     args = parser.parse_args()
     _, start, _ = read_def(args.start_def)
     rows, final, _ = read_def(args.final_def)
@@ -40,8 +42,39 @@ def main():
         if name not in start and cell["x"] is not None and not cell["master"].startswith("sg13g2_fill"):
             mark(cell["x"], cell["y"], 8, (220, 0, 0))
             added += 1
+    changed = 0
+    if args.routes:
+        import re
+        names = {line.split()[1] for line in Path(args.routes).read_text().splitlines() if line.strip()}
+
+        def entries(path):
+            text = Path(path).read_text()
+            nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+            return {entry.split(" ", 1)[0]: entry for entry in re.split(r"\n    - ", nets)}, text
+
+        old_entries, _ = entries(args.start_def)
+        new_entries, text = entries(args.final_def)
+        units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        for name in sorted(names):
+            entry = new_entries[name]
+            changed += 1
+            for inst in re.findall(r"\(\s*(spare_\S+)\s+\S+\s*\)", entry.split("+ ROUTED")[0]):
+                mark(final[inst]["x"], final[inst]["y"], 10, (0, 0, 220))
+            kept = {statement.strip() for statement in re.split(r"\+ ROUTED|\bNEW\b", old_entries.get(name, ""))[1:]}
+            for statement in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+                if statement.strip() in kept:
+                    continue
+                statement = re.sub(r"RECT\s*\([^)]*\)", "", statement)
+                points = []
+                for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", statement):
+                    last = points[-1] if points else (None, None)
+                    points.append((last[0] if x == "*" else float(x) / units, last[1] if y == "*" else float(y) / units))
+                for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                    steps = int(max(abs(x1 - x0), abs(y1 - y0)) / SCALE_UM) + 1
+                    for step in range(steps + 1):
+                        mark(x0 + (x1 - x0) * step / steps, y0 + (y1 - y0) * step / steps, 2, (0, 0, 220))
     write_png(args.png, image)
-    print(f"{added} added cells marked in {args.png}")
+    print(f"{added} added cells marked in {args.png}" + (f", {changed} routed nets in blue" if args.routes else ""))
     return 0
 
 
