@@ -684,3 +684,56 @@ moved or changed.
 RTL (8 of 8 runs fail), and ``make eco1-clear-mutant-proofs`` proves again, on the patched ``tracker_counter``, that
 the tag counter's gate enable stuck open changes no output (``count_tags_gate_eco1``).
 Both run among the ECO's own checks in its make signoff.
+
+Metal-only ECO
+--------------
+
+The metal-only ECO (chapter "Interface", section Truncated flag) brings its tests as a second patch set in
+``eco/metal_only/``, applied after the counter-clear patches to the copy in its build folder.
+The copies of the design's bench and of the benches that check ``frm_tuser`` or CONFIG expect the new values:
+
+* ``tb/scppm_tb.sv``: CONFIG resets to 0x5C50_0012, a placeholder with bit 12 fails, no frame of the workload and
+  CRC-error runs may carry bit 12, and in the ``iterations15`` and ``counter_clear`` runs every frame's bit 12 is
+  judged against its own codeword (the design review's case S5, a codeword cut after 8 of the 15 iterations taken
+  at its start while ITERATIONS reads 2, is flagged); the other runs do not judge it;
+* ``tests/e2/deadline_tb.sv``: every decoded frame carries bit 12, since every decode of that bench is cut, and no
+  placeholder does;
+* ``tests/e2/counter_clear_tb.sv``: bit 12 is allowed on decoded frames;
+* ``tests/unit/datapath_regs_tb.sv``: CONFIG reads 0x5C50_0010 with ENGINES in bits 3:0.
+
+The bench ``truncated_flag_tb``, written from the interface chapter, judges every decoded frame: DECODE_LAST read
+at its first beat gives the iterations that its decode ran (7,687 cycles an iteration at two engines), its start
+gives the ITERATIONS value taken then, and bit 12 must be set exactly when fewer ran.
+A write of ITERATIONS within 3,000 cycles of a decode's start makes the case fail rather than guess.
+Every case also checks that ``frm_tuser`` is the same on every beat and while a beat is stalled, that placeholders
+have bit 12 at 0, and at the end that TRUNCATED equals the frames sent with bit 12 plus the cut codewords dropped.
+One case a run:
+
+* ``cut_sent``: ITERATIONS 15 at a period that cuts every decode after 7, with cut codewords from both halves of the
+  codeword buffer in turn (the two engines decode windows of one codeword together, so a codeword belongs to no
+  single engine);
+* ``cut_dropped``: a frame held at ``frm_tready`` while the next cut codeword ends, which leaves as a placeholder
+  with bit 12 at 0;
+* ``full_decode``: ITERATIONS 6 and 7 decoded in full (bit 12 at 0) and 8 cut after 7 (bit 12 at 1);
+* ``iterations_write``: 15 written to 2 during a decode cut after 8 (flagged), and 2 written to 15 during a decode
+  of 2 (not flagged);
+* ``sync_loss``: codewords lost to sync, whose placeholders have bit 12 at 0, between flagged frames;
+* ``config``: CONFIG after power-on, after writes of all ones and of 0 to it, and after each reset;
+* ``resets``: a control reset and then a core reset, each during a flagged frame;
+* ``long``: a run with CRC errors and ITERATIONS changed four times, a drop and a lost sync (35 frames, 11 cut, 11
+  decoded in full, 3 cut with a CRC error, and TRUNCATED 12 equal to 11 flagged frames and 1 dropped cut
+  codeword).
+
+``make eco3-truncated-flag-bench`` runs the eight cases on the patched RTL, and ``make
+eco3-truncated-flag-bench-released`` runs them on release 1.3's RTL and passes only when all eight are built and
+fail; both run among the ECO's own checks in its make signoff, as do ``make eco3-truncated-flag-unit`` and
+``make eco3-truncated-flag-deadline-bench``, the unit and deadline benches from the patched copies.
+The ECO's sign-off configuration runs four of the cases as an extra bench.
+
+The mutant draw on the patched RTL catches 27 of 30 over all modules and 17 of 20 in control logic, and no drawn
+mutant lands on a line that the metal-only patch changed; the survivors are release 1.3's.
+Eight mutants of the new logic made by hand, and run as a probe outside the repository, were caught but two: the
+flag loaded although a frame is held, and the flag register without its reset.
+Neither is seen at the ports as far as could be reasoned, because a frame's status is formed within about 2,500
+cycles of its decode's end, before the next decode can start its final pass, and the flag is always loaded before
+a frame reads it; neither has a proof, and both are listed as open.

@@ -1,0 +1,128 @@
+# The metal-only ECO of the spare-cell design (release 1.4): frm_tuser bit 12 truncated and CONFIG REVISION, with
+# the counter-clear and the metal-only patches applied to a copy of the sources, files.synth that RTL resynthesised
+# with release 1.2's settings, and the layout the spare-cell design's final database with a patch of spare and
+# existing cells routed on Metal1 to Metal3 (flow/metal_eco.tcl).
+include = "signoff/scppm_channel_e2_dense_eco3.limits.toml"
+design = "designs/scppm_channel_e2_dense_eco3.json"
+patience = 3
+
+[files]
+synth = "build/e2_dense_eco3/synth/scppm_channel.v"
+def = "build/e2_dense_eco3/layout/final.def"
+gds = "build/e2_dense_eco3/layout/final.gds"
+
+# the spare-cell design's final layout, copied in by make once its DEF hash is checked; the masks above Via2 are
+# named before the first run
+[frozen]
+start = "build/e2_dense_eco3/layout/start/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+except = ["spare_*_sdfrbpq_1"]
+reason = "a used spare flop is connected to a clock leaf of its RTL register's clock, so it joins the clock tree's sinks"
+
+# no cell added, removed, moved or resized, and the nets rerouted
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "metal_nets_rerouted"
+value = "nets_rerouted"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scppm_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scppm_channel_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into four chains after the floorplan"
+
+# shift mode keeps the functional port budgets; scan ports are timed at a tenth of the shift period
+[[timing.port]]
+name = "tag_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "frm_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 8.7]
+output_ns = [0.0, 8.7]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+optional = true
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where scan chain 0 passes from the clk_ctrl registers to the clk_core registers"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "the register interface answers every access with OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "registers are whole words, so byte address bits 1:0 are ignored, and no register has a writable bit above 27"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["func"]
+reason = "each port reset is sampled by two registers of its own clock before it reaches any register"
+
+[decks]
+extra_rules = false
+
+# The counter-clear cases, one run a case, on the patched RTL
+[[extra_bench]]
+top = "counter_clear_tb"
+files = ["build/e2_dense_eco3/source/tests/e2/counter_clear_tb.sv"]
+plusargs = ["+test=intervals +counter=tags", "+test=intervals +counter=decoded", "+test=intervals +counter=frames"]
+
+# The truncated-flag cases on the patched RTL: each decoded frame's bit 12 against the iterations that DECODE_LAST
+# gives and the ITERATIONS value taken at its decode's start, placeholders of dropped cut codewords, and CONFIG
+[[extra_bench]]
+top = "truncated_flag_tb"
+files = ["build/e2_dense_eco3/source/tests/e2/truncated_flag_tb.sv"]
+plusargs = ["+test=config", "+test=full_decode", "+test=cut_dropped", "+test=iterations_write"]
+
+# Frames decoded at one iteration from an erasure channel, compared bit for bit with the model's decisions. One
+# iteration leaves decision errors, which move when either engine's window store or its boundary metrics change;
+# the locked bench sees only frames that the iterations have corrected.
+[[extra_bench]]
+top = "exact_frames_tb"
+files = ["build/e2_dense_eco3/source/tests/e2/exact_frames_tb.sv"]
+plusargs = ["+test=exact"]
