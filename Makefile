@@ -380,6 +380,12 @@ signoff-scppm_channel_e2_dense_eco3:
 eco3-%:
 	$(ECO3_MAKE) $*
 
+# both patch sets applied to a copy, and the metal-only design's lock, design description and benches, as CI runs them
+.PHONY: eco3-signoff-bench
+eco3-signoff-bench:
+	$(ECO3_MAKE) eco-source
+	signoff run signoff/scppm_channel_e2_dense_eco3.toml --only lock,design,bench --out $(ECO3_BUILD)/signoff/bench
+
 # the metal-only design's netlist shifted with the start design's chain order, which lacks the used spare flop and
 # must fail
 scan-shift-start-order:

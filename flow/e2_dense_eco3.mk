@@ -26,7 +26,7 @@ LAYOUT_ECO_HELD = 1
 
 # the project's checks of the final layout: release 1.3's, the flag's cases, the shift on the ECO's own chain order
 # (and with the spare-cell design's, which must fail), and the masks that changed
-SIGNOFF_OWN_CHECKS = unit-eco1 eco1-deadline-bench counter-clear-bench counter-clear-bench-released \
+SIGNOFF_OWN_CHECKS = truncated-flag-unit truncated-flag-deadline-bench counter-clear-bench counter-clear-bench-released \
     truncated-flag-bench truncated-flag-bench-released equivalence-points scan-shift-final scan-shift-start-order \
     reset-xcheck clock-report check-floorplan check-placement path-classes region-area mask-compare mask-compare-bad \
     equivalence-final stage-margins rc-correlation

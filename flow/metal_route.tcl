@@ -1,7 +1,7 @@
 # A scratch session from the patched DEF: every net outside the patch is held as special wiring, so that the router
 # sees it only as an obstacle, and the patch's nets are routed on Metal1 to Metal3. A net that only gained a pin
-# keeps its wiring as special wiring of its own and is routed from the new pin to its nearest old pin only. Wires
-# run on Metal2 and Metal3, as the flow's own routes do, and reach the Metal1 pins through Via1.
+# keeps its wiring as special wiring of its own and is routed from the new pin to its nearest via only. Wires run
+# on Metal2 and Metal3, as the flow's own routes do, and reach the Metal1 pins through Via1.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
@@ -18,8 +18,8 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# A held net's wires become special wires; those over the pin that a branch starts from are left out, so that the
-# router can reach that pin, and the old wiring keeps them in the spliced DEF.
+# A held net's wires become special wires; those over a branch's landing are left out, so that the router can
+# reach it, and the old wiring keeps them in the spliced DEF.
 proc hold_wiring {net {clear {}}} {
     set wire [$net getWire]
     if {$wire eq "NULL"} return
@@ -44,22 +44,58 @@ proc hold_wiring {net {clear {}}} {
     odb::dbWire_destroy $wire
 }
 
+# The via of a net's wiring, landing on Metal2 or Metal3, nearest to a point: a branch ends on it.
+proc nearest_via {wire point} {
+    set best {}
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isVia]} continue
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set top [$via getTopLayer]
+        if {[$top getName] ni {Metal2 Metal3}} continue
+        lassign [$shape getViaXY] x y
+        set gap [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best ne "" && $gap >= [lindex $best 0]} continue
+        set box {}
+        foreach part [$via getBoxes] {
+            if {[$part getTechLayer] eq $top} {
+                set box [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] \
+                    [expr {$y + [$part yMax]}]]
+            }
+        }
+        set best [list $gap $top $box]
+    }
+    return $best
+}
+
 set held 0
+set branch 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {[dict exists $branches $name]} {
-        lassign [dict get $branches $name] new_inst new_pin old_inst old_pin
-        set clear {}
+        # The branch runs from the new pin to a block pin laid on the old wiring's nearest via, which the held
+        # wiring leaves clear, so that it ends on that via's landing and no second via meets an old pin.
+        lassign [dict get $branches $name] new_inst new_pin
+        set target [$block findInst $new_inst]
+        set box [$target getBBox]
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lassign [nearest_via [$net getWire] $point] gap layer landing
+        if {$landing eq ""} { error "metal route: $name has no via on Metal2 or Metal3" }
         foreach iterm [$net getITerms] {
-            set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-            if {$pin eq [list $old_inst $old_pin]} {
-                set box [$iterm getBBox]
-                set clear [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] ne [list $new_inst $new_pin]} {
+                $iterm disconnect
             }
-            if {$pin ni [list [list $new_inst $new_pin] [list $old_inst $old_pin]]} { $iterm disconnect }
         }
-        hold_wiring $net $clear
+        set bterm [odb::dbBTerm_create $net metal_branch_[incr branch]]
+        $bterm setIoType INOUT
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}$landing
+        $bpin setPlacementStatus PLACED
+        hold_wiring $net $landing
     } elseif {![dict exists $routed $name]} {
         hold_wiring $net
         $net setSpecial

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Compare two hand-offs of one macro view by view: which files are equal, and for those that changed, what part.
 
-Each --equal PART must come out equal (a view, or lef-pins, lef-size, lib-pins, netlist-ports); the script exits 1
-when one does not, or when a view is missing from either hand-off.
+Each --equal PART must come out equal (a view, or lef-pins, lef-antenna, lef-size, lib-pins, netlist-ports); the
+script exits 1 when one does not, or when a view is missing from either hand-off. A LEF pin's antenna figures are a
+part of their own (lef-antenna), apart from its shapes, direction and use (lef-pins).
 """
 import argparse
 import hashlib
@@ -18,9 +19,13 @@ def digest(path):
 def lef_parts(path):
     text = path.read_text()
     size = re.search(r"^\s*SIZE\s+([^;]+);", text, re.M)
-    pins = {name: body for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S)}
+    pins, antennas = {}, {}
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        lines = body.splitlines()
+        pins[name] = "\n".join(line for line in lines if not line.strip().startswith("ANTENNA"))
+        antennas[name] = "\n".join(line for line in lines if line.strip().startswith("ANTENNA"))
     obstruction = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", text, re.M | re.S)
-    return {"size": size[1].strip() if size else None, "pins": pins,
+    return {"size": size[1].strip() if size else None, "pins": pins, "antennas": antennas,
             "obs": hashlib.sha256((obstruction[1] if obstruction else "").encode()).hexdigest()}
 
 
@@ -63,7 +68,7 @@ def main():
         detail = ""
         # a view equal byte for byte is equal in each of its parts
         if equal and view.endswith(".lef"):
-            results["lef-size"] = results["lef-pins"] = True
+            results["lef-size"] = results["lef-pins"] = results["lef-antenna"] = True
         elif equal and view.endswith(".lib"):
             results["lib-pins"] = results.get("lib-pins", True)
         elif equal and view.endswith(".v"):
@@ -72,9 +77,12 @@ def main():
             first, second = lef_parts(old), lef_parts(new)
             results["lef-size"] = first["size"] == second["size"]
             results["lef-pins"] = first["pins"] == second["pins"]
+            results["lef-antenna"] = first["antennas"] == second["antennas"]
             changed = [pin for pin in first["pins"] if first["pins"][pin] != second["pins"].get(pin)]
+            figures = [pin for pin in first["antennas"] if first["antennas"][pin] != second["antennas"].get(pin)]
             detail = (f"size {'equal' if results['lef-size'] else 'changed'}, {len(first['pins'])} pins, "
-                      f"{len(changed)} changed, obstructions {'equal' if first['obs'] == second['obs'] else 'changed'}")
+                      f"{len(changed)} changed, antenna figures of {len(figures)} changed, "
+                      f"obstructions {'equal' if first['obs'] == second['obs'] else 'changed'}")
         elif not equal and view.endswith(".lib"):
             first, second = lib_parts(old), lib_parts(new)
             results["lib-pins"] = results.get("lib-pins", True) and first["pins"] == second["pins"]

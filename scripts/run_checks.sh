@@ -39,8 +39,8 @@ check_fails() {
 }
 
 # scan-shift-cut and reset-xcheck-no-reset plant their own fault and pass only when they find it; the e2-
-# checks build the two-engine derivative in BUILD/e2, the dense- and eco1- checks the compact derivative and the
-# ECO in BUILD/e2_dense and BUILD/e2_dense_eco1.
+# checks build the two-engine derivative in BUILD/e2, the dense-, eco1- and eco3- checks the compact derivative, the
+# counter-clear ECO and the metal-only ECO in BUILD/e2_dense, BUILD/e2_dense_eco1 and BUILD/e2_dense_eco3.
 # Each design's checks read and write only its own build folder, so the three groups run side by side, each in
 # its order; their lines are printed group by group once all have ended. CHECKS names one list to run in order.
 GROUP_RELEASED="${GROUP_RELEASED:-plan-check check-cases model-check unit signoff-ci place check-placement check-floorplan equivalence \
@@ -49,7 +49,8 @@ GROUP_RELEASED="${GROUP_RELEASED:-plan-check check-cases model-check unit signof
 GROUP_E2="${GROUP_E2:-unit-e2 e2-signoff-lock e2-deadline-bench e2-cases-check e2-engines e2-exact-frames e2-strobe-reset \
     e2-mutant-catch e2-mutant-proofs e2-place e2-check-placement e2-check-floorplan e2-path-classes e2-region-area \
     e2-early e2-equivalence-points}"
-GROUP_DENSE="${GROUP_DENSE:-dense-place dense-check-placement dense-check-floorplan dense-signoff-early eco1-signoff-bench}"
+GROUP_DENSE="${GROUP_DENSE:-dense-place dense-check-placement dense-check-floorplan dense-signoff-early eco1-signoff-bench \
+    eco3-signoff-bench}"
 
 run_group() {
   for target in $1; do
