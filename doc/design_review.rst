@@ -329,3 +329,77 @@ E6 was not found by the review: the counter-clear bench found it in run 29, whos
      - the counter-clear bench's meet and interval cases (``make eco1-counter-clear-bench``, 33 runs), which fail
        on run 29's RTL and pass on run 30's; ``make eco1-counter-clear-bench-released``, in which all 33 fail on
        release 1.2's RTL
+
+Spare cells and metal-only ECO
+------------------------------
+
+The plan for the spare cells and the metal-only ECO was reviewed after release 1.3 against the requirements, the
+whole plan and the released repository, by working cases through it.
+Its cases are numbered S1 to S5 within this section.
+S6 was not found by the review: the metal-only stage found it in run 34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The counter-clear design's make applies every ``eco/*.patch``, so a metal-only patch beside them would
+       reach release 1.3's RTL, netlist and benches, and its resynthesis could change the final DEF that the spare
+       design checks first.
+     - serious
+     - The metal-only patches stand in ``eco/metal_only/``, which ``eco/*.patch`` does not reach. Only
+       ``flow/e2_dense_eco3.mk`` names both sets, the counter-clear patches first. The spare design takes the
+       counter-clear patches alone, and its resynthesis equals release 1.3's netlist byte for byte.
+     - make signoff with release 1.3's final DEF equal by hash (``b9f7a8d64b9363a4``), which the spare stage
+       checks before it starts (runs 33 and 34)
+   * - S2
+     - The spare flops, with their scan pins tied, are on no chain, so the scan shift check (every scan flop on a
+       chain and reached by ``scan_en``) fails on both new designs.
+     - serious
+     - The check leaves out the flops named ``spare_*`` whose clock is on a tie cell and reports how many. Every
+       other scan flop must still be on a chain, and a used spare flop is counted on its chain. The placement
+       check's unclocked pins leave them out the same way.
+     - ``scan-shift-final`` on both layouts; ``scan-shift-untied-spare`` (a spare flop clocked in a copy) and
+       ``check-placement-spares-kept`` fail as they must (run 33)
+   * - S3
+     - The reset and ``scan_en`` trees were built to the fanout of 8, and the nearest clock leaf may be gated or
+       of ``clk_ctrl``, so a spare flop hooked up by distance alone can break the fanout limit or equivalence.
+     - serious
+     - Each of the flop's clock, reset and scan enable goes to the nearest driver of the RTL register's own net
+       (an ungated ``clk_core`` leaf for the flag) with fewer than 8 loads, found by tracing the tree from a
+       register of the same domain. A clock leaf is never extended with a spare buffer.
+     - sign-off's fanout, equivalence and frozen clock-tree items on the metal-only layout, and its scan shift on
+       its own chain order (run 34)
+   * - S4
+     - An incremental route of the whole database rewires neighbours and clock trunks, so a few patch nets would
+       recut Metal4 and Metal5, and a layer list settled after the run cannot fail.
+     - serious
+     - Only the patch's nets are routed, on Metal2 and Metal3 with Via1 and Via2, in a scratch session with every
+       other net held as special wiring, and spliced into the patched DEF. A net that only gains a pin and has
+       wiring above Via2 keeps it and gets a branch. The upper layers stand in the frozen table from the start.
+     - the frozen layer items on the metal-only layout and ``make eco3-mask-compare``, which counts five masks
+       changed, Metal1 to Metal3 with Via1 and Via2 (run 34)
+   * - S5
+     - With ``frm_tready`` low at 15 iterations, a cut codeword whose frame cannot be held leaves as a
+       placeholder, and an ITERATIONS write during a decode leaves a codeword counted in TRUNCATED with fewer
+       iterations than the new value; the design's bench fails any frame with bit 12 set and expects CONFIG's
+       old value.
+     - minor
+     - The flag is defined against the ITERATIONS value taken at the codeword's start and is 0 on every
+       placeholder. The metal-only bench copy expects the new bit 12 and CONFIG, and the flag's cases are added.
+     - the truncated-flag cases, each seen to fail on release 1.3's RTL (``make eco3-truncated-flag-bench`` and
+       ``make eco3-truncated-flag-bench-released``)
+   * - S6
+     - The spare stage routes the tie nets with the rest of the database, and the router took the tie nets of 30
+       of the 159 clusters partly onto Metal4 (one also onto Metal5). A metal change that unties one of their spares routes its tie net
+       again and would recut Metal4.
+     - minor
+     - The metal-only stage takes spares only from the 129 clusters whose tie nets lie on Metal1 to Metal3. The
+       spare design keeps the 30 clusters, which a change that may recut Metal4 can still use. Routing the tie
+       nets on the lower layers alone in the spare stage left 1,342 router violations (run 33) and was dropped.
+     - the metal-only stage's choice of spares (run 34); listed as a weakness in the integration notes

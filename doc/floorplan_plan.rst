@@ -733,7 +733,7 @@ that has no whole cluster within 150 um, on a cluster whose mix or ties are wron
 another cluster.
 On the spare-cell design's layout the farthest register has a whole cluster within 149.9 um.
 
-Thirty clusters have a tie net that the router took partly onto Metal4.
+Thirty clusters have a tie net that the router took partly onto Metal4 (one also onto Metal5).
 A metal change that unties one of their spares routes that tie net again and would recut Metal4, so the metal-only
 change takes spares only from the other 129 clusters.
 

@@ -524,3 +524,73 @@ in the same ``clk_core`` cycle, a path from ``clk_ctrl`` to ``clk_core`` within 
 constraints time like the other register writes.
 The block's outline, pins, supply straps and reset, clock and scan-enable connections are as in release 1.2, and its
 power, drop and insertion delays are given in the run record of run 30.
+
+Spare-cell design
+-----------------
+
+``scppm_channel_e2_dense_eco2`` is release 1.3's counter-clear block with 159 clusters of spare cells (chapter
+"Floorplan", section Spare cells), so that a later change to the block that the chip carries twice can be made in
+the metal layers alone.
+Its function, RTL, netlist apart from the spares, benches and scan chains are release 1.3's, and it is handed off
+under the compact derivative's macro name, ``scppm_channel_e2_dense``, in place of release 1.3's views.
+Figures below come from run 33 (the spare stage on release 1.3's final database as make rebuilt it, final DEF
+``0aeb9d1ab4e8abae``); the views are compared by ``make eco2-view-compare`` against release 1.3's in the same build
+(24 of 35 files equal).
+
+Every cluster lies on a lattice over the west column and channels J, K and L, so that every register has a whole
+cluster within 150 um.
+Each holds two ``sg13g2_inv_2``, one ``sg13g2_buf_4``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
+``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1``, one ``sg13g2_mux2_1``, one ``sg13g2_xor2_1`` and one
+``sg13g2_sdfrbpq_1``, with a ``sg13g2_tielo`` and a ``sg13g2_tiehi`` of its own, all named
+``spare_<cluster>_<cell>`` (2,226 cells, 29,714 um2).
+Every spare input is on its cluster's tie net, the flop's reset is held active and its clock, scan enable and scan
+input low, and every output is open, so the spares only add leakage (0.4 uW at the typical corner).
+The spare flops are on no clock tree and no chain: the chip's scan flow must leave the cells named ``spare_*``
+whose clock is on a tie cell out of its chain count, as the block's own shift check does.
+A metal change uses them as chapter "Floorplan", section Using the spares, describes.
+The tie nets of 30 clusters run partly on Metal4 (one also on Metal5), so a change that must recut only Metal1 to Metal3 takes its spares
+from the other 129.
+
+What the design holds unchanged is what sign-off's frozen table compares with release 1.3's final DEF: the ports,
+the placement of every start cell (none moved, removed or resized), the pin shapes, the pin order, the outline, the
+clock tree (its 159 changes are the spare flops, which the table excepts by name), the netlist apart from the
+spares, and the TopMetal1 layer.
+Nothing else is claimed unchanged.
+The router rerouted 770 nets, 318 of them the new tie nets, and the compare of the two GDS files finds changes on
+the base layers (the new cells) and on Metal1 to Metal5 and Via1 to Via4.
+
+.. list-table:: Views of the spare-cell design against release 1.3's
+   :header-rows: 1
+
+   * - View
+     - Against release 1.3
+     - What the chip must run again
+   * - ``scppm_channel_e2_dense.v``
+     - changed: 2,226 spare cells added, none removed or resized; ports equal
+     - the chip's netlist read, gate-level simulation, equivalence of the chip netlist (the spares change no
+       output)
+   * - ``scppm_channel_e2_dense_slow.lib``, ``_fast.lib``
+     - changed: written again from the new layout, 997 and 981 of 1,228 tables; pins equal
+     - timing at every corner, with the inter-clock skew rule below checked again
+   * - ``scppm_channel_e2_dense_slow.spef``, ``_fast.spef``
+     - changed: extracted from the new layout
+     - flat timing with parasitics
+   * - ``scppm_channel_e2_dense.gds``
+     - changed: the new cells, their tie nets and the rerouted wires
+     - the GDS merge, DRC and LVS of the chip
+   * - ``scppm_channel_e2_dense.lef``
+     - size, pin shapes and obstructions equal; the antenna figures of 5 of 231 pins changed, because the router
+       rerouted wires on their nets
+     - the chip's antenna check at those pins
+   * - ``scppm_channel_e2_dense_func.sdc``, ``_shift.sdc``
+     - changed in 250 of 711 and 706 lines: the port budgets' ``-reference_pin`` names another register of the
+       same clock, since the reference follows the clock arrivals; every value is equal
+     - the chip reads the block's constraints again
+   * - ``platform/``
+     - equal file for file, except ``stage_margins.txt``, which adds the spare stage's margin
+     - nothing, unless the chip rebuilds the block
+
+The inter-clock hold slack is 0.13 ns at the fast corner and 0.28 ns at the slow one, and setup slack at least
+3.60 ns (``make eco2-integration-timing`` with the design's hand-off SPEF of each corner), so the skew rule between
+``clk_core`` and ``clk_ctrl`` at the ports stays 0.10 ns.
+The scan chains are release 1.3's, four of 3,518 flops.
