@@ -18,8 +18,10 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# A held net's wires become special wires; those over a branch's landing are left out, so that the router can
-# reach it, and the old wiring keeps them in the spliced DEF.
+# A held net's wires become special wires. The via of a branch's landing and the shapes within it are left out, so
+# that the router can reach it, and the old wiring keeps them in the spliced DEF; the wires that run through it stay,
+# so that the branch keeps its distance from them (a branch beside an old wire of its own net broke Metal2's notch
+# rule).
 proc hold_wiring {net {clear {}}} {
     set wire [$net getWire]
     if {$wire eq "NULL"} return
@@ -30,7 +32,11 @@ proc hold_wiring {net {clear {}}} {
     while {[$shapes next $shape]} {
         if {[llength $clear]} {
             lassign $clear x0 y0 x1 y1
-            if {[$shape xMin] <= $x1 && [$shape xMax] >= $x0 && [$shape yMin] <= $y1 && [$shape yMax] >= $y0} continue
+            if {[$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1} continue
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} continue
+            }
         }
         if {[$shape isVia]} {
             set via [$shape getTechVia]
