@@ -398,10 +398,11 @@ scan-shift-start-order:
 # The masks that changed from the start design's GDS to the final one; only Metal1 to Metal3 with Via1 and Via2 may.
 MASKS_ALLOWED = Metal1 Via1 Metal2 Via2 Metal3
 MASK_START_GDS ?= $(BUILD)/layout/start/final.gds
+MASK_REPORT ?= $(BUILD)/layout/masks.txt
 mask-compare:
 	$$PYTHON_EXE scripts/mask_compare.py $(MASK_START_GDS) $(BUILD)/layout/final.gds \
-	    --report $(BUILD)/layout/masks.txt
-	masks=$$(sed -n 's/^masks changed: [0-9]* (\(.*\))$$/\1/p' $(BUILD)/layout/masks.txt | tr -d ','); \
+	    --report $(MASK_REPORT)
+	masks=$$(sed -n 's/^masks changed: [0-9]* (\(.*\))$$/\1/p' $(MASK_REPORT) | tr -d ','); \
 	test -n "$$masks"; \
 	for mask in $$masks; do \
 	    case " $(MASKS_ALLOWED) " in *" $$mask "*) ;; *) echo "FAIL mask $$mask changed"; exit 1;; esac; \
@@ -411,7 +412,8 @@ mask-compare:
 # the same compare from release 1.3's GDS, before the spares, which must fail on the base layers
 mask-compare-bad:
 	! $(MAKE) --no-print-directory mask-compare BUILD=$(BUILD) \
-	    MASK_START_GDS=$(ECO_START_BUILD)/layout/start/final.gds > $(BUILD)/mask_compare_bad.txt 2>&1
+	    MASK_START_GDS=$(ECO_START_BUILD)/layout/start/final.gds MASK_REPORT=$(BUILD)/masks_bad.txt \
+	    > $(BUILD)/mask_compare_bad.txt 2>&1
 	grep '^FAIL mask' $(BUILD)/mask_compare_bad.txt
 
 # A layout ECO rebuilt from the platform that its hand-off delivers, on the same start database, must give the same

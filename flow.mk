@@ -205,12 +205,14 @@ clock-report:
 	    CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC) \
 	    CLOCK_REPORT_FILE=$(LAYOUT_DIR)/clock_report.txt
 
-# worst paths through a functional ECO's added cells, on its final database and extraction
+# worst paths through a functional ECO's added cells, or the spares that a metal change used (ECO_PATHS_CELLS), on
+# its final database and extraction
+ECO_PATHS_CELLS ?=
 eco-paths:
 	cp $(ECO_PATHS_SPEF) $(LAYOUT_DIR)/eco_paths.spef
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths \
 	    ECO_PATHS_ODB=$(PATH_CLASSES_ODB) ECO_PATHS_SDC=$(PATH_CLASSES_SDC) ECO_PATHS_SPEF=$(LAYOUT_DIR)/eco_paths.spef \
-	    ECO_PATHS_FILE=$(LAYOUT_DIR)/eco_paths.txt
+	    ECO_PATHS_FILE=$(LAYOUT_DIR)/eco_paths.txt ECO_PATHS_CELLS=$(ECO_PATHS_CELLS)
 	cat $(LAYOUT_DIR)/eco_paths.txt
 
 # every endpoint's worst setup and hold slack after the tree, on placement estimates, for the hold losses

@@ -48,3 +48,4 @@ HANDOFF_DATABASE = $(ECO3_FINAL_DIR)/6_final.odb
 HANDOFF_START_LOGS = $(ECO_START_BUILD)/layout/logs $(abspath $(ECO_START_BUILD)/../e2_dense_eco1)/layout/logs \
     $(abspath $(ECO_START_BUILD)/../e2_dense)/layout/logs
 HANDOFF_BAD_PROVENANCE_DEF = $(BUILD_DIR)/layout/start/final.def
+ECO_PATHS_CELLS = $(ECO3_FINAL_DIR)/spares_used.txt

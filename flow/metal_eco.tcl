@@ -305,6 +305,9 @@ puts $report "cells_removed 0"
 puts $report "cells_resized 0"
 puts $report "cells_moved 0"
 puts $report "spares_used [llength $used]"
+set channel [open $::env(RESULTS_DIR)/spares_used.txt w]
+puts $channel [join $used \n]
+close $channel
 puts $report "nets_rerouted $rerouted"
 puts $report "nets_new [llength $new_nets]"
 close $report

@@ -8,8 +8,15 @@ load_design $::env(ECO_PATHS_ODB) $::env(ECO_PATHS_SDC)
 read_corner_parasitics $::env(ECO_PATHS_SPEF)
 read_block_sdc
 
-set cells [get_cells eco1_clear_*]
-if {[llength $cells] == 0} { error "eco paths: no eco1_clear_* cells in $::env(ECO_PATHS_ODB)" }
+# ECO_PATHS_CELLS names a file of the patch's cells, one a line, in place of the counter-clear patch's
+set names eco1_clear_*
+if {[info exists ::env(ECO_PATHS_CELLS)] && $::env(ECO_PATHS_CELLS) ne ""} {
+    set channel [open $::env(ECO_PATHS_CELLS)]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+}
+set cells [get_cells $names]
+if {[llength $cells] == 0} { error "eco paths: no patch cells ($names) in $::env(ECO_PATHS_ODB)" }
 set pins [get_pins -of_objects $cells -filter "direction == output"]
 
 set channel [open $::env(ECO_PATHS_FILE) w]
@@ -23,14 +30,16 @@ foreach {kind corner} {max slow min fast min slow} {
     }
 }
 # the clear's own path, from the written CLEAR bit's register through the patch to the counters
-set clear_bit [get_cells {u_axil_regs.reg_wr_data[1]*}]
-if {[llength $clear_bit] != 1} { error "eco paths: [llength $clear_bit] registers for the written bit 1" }
-foreach {kind corner} {max slow min fast} {
-    foreach path [find_timing_paths -from $clear_bit -through $pins -path_delay $kind -corner $corner \
-            -group_path_count 1 -sort_by_slack] {
-        puts $channel [format "clear %s %s %8.3f %s -> %s" [expr {$kind eq "max" ? "setup" : "hold"}] $corner \
-            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-            [get_full_name [get_property $path endpoint]]]
+if {![info exists ::env(ECO_PATHS_CELLS)] || $::env(ECO_PATHS_CELLS) eq ""} {
+    set clear_bit [get_cells {u_axil_regs.reg_wr_data[1]*}]
+    if {[llength $clear_bit] != 1} { error "eco paths: [llength $clear_bit] registers for the written bit 1" }
+    foreach {kind corner} {max slow min fast} {
+        foreach path [find_timing_paths -from $clear_bit -through $pins -path_delay $kind -corner $corner \
+                -group_path_count 1 -sort_by_slack] {
+            puts $channel [format "clear %s %s %8.3f %s -> %s" [expr {$kind eq "max" ? "setup" : "hold"}] $corner \
+                [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+        }
     }
 }
 close $channel
