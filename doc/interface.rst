@@ -371,8 +371,7 @@ Scan, ``scan_``
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - four chains of equal length, stitched in the layout. ``scan_out`` is low in the RTL. The counter-clear ECO
        adds no register, so its chains are release 1.2's, and the spare-cell design's unused spare flops are on no
-       chain, so its chains are release 1.3's. The metal-only ECO stitches each spare flop that it uses into the
-       chain nearest to it, so its chains differ by at most the number of flops used; the integration notes give
-       their lengths.
+       chain, so its chains are release 1.3's. The metal-only ECO stitches the one spare flop that it uses into
+       chain 0, the chain nearest to it, so its chains are 3,519, 3,518, 3,518 and 3,518 flops.
 
 In shift mode both clocks run at 25 MHz.

@@ -80,3 +80,19 @@ scppm_channel_e2_dense_eco2,spare_nets_rerouted,770
 scppm_channel_e2_dense_eco2,synth_cells,58314
 scppm_channel_e2_dense_eco2,timed_endpoints,73607
 scppm_channel_e2_dense_eco2,wire_length_um,3.96767e+06
+scppm_channel_e2_dense_eco3,bench_decode_cycles,46122
+scppm_channel_e2_dense_eco3,bench_engines,2
+scppm_channel_e2_dense_eco3,cell_area_um2,1.49114e+06
+scppm_channel_e2_dense_eco3,core_area_um2,4.33167e+06
+scppm_channel_e2_dense_eco3,die_area_um2,4.42296e+06
+scppm_channel_e2_dense_eco3,excepted_endpoints,10
+scppm_channel_e2_dense_eco3,exceptions,10
+scppm_channel_e2_dense_eco3,hold_slack_ns,0.048921
+scppm_channel_e2_dense_eco3,max_delays_ns,26.085
+scppm_channel_e2_dense_eco3,metal_nets_rerouted,28
+scppm_channel_e2_dense_eco3,period_ns,8.695
+scppm_channel_e2_dense_eco3,power_mw,67.4034
+scppm_channel_e2_dense_eco3,setup_slack_ns,0.60948
+scppm_channel_e2_dense_eco3,synth_cells,58052
+scppm_channel_e2_dense_eco3,timed_endpoints,73612
+scppm_channel_e2_dense_eco3,wire_length_um,3.97169e+06
