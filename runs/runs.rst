@@ -333,6 +333,25 @@ Runs
      - as runs 18, 23, 27 and 30
      - 0
      - 928,793 released; 1,461,835 two engines; 1,455,307 compact; 1,461,420 ECO
+   * - 33 (spare-cell design)
+     - 0a778cf
+     - spare stage on release 1.3's final database; sign-off in full with --record, SIGNOFF PASS; 23 project checks
+     - +0.619 (sign-off +0.619)
+     - 0
+     - +0.056 (sign-off +0.056)
+     - not reported by the incremental global route
+     - 0
+     - 1,491,139
+   * - 34 (metal-only ECO)
+     - 839908f
+     - metal-only stage on the spare design's final database, 28 nets routed on Metal2 and Metal3 with every other
+       net held; sign-off in full with --record, SIGNOFF PASS; 20 project checks
+     - +0.609 (sign-off +0.609)
+     - 0
+     - +0.049 (sign-off +0.049)
+     - none on the 28 nets
+     - 0
+     - 1,491,139
    * - 32 (release 1.3)
      - 377b9f6
      - make signoff of all four designs, the four hand-offs with their checks and the four release runs from a
@@ -353,6 +372,8 @@ release 1.2".
 Runs 29 and 30, of the counter-clear ECO, are recorded in "Run 29: the counter-clear ECO" and "Run 30: the
 counter-clear ECO with no clear register", run 31 in "Run 31: release 1.3 attempted, one hand-off failed", and
 run 32 in "Run 32: release 1.3".
+Runs 33 and 34, of release 1.4's two designs, are recorded in "Run 33: the spare-cell design" and "Run 34: the
+metal-only ECO".
 Runs 19 and 20, of the two-engine derivative, are recorded in "Run 19: two-engine synthesis, outline and bench" and
 "Run 20: first placement of the two-engine derivative"; run 20 compares six floorplan variants, and the row gives the
 chosen one, 20f.
