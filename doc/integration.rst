@@ -594,3 +594,66 @@ The inter-clock hold slack is 0.13 ns at the fast corner and 0.28 ns at the slow
 3.60 ns (``make eco2-integration-timing`` with the design's hand-off SPEF of each corner), so the skew rule between
 ``clk_core`` and ``clk_ctrl`` at the ports stays 0.10 ns.
 The scan chains are release 1.3's, four of 3,518 flops.
+
+Metal-only ECO
+--------------
+
+``scppm_channel_e2_dense_eco3`` is the spare-cell design with ``frm_tuser`` bit 12 truncated and CONFIG bits 7:4
+REVISION 1 (chapter "Interface", section Truncated flag), made in the metal layers alone from nine of its spares.
+It is handed off under the compact derivative's macro name, ``scppm_channel_e2_dense``, in place of the spare-cell
+design's views, and the chip needs new masks for Metal1, Via1, Metal2, Via2 and Metal3 only.
+Figures below come from run 34 (the metal-only stage on the spare-cell design's final database, final DEF
+``21ed4a43a64bc78b``); the views are compared by ``make eco3-view-compare`` against the spare-cell design's in the
+same build (24 of 35 files equal).
+
+The flag register is ``spare_68_sdfrbpq_1`` beside decoder control, and the patch uses three spare multiplexers,
+a NAND and four spare buffers (run 34 lists them).
+The flag register's clock is on ``clknet_leaf_21_clk_core``, an ungated ``clk_core`` leaf that now drives 8 sinks,
+its reset on a driver of the core reset's tree and its scan enable on one of ``scan_en``'s.
+It joins scan chain 0, so the chains are 3,519, 3,518, 3,518 and 3,518 flops, and the test program's patterns for
+chain 0 are one bit longer; the other 158 spare flops stay on no chain.
+153 of the 159 clusters remain whole for the next change (clusters 63, 67, 68, 112, 117 and 122 gave spares), 123
+of them with their tie nets on Metal1 to Metal3.
+With six clusters used, 339 registers no longer have a whole cluster within 150 um, the farthest 240 um away
+(``scripts/check_spares.py`` on the final layout), which the next change must allow for.
+
+What the ECO holds unchanged is what sign-off's frozen table compares with the spare-cell design's final DEF: the
+base layers (the same cells in the same places, fill included, so no cell was added, removed, moved or resized),
+the ports, the pin shapes, the pin order, the outline, the clock tree (with the flag register's clock connection
+excepted, since it is a new sink of a leaf), and the layers Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1.
+The compare of the two GDS files agrees: only Via1 and Via2 cells and Metal2 and Metal3 shapes of 28 nets changed.
+
+.. list-table:: Views of the metal-only ECO against the spare-cell design's
+   :header-rows: 1
+
+   * - View
+     - Against the spare-cell design
+     - What the chip must run again
+   * - ``scppm_channel_e2_dense.v``
+     - changed: nine spares connected and 28 nets changed, no instance added or removed; ports equal
+     - the chip's netlist read, gate-level simulation, equivalence of the chip netlist with the new RTL
+   * - ``scppm_channel_e2_dense_slow.lib``, ``_fast.lib``
+     - changed: written again from the new layout, 646 and 614 of 1,228 tables; pins equal
+     - timing at every corner, with the inter-clock skew rule below checked again
+   * - ``scppm_channel_e2_dense_slow.spef``, ``_fast.spef``
+     - changed: extracted from the new layout
+     - flat timing with parasitics
+   * - ``scppm_channel_e2_dense.gds``
+     - changed on Metal1 to Metal3, Via1 and Via2 only
+     - the GDS merge, DRC and LVS of the chip; new masks for those five layers
+   * - ``scppm_channel_e2_dense.lef``
+     - size, pin shapes, antenna figures and obstructions equal; the pins are written in another order
+     - nothing
+   * - ``scppm_channel_e2_dense_func.sdc``, ``_shift.sdc``
+     - changed in 250 of 711 and 706 lines: the port budgets' ``-reference_pin`` names another register of the
+       same clock; every value is equal
+     - the chip reads the block's constraints again
+   * - ``platform/``
+     - equal file for file, except ``stage_margins.txt``, which adds the metal-only stage's margin
+     - nothing, unless the chip rebuilds the block
+
+The inter-clock hold slack is 0.13 ns at the fast corner and 0.29 ns at the slow one, and setup slack at least
+3.60 ns (``make eco3-integration-timing``), so the skew rule between ``clk_core`` and ``clk_ctrl`` at the ports
+stays 0.10 ns.
+The ECO rebuilt from the platform that its hand-off delivers, on the spare-cell design's final database, gives the
+same final DEF (``make eco3-final-delivered``), and nine of nine planted faults are caught in its hand-off.

@@ -213,6 +213,8 @@ The scan shift leaves out 158 unused spare flops and shifts chains of 3,519, 3,5
 ECO's order; with the spare design's order it fails, since the used flop is on no chain there.
 Equivalence of the final netlist with the patched RTL (``equivalence-final``): proved, with registers free rather
 than paired one to one, so that the spare flop stands for the RTL's flag register.
+The spare check is not among this design's checks, since a change uses up clusters: on the final layout it finds
+153 of the 159 clusters whole and 339 registers without a whole cluster within 150 um, the farthest 240 um away.
 The RC correlation on the patched netlist's global route: capacitance ratios 1.006, 1.006, 0.973 and 1.002 on Metal2
 to Metal5, estimate WNS +0.719 ns as recorded at ``6_eco3_grt``, estimated minus extracted slack from -0.219 to
 +0.105 ns.
