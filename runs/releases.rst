@@ -382,6 +382,17 @@ block, the two-engine derivative, the compact derivative with the ECO), then the
 ``.ci/run`` from a fresh clone of commit ``1f6be77`` with an empty home folder, alone on the 15 cores, passed all 44
 checks in 1,222 s (20.4 minutes) with the checks in sequence, over the 20-minute aim; with the grouped run of commit
 ``deb6462`` (that clone with its ``scripts/run_checks.sh``) the same 44 passed in 628 s (10.5 minutes), also alone.
+For the metal-only ECO, CI applies both patch sets, the counter-clear patches first, and runs the sign-off
+command's lock, design and bench checks on the copy (``make eco3-signoff-bench``: the design's bench with the new
+bit 12 and CONFIG checks, and the extra benches with four truncated-flag cases).
+These run only in ``make signoff-scppm_channel_e2_dense_eco2`` and ``make signoff-scppm_channel_e2_dense_eco3``: the
+spare and metal-only stages and every check of their layouts, the eight truncated-flag cases and the same cases on
+release 1.3's RTL, the patched unit and deadline benches, the spare check and its bad input, the scan shift with an
+untied spare flop and with the spare design's order, the placement check with the spare flops kept, the mask
+compare and its bad input, sign-off's coverage, mutants and layout checks, and the hand-offs with their planted
+faults, rebuilds from the delivered platforms and view compares.
+``.ci/run`` from a fresh clone of commit ``d963362`` with an empty home folder passed 45 checks in 556 s (9.3
+minutes), beside a hand-off run on the same machine.
 The landing CI's own times are not recorded here.
 
 Open items
