@@ -396,8 +396,8 @@ S6 was not found by the review: the metal-only stage found it in run 34.
        ``make eco3-truncated-flag-bench-released``)
    * - S6
      - The spare stage routes the tie nets with the rest of the database, and the router took the tie nets of 30
-       of the 159 clusters partly onto Metal4 (one also onto Metal5). A metal change that unties one of their spares routes its tie net
-       again and would recut Metal4.
+       of the 159 clusters partly onto Metal4 (one also onto Metal5). A metal change that unties one of their spares
+       routes its tie net again and would recut Metal4.
      - minor
      - The metal-only stage takes spares only from the 129 clusters whose tie nets lie on Metal1 to Metal3. The
        spare design keeps the 30 clusters, which a change that may recut Metal4 can still use. Routing the tie

@@ -548,8 +548,8 @@ input low, and every output is open, so the spares only add leakage (0.4 uW at t
 The spare flops are on no clock tree and no chain: the chip's scan flow must leave the cells named ``spare_*``
 whose clock is on a tie cell out of its chain count, as the block's own shift check does.
 A metal change uses them as chapter "Floorplan", section Using the spares, describes.
-The tie nets of 30 clusters run partly on Metal4 (one also on Metal5), so a change that must recut only Metal1 to Metal3 takes its spares
-from the other 129.
+The tie nets of 30 clusters run partly on Metal4 (one also on Metal5), so a change that must recut only Metal1 to
+Metal3 takes its spares from the other 129.
 
 What the design holds unchanged is what sign-off's frozen table compares with release 1.3's final DEF: the ports,
 the placement of every start cell (none moved, removed or resized), the pin shapes, the pin order, the outline, the

@@ -701,6 +701,7 @@ The copies of the design's bench and of the benches that check ``frm_tuser`` or 
 * ``tests/e2/counter_clear_tb.sv``: bit 12 is allowed on decoded frames;
 * ``tests/unit/datapath_regs_tb.sv``: CONFIG reads 0x5C50_0010 with ENGINES in bits 3:0.
 
+The reference model gives frame data only, never ``frm_tuser`` or CONFIG, so the change needs none of its cases.
 The bench ``truncated_flag_tb``, written from the interface chapter, judges every decoded frame: DECODE_LAST read
 at its first beat gives the iterations that its decode ran (7,687 cycles an iteration at two engines), its start
 gives the ITERATIONS value taken then, and bit 12 must be set exactly when fewer ran.
