@@ -750,7 +750,9 @@ Where no reset or ``scan_en`` driver is in reach, a spare ``sg13g2_buf_4`` on th
 clock leaf is never extended that way, because it would add an unbalanced stage to the tree.
 The flop's scan input and output join the nearest chain, and the change writes its own chain order.
 The change is routed on Metal1 to Metal3 with Via1 and Via2 only, with every other net held as it is, so that only
-those five masks are cut again.
-A net that only gains a pin keeps its wiring and gets a branch from the new pin to its nearest old pin.
-A net that loses a pin, such as a tie net or the scan link that a used flop is stitched into, is routed again
+those five masks are cut again: its wires run on Metal2 and Metal3, as the flow's own routes do, and reach the
+cells' Metal1 pins through Via1.
+A net that only gains a pin and has wiring above Via2 keeps that wiring and gets a branch from the new pin to the
+nearest via of its old wiring on Metal2 or Metal3.
+Every other changed net, such as a tie net or the scan link that a used flop is stitched into, is routed again
 whole, so the change picks only such nets whose wiring lies on Metal1 to Metal3.
