@@ -335,7 +335,7 @@ Runs
      - 928,793 released; 1,461,835 two engines; 1,455,307 compact; 1,461,420 ECO
    * - 33 (spare-cell design)
      - 0a778cf
-     - spare stage on release 1.3's final database; sign-off in full with --record, SIGNOFF PASS; 23 project checks
+     - spare stage on release 1.3's final database; sign-off in full with --record, SIGNOFF PASS; 21 project checks
      - +0.619 (sign-off +0.619)
      - 0
      - +0.056 (sign-off +0.056)
