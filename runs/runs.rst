@@ -352,6 +352,16 @@ Runs
      - none on the 28 nets
      - 0
      - 1,491,139
+   * - 35 (release 1.4's two designs from a clean clone)
+     - 315a608
+     - both new designs from a fresh clone on run 32's start databases, one sign-off at a time; both SIGNOFF PASS
+       with their 21 and 20 project checks, final DEFs equal to runs 33 and 34; not a release
+     - +0.619 spare; +0.609 metal-only
+     - 0
+     - +0.056 spare; +0.049 metal-only
+     - as runs 33 and 34
+     - 0
+     - 1,491,139
    * - 32 (release 1.3)
      - 377b9f6
      - make signoff of all four designs, the four hand-offs with their checks and the four release runs from a
@@ -373,7 +383,7 @@ Runs 29 and 30, of the counter-clear ECO, are recorded in "Run 29: the counter-c
 counter-clear ECO with no clear register", run 31 in "Run 31: release 1.3 attempted, one hand-off failed", and
 run 32 in "Run 32: release 1.3".
 Runs 33 and 34, of release 1.4's two designs, are recorded in "Run 33: the spare-cell design" and "Run 34: the
-metal-only ECO".
+metal-only ECO", and run 35 in "Run 35: release 1.4's two designs from a clean clone".
 Runs 19 and 20, of the two-engine derivative, are recorded in "Run 19: two-engine synthesis, outline and bench" and
 "Run 20: first placement of the two-engine derivative"; run 20 compares six floorplan variants, and the row gives the
 chosen one, 20f.
