@@ -260,8 +260,9 @@ The abstract carries antenna figures on its signal pins, as the layout tool wrot
 area and the cumulative ratio limits on the 126 inputs that drive a gate, diffusion area on the 95 outputs, and the
 partial metal and cut areas of the wire inside the block; the eight inputs that no register reads carry no gate
 area.
-The counts are the same in all four designs' abstracts of run 32, read from the LEF files; the figures themselves
-were not compared with the layout, so a chip's antenna check at its top rests on them as written.
+The counts are the same in all four designs' abstracts of run 32 and in the spare-cell and metal-only designs'
+abstracts of runs 33 and 34, read from the LEF files; the figures themselves were not compared with the layout, so a
+chip's antenna check at its top rests on them as written.
 
 A next block points its flow to the delivered platform with ``PLATFORM_DIR=.../handoff/platform``.
 Its ``config.mk`` sets the routing layers (Metal2 to Metal5), the grid layers, the clock, delay, fill and barred
