@@ -41,3 +41,8 @@ final layouts of runs 33 and 34 beside this run:
 
    eco3: PASS  drc  3 of 3 items passed, 2343 s   (ran 862 KLayout rules)
    eco2: PASS  drc  3 of 3 items passed, 2306 s   (ran 862 KLayout rules)
+
+The stricter antenna deck of run 32 (a copy of the kit's deck that counts a diode only where the layer being judged
+joins it, run in KLayout as a probe and not committed) reports no marker in any of its 31 rule categories on either
+final GDS: the spare-cell design's (``acf3c2f767e3c448``) and the metal-only ECO's (``d186fa94e5857d16``), in 16
+minutes and 3.7 GB each.
