@@ -37,6 +37,9 @@ signoff-ci:
 # also has a target of its own
 SIGNOFF_OWN_CHECKS ?= unit scan-shift-final reset-xcheck clock-report check-floorplan equivalence-final stage-margins rc-correlation
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+# SIGNOFF_RUN_ARGS=--release holds every design to the release bars in the same run, so that a release needs one
+# sign-off a design
+SIGNOFF_RUN_ARGS ?=
 
 .PHONY: signoff-design signoff-scppm_channel signoff-scppm_channel_e2
 
@@ -58,7 +61,7 @@ signoff-scppm_channel_e2:
 
 signoff-design: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(SIGNOFF_NAME) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) || status=1; \
 	CHECKS="$(SIGNOFF_OWN_CHECKS)" NEGATIVE_CHECKS="" CHECK_MAKE_ARGS="$(if $(DERIVATIVE),DERIVATIVE=$(DERIVATIVE))" \
 	    BUILD=$(BUILD) bash scripts/run_checks.sh || status=1; \
 	echo "$(SIGNOFF_NAME): own checks and sign-off exit $$status"; \
