@@ -705,6 +705,8 @@ The reference model gives frame data only, never ``frm_tuser`` or CONFIG, so the
 The bench ``truncated_flag_tb``, written from the interface chapter, judges every decoded frame: DECODE_LAST read
 at its first beat gives the iterations that its decode ran (7,687 cycles an iteration at two engines), its start
 gives the ITERATIONS value taken then, and bit 12 must be set exactly when fewer ran.
+A frame that waits behind a stalled placeholder is offered only after the next decode has ended, so its case reads
+DECODE_LAST when the decode ends and hands that value to the check of the next decoded frame.
 A write of ITERATIONS within 3,000 cycles of a decode's start makes the case fail rather than guess.
 Every case also checks that ``frm_tuser`` is the same on every beat and while a beat is stalled, that placeholders
 have bit 12 at 0, and at the end that TRUNCATED equals the frames sent with bit 12 plus the cut codewords dropped.
@@ -719,22 +721,40 @@ One case a run:
 * ``iterations_write``: 15 written to 2 during a decode cut after 8 (flagged), and 2 written to 15 during a decode
   of 2 (not flagged);
 * ``sync_loss``: codewords lost to sync, whose placeholders have bit 12 at 0, between flagged frames;
+* ``held_behind_placeholder``: at ITERATIONS 2, a placeholder frame after a sync loss is stalled at
+  ``frm_tready`` while the next codeword is decoded in full and its frame waits with its decisions held; ITERATIONS
+  then goes to 15, and the codeword after it is cut and dropped during the stall; the waiting frame must leave with
+  bit 12 at 0, the frame after the drop with bit 12 at 1, and TRUNCATED must read 2;
 * ``config``: CONFIG after power-on, after writes of all ones and of 0 to it, and after each reset;
 * ``resets``: a control reset and then a core reset, each during a flagged frame;
 * ``long``: a run with CRC errors and ITERATIONS changed four times, a drop and a lost sync (35 frames, 11 cut, 11
   decoded in full, 3 cut with a CRC error, and TRUNCATED 12 equal to 11 flagged frames and 1 dropped cut
   codeword).
 
-``make eco3-truncated-flag-bench`` runs the eight cases on the patched RTL, and ``make
-eco3-truncated-flag-bench-released`` runs them on release 1.3's RTL and passes only when all eight are built and
+``make eco3-truncated-flag-bench`` runs the nine cases on the patched RTL, and ``make
+eco3-truncated-flag-bench-released`` runs them on release 1.3's RTL and passes only when all nine are built and
 fail; both run among the ECO's own checks in its make signoff, as do ``make eco3-truncated-flag-unit`` and
 ``make eco3-truncated-flag-deadline-bench``, the unit and deadline benches from the patched copies.
-The ECO's sign-off configuration runs four of the cases as an extra bench.
+The ECO's sign-off configuration runs five of the cases as an extra bench.
 
 The mutant draw on the patched RTL catches 27 of 30 over all modules and 17 of 20 in control logic, and no drawn
 mutant lands on a line that the metal-only patch changed; the survivors are release 1.3's.
-Eight mutants of the new logic made by hand, and run as a probe outside the repository, were caught but two: the
-flag loaded although a frame is held, and the flag register without its reset.
-Neither is seen at the ports as far as could be reasoned, because a frame's status is formed within about 2,500
-cycles of its decode's end, before the next decode can start its final pass, and the flag is always loaded before
-a frame reads it; neither has a proof, and both are listed as open.
+Eight mutants of the new logic were made by hand.
+``make eco3-truncated-flag-mutant-catch`` applies seven of them (``tests/cases/mutants_flag/``) to copies of the
+patched RTL, and each must fail the case that its table names; a table whose patch changes a comment only must make
+the target fail (``make eco3-truncated-flag-mutant-catch-bad``).
+The flag loaded while earlier decisions are held survived the first eight cases: a decoded frame's status is
+normally formed within about 2,500 cycles of its decode's end, but a frame that waits behind a stalled placeholder
+keeps its decisions held until the next codeword's final pass has begun, and ``held_behind_placeholder`` catches it
+there.
+
+The eighth, the flag register without its reset, changes no output, and no case can catch it.
+The flag has one reader, the status latch of a decoded frame, whose bit 12 no register reads, and a register without
+reset agrees with the original from its first load after a reset on.
+``make eco3-truncated-flag-reset-proof`` proves with SymbiYosys, by k-induction on the controller and the frame
+reassembler joined as in the channel with every other input free (``tests/equivalence/mutants/flag_reset_formal.sv``),
+that every status latch comes after a load since the last reset; five lemmas, that no decoded frame exists anywhere
+on the path before the first load, make it inductive, and a cover shows a decoded frame reaching its check.
+The equivalence checker's own proof of the pair ended undecided, so the property proof stands in for it.
+On a copy that sends a codeword lost to sync as a decoded token, the same proof must end with a trace
+(``make eco3-truncated-flag-reset-proof-bad``, 17 steps).

@@ -24,10 +24,12 @@ LAYOUT_ECO_ARGS = METAL_ECO_PATCH=$(CURDIR)/flow/truncated_flag_patch.tcl
 # only the patch's nets are routed, on Metal1 to Metal3, with every other net held
 LAYOUT_ECO_HELD = 1
 
-# the project's checks of the final layout: release 1.3's, the flag's cases, the shift on the ECO's own chain order
-# (and with the spare-cell design's, which must fail), and the masks that changed
+# the project's checks of the final layout: release 1.3's, the flag's cases, its hand-made mutants and the proof of
+# the one that no case can catch, the shift on the ECO's own chain order (and with the spare-cell design's, which
+# must fail), and the masks that changed
 SIGNOFF_OWN_CHECKS = truncated-flag-unit truncated-flag-deadline-bench counter-clear-bench counter-clear-bench-released \
-    truncated-flag-bench truncated-flag-bench-released equivalence-points scan-shift-final scan-shift-start-order \
+    truncated-flag-bench truncated-flag-bench-released truncated-flag-mutant-catch truncated-flag-reset-proof \
+    truncated-flag-reset-proof-bad equivalence-points scan-shift-final scan-shift-start-order \
     reset-xcheck clock-report check-floorplan check-placement path-classes region-area mask-compare mask-compare-bad \
     equivalence-final stage-margins rc-correlation
 FINAL_ODB = $(ECO3_FINAL_DIR)/6_final.odb

@@ -50,7 +50,7 @@ GROUP_E2="${GROUP_E2:-unit-e2 e2-signoff-lock e2-deadline-bench e2-cases-check e
     e2-mutant-catch e2-mutant-proofs e2-place e2-check-placement e2-check-floorplan e2-path-classes e2-region-area \
     e2-early e2-equivalence-points}"
 GROUP_DENSE="${GROUP_DENSE:-dense-place dense-check-placement dense-check-floorplan dense-signoff-early eco1-signoff-bench \
-    eco3-signoff-bench}"
+    eco3-signoff-bench eco3-truncated-flag-reset-proof eco3-truncated-flag-reset-proof-bad}"
 
 run_group() {
   for target in $1; do
@@ -87,7 +87,8 @@ else
     fi
   done
 fi
-for target in ${NEGATIVE_CHECKS-equivalence-swap mutant-proofs-bad e2-mutant-catch-bad equivalence-points-bad outline-check-bad}; do
+for target in ${NEGATIVE_CHECKS-equivalence-swap mutant-proofs-bad e2-mutant-catch-bad equivalence-points-bad outline-check-bad
+    eco3-truncated-flag-mutant-catch-bad}; do
   check_fails $target make --no-print-directory $target BUILD=$build
 done
 

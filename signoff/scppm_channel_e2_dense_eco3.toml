@@ -113,11 +113,13 @@ files = ["build/e2_dense_eco3/source/tests/e2/counter_clear_tb.sv"]
 plusargs = ["+test=intervals +counter=tags", "+test=intervals +counter=decoded", "+test=intervals +counter=frames"]
 
 # The truncated-flag cases on the patched RTL: each decoded frame's bit 12 against the iterations that DECODE_LAST
-# gives and the ITERATIONS value taken at its decode's start, placeholders of dropped cut codewords, and CONFIG
+# gives and the ITERATIONS value taken at its decode's start, placeholders of dropped cut codewords, a frame that
+# waits behind a stalled placeholder while the next codeword is cut, and CONFIG
 [[extra_bench]]
 top = "truncated_flag_tb"
 files = ["build/e2_dense_eco3/source/tests/e2/truncated_flag_tb.sv"]
-plusargs = ["+test=config", "+test=full_decode", "+test=cut_dropped", "+test=iterations_write"]
+plusargs = ["+test=config", "+test=full_decode", "+test=cut_dropped", "+test=iterations_write",
+    "+test=held_behind_placeholder"]
 
 # Frames decoded at one iteration from an erasure channel, compared bit for bit with the model's decisions. One
 # iteration leaves decision errors, which move when either engine's window store or its boundary metrics change;
