@@ -29,6 +29,11 @@ pass, and a release hands off every design signed off so far.
      - ``377b9f6``
      - 32
      - the three above and ``scppm_channel_e2_dense_eco1``, under the macro name ``scppm_channel_e2_dense``
+   * - 1.4
+     - ``107968b``
+     - 36
+     - the four above and ``scppm_channel_e2_dense_eco2`` and ``scppm_channel_e2_dense_eco3``, both under the
+       macro name ``scppm_channel_e2_dense``
 
 Each release is named by its commit.
 The repository holds no tags; a clone can mark the releases with annotated tags of its own:
@@ -39,6 +44,7 @@ The repository holds no tags; a clone can mark the releases with annotated tags 
    git tag -a v1.1 014b72c -m "Release 1.1: scppm_channel and scppm_channel_e2 signed off"
    git tag -a v1.2 3224c4a -m "Release 1.2: scppm_channel, scppm_channel_e2 and scppm_channel_e2_dense signed off"
    git tag -a v1.3 377b9f6 -m "Release 1.3: the three designs of release 1.2 and scppm_channel_e2_dense_eco1 signed off"
+   git tag -a v1.4 107968b -m "Release 1.4: the four designs of release 1.3, scppm_channel_e2_dense_eco2 and scppm_channel_e2_dense_eco3 signed off"
 
 Results by design
 -----------------
@@ -52,6 +58,9 @@ hand-off; run 28, release 1.2, gave the same final DEF and passed again, as did 
 The counter-clear ECO's come from run 30 (files of commit ``56bb0e6``): the ECO stage on release 1.2's final
 database, its sign-off with ``--record`` and its project checks (record "Run 30: the counter-clear ECO with no clear
 register"); run 32, release 1.3, gave the same final DEF and passed again, as did the other three designs.
+Release 1.4's two designs are in the second table below: the spare-cell design's figures come from run 33 (files
+of commit ``0a778cf``) and the metal-only ECO's from run 34 (files of commit ``839908f``); run 36, release 1.4, gave
+the same final DEFs and the same sign-off figures at the release bars, as did the other four designs.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +178,44 @@ register"); run 32, release 1.3, gave the same final DEF and passed again, as di
      - 27 of 30 and 17 of 20 with the extra benches, 27 of 30 and 14 of 20 by the design's own bench; survivors as
        the two-engine derivative's
 
+.. list-table:: Release 1.4's designs (figures of run 36, equal to runs 33 and 34)
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - ``scppm_channel_e2_dense_eco2``, run 33
+     - ``scppm_channel_e2_dense_eco3``, run 34
+   * - core clock
+     - 8.695 ns at the slow corner
+     - setup slack +0.619 ns; +2.347 ns typical, +3.203 ns fast
+     - +0.609 ns; +2.349 ns typical, +3.204 ns fast
+   * - hold
+     - met at the slow and fast corners
+     - +0.056 ns at the fast corner, +0.174 ns at the slow
+     - +0.049 ns at the fast corner, +0.174 ns at the slow
+   * - power and static IR drop
+     - the compact derivative's share 1% per rail
+     - 67.39 mW (clock 15.24 mW); 0.764 mV (0.064%)
+     - 67.40 mW (clock 15.25 mW); 0.764 mV (0.064%)
+   * - cells
+     - spares of the plan's mix within 150 um of every register; a metal change adds, removes, moves and resizes
+       no cell
+     - 2,226 spare cells in 159 clusters added, 0 moved, removed or resized; 75,881 cells, 1,491,139 um2
+     - 0 added, removed, moved or resized; 9 spares used, 28 nets routed, 5 masks changed
+   * - frozen items
+     - the tables of the plan
+     - 9 of 9 against release 1.3's final database, the 159 spare flops excepted from the clock tree
+     - 13 of 13 against the spare design's, the used spare flop's clock excepted
+   * - coverage
+     - 90% of lines and branches
+     - lines 98.6%, branches 96.5%
+     - lines 98.6%, branches 96.5%
+   * - mutants
+     - 26 of 30 over all modules, 14 of 20 in control logic, by the locked bench
+     - 27 of 30, 14 of 20 at the release bars (locked bench alone)
+     - 27 of 30, 14 of 20 at the release bars (locked bench alone); the seven caught hand-made flag mutants fail
+       their cases, and the eighth is proved to change no output
+
 RTL freeze is declared at commit ``f191d66``; the outlines are in ``flow/outline.mk``, ``flow/outline_e2.mk`` and
 ``flow/outline_e2_dense.mk``, all three written by ``flow/outline.tcl`` (``make outline-check``).
 Every design is flat, so the flat timing across a hierarchy that the requirements ask of hierarchical designs does
@@ -285,6 +332,43 @@ attempted, one hand-off failed").
      - SIGNOFF PASS, 30 checks each and 31 for the ECO, release bars met; the derivatives' and the ECO's mutants
        counted on the locked bench alone
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``107968b``. It hands off all six designs: the four of release 1.3 unchanged, and the
+spare-cell design and the metal-only ECO under the compact derivative's macro name, each with the compare of its
+views against those of the design that it starts from.
+Run 36 made it from a clean clone beside the locked limits, with an empty build folder, and signed each design off
+once, at the release bars (``SIGNOFF_RUN_ARGS=--release``), where earlier releases ran make signoff and then the
+release runs (record "Run 36: release 1.4").
+The clone was made at commit ``55196f5`` and fast-forwarded to ``107968b`` 20 s after the spare-cell design's make
+had begun, once the counter-clear ECO was signed off.
+The commits between them change the metal-only ECO's tests, check list and sign-off bench, the CI groups and the
+verification chapter, and none of these changes alters a step of the first five designs (``scripts/run_checks.sh``
+changed only in CI's default groups, ``tests/e2/truncated_flag.mk`` only in the metal-only ECO's targets), so those
+were built and signed off on the inputs of ``107968b`` as well.
+
+.. list-table:: Results of run 36
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - each design's make signoff at the release bars
+     - SIGNOFF PASS for all six, 30 checks each for the first three and 31 for each ECO, with no item open; the
+       project checks pass, 8 for the released block, 12 for each derivative, 17 for the counter-clear ECO, 21 for
+       the spare-cell design and 23 for the metal-only ECO; final DEFs equal to runs 18, 23, 27, 30, 33 and 34
+       (``0e5fa448174b163d``, ``dc6ddfc014bc89af``, ``ad8b7025f5dd1549``, ``b9f7a8d64b9363a4``,
+       ``0aeb9d1ab4e8abae``, ``21ed4a43a64bc78b``), so every figure above stands
+   * - the six hand-offs
+     - every view written and checked, each GDS the file that its sign-off read; nine of nine planted faults found
+       for each derivative and each ECO
+   * - rebuilds from the delivered platforms
+     - each derivative placed again to the same placed DEF (``0024657effca5d9d``, ``22695cf0946994db``), and each
+       ECO rebuilt to its final DEF
+   * - view compares
+     - each ECO's views against its start design's, equal as required, and the planted change of the abstract's
+       size found each time
+
 Sign-off and continuous integration
 -----------------------------------
 
@@ -384,15 +468,19 @@ checks in 1,222 s (20.4 minutes) with the checks in sequence, over the 20-minute
 ``deb6462`` (that clone with its ``scripts/run_checks.sh``) the same 44 passed in 628 s (10.5 minutes), also alone.
 For the metal-only ECO, CI applies both patch sets, the counter-clear patches first, and runs the sign-off
 command's lock, design and bench checks on the copy (``make eco3-signoff-bench``: the design's bench with the new
-bit 12 and CONFIG checks, and the extra benches with four truncated-flag cases).
+bit 12 and CONFIG checks, and the extra benches with five truncated-flag cases), then the property proof that the
+flag register without its reset changes no output and its bad input, and the flag mutants' catch on a table whose
+patch changes a comment only, which must fail.
 These run only in ``make signoff-scppm_channel_e2_dense_eco2`` and ``make signoff-scppm_channel_e2_dense_eco3``: the
-spare and metal-only stages and every check of their layouts, the eight truncated-flag cases and the same cases on
-release 1.3's RTL, the patched unit and deadline benches, the spare check and its bad input, the scan shift with an
+spare and metal-only stages and every check of their layouts, the nine truncated-flag cases and the same cases on
+release 1.3's RTL, the seven hand-made flag mutants' catch, the patched unit and deadline benches, the spare check
+and its bad input, the scan shift with an
 untied spare flop and with the spare design's order, the placement check with the spare flops kept, the mask
 compare and its bad input, sign-off's coverage, mutants and layout checks, and the hand-offs with their planted
 faults, rebuilds from the delivered platforms and view compares.
 ``.ci/run`` from a fresh clone of commit ``d963362`` with an empty home folder passed 45 checks in 556 s (9.3
-minutes), beside a hand-off run on the same machine.
+minutes), beside a hand-off run on the same machine, and from a fresh clone of commit ``a5b4147`` (release 1.4's
+files with the tools' README) it passed 48 checks in 875 s (14.6 minutes), beside run 36's last hand-offs.
 The landing CI's own times are not recorded here.
 
 Open items
@@ -412,7 +500,7 @@ Open items
        register; the ECO therefore changes no clock leaf, reset, scan-enable net or chain, and the scan shift with
        release 1.2's chain order, which failed on run 29's netlist as it had to, is no longer a negative check
    * - density (``signoff/pending``)
-     - all four
+     - all six
      - the kit's density rules fail on the bare block (Activ, Metal1 to Metal5, TopMetal1 and TopMetal2), since
        the block carries no fill and leaves TopMetal2 to the chip; fill is left to the chip
    * - three surviving mutants
@@ -436,12 +524,14 @@ Open items
        survivors; on the patched RTL the caught mutants fail again (``make eco1-clear-mutant-catch``) and the tag
        counter's gate enable, on the line the patch extended, is proved again (``make eco1-clear-mutant-proofs``)
    * - the kit's extra DRC rules
-     - all four
+     - all six
      - off in the routine configuration because of their run time; run once on each layout with a copy of the
        configuration: the released block's layout of commit ``d6b511a`` (same DEF as the release), release 1.1's
        derivative (862 rules, no marker, 41 minutes), the compact derivative's run 27 (862 rules, no marker,
        37 minutes; record "Runs 25 to 27: the compact derivative", section Extra DRC rules) and the ECO's run 30
-       layout (862 rules, no marker, 49 minutes; record "Run 32: release 1.3", section Extra DRC rules on the ECO)
+       layout (862 rules, no marker, 49 minutes; record "Run 32: release 1.3", section Extra DRC rules on the ECO),
+       and release 1.4's two layouts of runs 33 and 34 (862 rules each, no marker; record "Run 35: release 1.4's two
+       designs from a clean clone")
    * - a rail without via stacks over the SRAM span
      - ``scppm_channel_e2``
      - the first rail above R2's halo lies 0.14 um clear of it, and the grid generator left out its via stacks
@@ -450,20 +540,20 @@ Open items
        39.5 um from the SRAMs' north and south edges, which mends it there; the released block was not examined
        for it
    * - SRAM views
-     - all four
+     - all six
      - timing, power and hold at the SRAM pins rest on the SRAM's Liberty views, and the SRAMs are black boxes
        to DRC and LVS
    * - hand-off views at a chip top
-     - all four
+     - all six
      - checked against each design here, never read by a chip-level flow
    * - parts of the hand-off views not compared
-     - all four
+     - all six
      - the reset inputs' bound in the timing models, the abstract's antenna figures and the per-mode SDC against
        sign-off's own effective SDC; no shift-mode model is written, since the functional models' scan arcs agree
        with the block in shift; each derivative's LEF and SDC are compared with copies written in the same run,
        which shows that the rename changed nothing else, while the abstract itself is checked against the DEF
    * - port timing of the models
-     - all four
+     - all six
      - the models carry no reconvergence credit, and the block's timing they were compared with had the credit
        switched off; the two-engine derivative's scan-output hold in the model is 5.9 ps from the block's, within
        the 6.6 ps tolerance, the compact derivative's largest difference is 4.3 ps (scan-output setup) against
@@ -473,7 +563,7 @@ Open items
      - one engine, rated at one codeword per 120,000 cycles; seven iterations in 120,000 cycles are an estimate that
        no run has checked; the full rate is the derivative's
    * - compare points of the final netlist
-     - all four
+     - all six
      - the sign-off command's comparison of the final netlist with the RTL proves every compare point but four,
        ``u_slot_tracker.u_correlator.even_match[0]``, ``even_match[1]``, ``odd_match[0]`` and ``odd_match[1]``,
        whose count of 24 marker taps against the threshold exceeds its SAT conflict limit, so it notes "not a full
@@ -504,3 +594,23 @@ Open items
      - first written by hand before the first placement with one share of trees and hold cells for every region,
        which gave channel L 6,000 um2 where run 23 shows 30% of channel L in such cells; the generated budget of
        commit ``08afd9c`` takes each region's own share, and run 27's final cells lie within 9% of it
+   * - spare flops excepted from the clock tree
+     - ``scppm_channel_e2_dense_eco2``
+     - sign-off's frozen clock-tree item counts every added flop as a change, also a spare flop whose clock is on a
+       tie cell, so the design's table excepts the 159 spare flops by name where the plan asked for no exception
+   * - tie nets on Metal4
+     - ``scppm_channel_e2_dense_eco2``
+     - the router took the tie nets of 30 of the 159 clusters partly onto Metal4 (one onto Metal5), so a metal
+       change that must keep the upper masks can use only the other 129 (design review, S6)
+   * - number of clusters
+     - ``scppm_channel_e2_dense_eco2``
+     - 159 clusters where the plan estimated about 100, because every cell of a cluster must be within 150 um and
+       the dense areas push a flop's free sites up to 77 um from its lattice point
+   * - registers far from a whole cluster after the change
+     - ``scppm_channel_e2_dense_eco3``
+     - the change takes nine spares from six clusters, so 339 registers no longer have a whole cluster within
+       150 um, the farthest 240 um away (integration notes, section Metal-only ECO)
+   * - cut codewords on each engine
+     - ``scppm_channel_e2_dense_eco3``
+     - the flag's cases cover cut codewords in both halves of the codeword buffer, not on each engine: the two
+       engines decode windows of one codeword together, so a codeword belongs to no single engine

@@ -362,6 +362,17 @@ Runs
      - as runs 33 and 34
      - 0
      - 1,491,139
+   * - 36 (release 1.4)
+     - 107968b
+     - each design's make signoff at the release bars, the six hand-offs with their checks, from a clean clone;
+       all SIGNOFF PASS, every project and hand-off check passes; release 1.4
+     - +0.469 released; +0.742 two engines; +0.743 compact; +0.631 counter-clear; +0.619 spare; +0.609 metal-only
+     - 0
+     - +0.065 released; +0.061 two engines; +0.054 compact; +0.054 counter-clear; +0.056 spare; +0.049 metal-only
+     - as runs 18, 23, 27, 30, 33 and 34
+     - 0
+     - 928,793 released; 1,461,835 two engines; 1,455,307 compact; 1,461,425 counter-clear; 1,491,139 spare and
+       metal-only
    * - 32 (release 1.3)
      - 377b9f6
      - make signoff of all four designs, the four hand-offs with their checks and the four release runs from a
@@ -383,7 +394,8 @@ Runs 29 and 30, of the counter-clear ECO, are recorded in "Run 29: the counter-c
 counter-clear ECO with no clear register", run 31 in "Run 31: release 1.3 attempted, one hand-off failed", and
 run 32 in "Run 32: release 1.3".
 Runs 33 and 34, of release 1.4's two designs, are recorded in "Run 33: the spare-cell design" and "Run 34: the
-metal-only ECO", and run 35 in "Run 35: release 1.4's two designs from a clean clone".
+metal-only ECO", run 35 in "Run 35: release 1.4's two designs from a clean clone", and run 36 in "Run 36: release
+1.4".
 Runs 19 and 20, of the two-engine derivative, are recorded in "Run 19: two-engine synthesis, outline and bench" and
 "Run 20: first placement of the two-engine derivative"; run 20 compares six floorplan variants, and the row gives the
 chosen one, 20f.
