@@ -69,10 +69,14 @@ module axil_regs
     end
   end
 
-  // read handshake, with the data taken from the core one control cycle later
+  // Read handshake, with the data taken from the core one control cycle later. The address is taken when
+  // axil_arready rises, while AXI holds it stable, so that the core samples the register one core cycle before
+  // the handshake, ahead of a core reset that the handshake may meet.
+  logic read_offer;
   logic read_accept;
   logic read_pending;
 
+  assign read_offer = axil_arvalid & ~axil_arready & ~read_pending & ~axil_rvalid & core_ready;
   assign read_accept = axil_arready & axil_arvalid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,9 +87,9 @@ module axil_regs
       read_pending <= 1'b0;
       reg_rd_addr <= '0;
     end else begin
-      axil_arready <= axil_arvalid & ~axil_arready & ~read_pending & ~axil_rvalid;
+      axil_arready <= read_offer;
       read_pending <= read_accept;
-      if (read_accept) begin
+      if (read_offer) begin
         reg_rd_addr <= axil_araddr[7:2];
       end
       if (read_pending) begin

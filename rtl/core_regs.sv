@@ -190,10 +190,10 @@ module core_regs
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reg_rd_data <= '0;
-    end else begin
+  // Read data has no reset and loads only while the core runs, so that a read taken just before a core reset
+  // returns the value sampled before it.
+  always_ff @(posedge clk) begin
+    if (core_ready) begin
       reg_rd_data <= read_value;
     end
   end

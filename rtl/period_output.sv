@@ -25,10 +25,19 @@ module period_output
   logic       odd;
   logic [1:0] gap;
   logic [2:0] symbol_wait;
+  logic       behind;
+  logic       starts_due;
+  logic       symbol_leaves;
   logic       emit;
   logic       emit_search;
+  logic [2:0] since_start;
 
-  assign emit = (gap == '0) && (symbol_wait == '0) && (pending != '0 || final_pending);
+  // A symbol that comes while period starts are due belongs to the period that they begin, so they go ahead of
+  // it and it waits at the end of its delay until the last is four cycles old. Only a symbol of the period
+  // before holds them back.
+  assign starts_due = pending != '0 || final_pending;
+  assign symbol_leaves = (symbol_wait == 3'd1) && (!behind || (!starts_due && since_start >= 3'd3));
+  assign emit = (gap == '0) && (symbol_wait == '0 || behind) && starts_due;
   assign emit_search = pending != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -55,7 +64,7 @@ module period_output
         per_search <= emit_search;
         odd <= !odd;
       end
-      if (emit || (symbol_wait == 3'd1)) begin
+      if (emit || symbol_leaves) begin
         gap <= 2'd3;
       end else if (gap != '0) begin
         gap <= gap - 2'd1;
@@ -63,7 +72,7 @@ module period_output
     end
   end
 
-  // symbols at a fixed delay
+  // symbol flags and their delay
   logic hold_clk;
 
   clock_gate u_hold_gate (
@@ -84,16 +93,20 @@ module period_output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_wait <= '0;
+      behind <= 1'b0;
       sym_valid <= 1'b0;
     end else begin
-      symbol_wait <= symbol_done ? SYMBOL_DELAY : (symbol_wait != '0) ? symbol_wait - 3'd1 : '0;
-      sym_valid <= symbol_wait == 3'd1;
+      if (symbol_done) begin
+        symbol_wait <= SYMBOL_DELAY;
+        behind <= starts_due;
+      end else if (symbol_wait != '0 && (symbol_wait != 3'd1 || symbol_leaves)) begin
+        symbol_wait <= symbol_wait - 3'd1;
+      end
+      sym_valid <= symbol_leaves;
     end
   end
 
-  // a period start never meets a symbol, and its parity always follows the marker
-  logic [2:0] since_start;
-
+  // cycles since the last period start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_start <= 3'd7;
@@ -104,7 +117,12 @@ module period_output
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) sym_valid |-> since_start >= 3'd4 && pending == '0 && !final_pending);
+  // period starts and symbols four cycles apart, and a period's parity always follows its marker
+  assert property (@(posedge clk) disable iff (!rst_n) sym_valid |-> since_start >= 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   per_start |-> !sym_valid && !$past(sym_valid) && !$past(sym_valid, 2) && !$past(sym_valid, 3));
+  assert property (@(posedge clk) disable iff (!rst_n) symbol_leaves && behind |-> !starts_due);
+  assert property (@(posedge clk) disable iff (!rst_n) symbol_done |-> !final_request && search_requests == '0);
   assert property (@(posedge clk) disable iff (!rst_n) emit && !emit_search |-> odd == final_form);
   assert property (@(posedge clk) disable iff (!rst_n) symbol_done |-> symbol_wait == '0);
   assert property (@(posedge clk) disable iff (!rst_n) 4'(pending) + 4'(search_requests) <= 4'd7);

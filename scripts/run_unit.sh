@@ -46,11 +46,13 @@ if [ -n "${UNIT_ENGINES:-}" ]; then
   exit
 fi
 run slot_tracker_tb "+test=nominal +seed=1" "+test=offset +seed=2" "+test=slow +seed=3" "+test=fade +seed=1" \
-    "+test=search +seed=2" "+test=early +seed=3" "+test=late +seed=1" "+test=restart +seed=2"
+    "+test=search +seed=2" "+test=early +seed=3" "+test=late +seed=1" "+test=restart +seed=2" \
+    "+test=restart_marker +seed=1" "+test=restart_marker_fast +seed=2" "+test=burst_fast +seed=3"
 run datapath_deinterleaver_tb ""
 run datapath_cw_buffer_tb ""
 run datapath_reassembler_tb ""
 run datapath_regs_tb ""
+run register_reset_tb ""
 
 echo "unit: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -370,7 +370,7 @@ module datapath_regs_tb;
     join
     expect_read(8'h18, 32'h0000_005A);
 
-    // core reset alone: settings return to their reset values, a write is held and then applied, reads give 0
+    // core reset alone: settings return to their reset values, a write and a read are held and then taken
     write(8'h14, 32'h0000_0009, 4'b0001);
     fork
       reset_core(24);
@@ -381,7 +381,7 @@ module datapath_regs_tb;
       begin
         @(negedge core_ready);
         read(8'h00, data);
-        if (data !== 32'h0) begin
+        if (data !== reset_value(8'h00)) begin
           fail($sformatf("read during core reset gave %h", data));
         end
       end
@@ -391,6 +391,9 @@ module datapath_regs_tb;
           @(negedge clk_ctrl);
           if (axil_awready) begin
             fail("write accepted while the core is in reset");
+          end
+          if (axil_arready) begin
+            fail("read accepted while the core is in reset");
           end
         end
       end

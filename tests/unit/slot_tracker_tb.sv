@@ -5,12 +5,20 @@ module slot_tracker_tb;
 
   localparam int PERIOD_SYMBOLS = MARKER_SYMBOLS + CODEWORD_SYMBOLS;
   localparam int PERIOD_SLOTS = PERIOD_SYMBOLS * SLOTS_PER_SYMBOL;
+  localparam int MARKER_SLOTS = MARKER_SYMBOLS * SLOTS_PER_SYMBOL;
   localparam int RING = 4;
   localparam longint CYCLE_UNITS = 8192;
   localparam real DETECTION = 0.9;
   localparam real BACKGROUND = 0.0005;
   localparam real PULSE_WIDTH = 0.5;
   localparam real EDGE_ZONE = 0.12;
+
+  // full rate, 6,460.57 tag units a slot, and a rate near the limit of two slots a cycle, 4,200 tag units
+  localparam logic [27:0] FULL_RATE_WIDTH = 28'h019_3C91;
+  localparam logic [27:0] NEAR_LIMIT_WIDTH = 28'h010_6800;
+
+  // marker distances after a restarted period's last slot
+  localparam int RESTART_DISTANCES = 24;
 
   // the tag time wraps a few thousand cycles into every run
   localparam longint START_CYCLE = 521000;
@@ -111,6 +119,8 @@ module slot_tracker_tb;
   longint shift_cycle = -1;
   real    shift_periods = 0.0;
   bit     unchecked = 1'b0;
+  logic [27:0] nominal_width = SLOT_WIDTH_RESET;
+  bit     markers_whole = 1'b0;
 
   logic [15:0] expect_sure [RING][CODEWORD_SYMBOLS];
   logic [15:0] expect_maybe [RING][CODEWORD_SYMBOLS];
@@ -161,13 +171,22 @@ module slot_tracker_tb;
   longint tagger_cycle = START_CYCLE;
   bit     tags_held = 1'b0;
 
+  // Near the rate limit a tag must be at least eight cycles older than the time base to fall within the 64
+  // slots that can be placed, so those runs deliver the first tag at once, which seats the time base on the
+  // tagger, and every later tag eight or more cycles late.
+  int     tag_delay_min = 0;
+  bit     seat_fresh = 1'b0;
+
   function automatic void push_tag(input real when);
     longint units;
     longint cycle;
     longint due;
     units = longint'($floor(when));
     cycle = units / CYCLE_UNITS;
-    due = cycle + longint'(next_random() % 33);
+    due = cycle + tag_delay_min + longint'(next_random() % (TAG_LATENCY_MAX + 1 - tag_delay_min));
+    if (seat_fresh && tag_queue_due.size() == 0 && last_due == 0) begin
+      due = cycle;
+    end
     if (due < tagger_cycle) begin
       due = tagger_cycle;
     end
@@ -228,6 +247,9 @@ module slot_tracker_tb;
       signal = uniform() < DETECTION;
       // the fade run sends every other marker pulse, so that only the fade can cost a marker
       if (test_name == "fade" && symbol < MARKER_SYMBOLS) begin
+        signal = 1'b1;
+      end
+      if (markers_whole && symbol < MARKER_SYMBOLS) begin
         signal = 1'b1;
       end
     end
@@ -312,6 +334,8 @@ module slot_tracker_tb;
   longint frame_offset = 0;
   longint last_event = -100;
   longint last_symbol = -100;
+  longint locked_cycle = -1;
+  longint locked_codeword = -1;
   int     mismatch_limit = 0;
   longint latency_min = 1000;
   longint latency_max = -1000;
@@ -363,6 +387,8 @@ module slot_tracker_tb;
           frame_offset = longint'(starts) - carried_codeword;
           have_offset = 1'b1;
         end
+        locked_cycle = tagger_cycle;
+        locked_codeword = carried_codeword;
         carrying = 1'b1;
         symbol_index = 0;
         period_mismatches = 0;
@@ -435,6 +461,84 @@ module slot_tracker_tb;
     end
   endtask
 
+  // output rule: period starts four cycles apart and four cycles clear of every symbol, and a period carries
+  // all its 3,780 symbols, or none while searching
+  longint output_cycle = 0;
+  longint rule_start = -100;
+  longint rule_symbol = -100;
+  bit     rule_open = 1'b0;
+  bit     rule_searching = 1'b0;
+  longint rule_period_start = 0;
+  int     rule_symbols = 0;
+  int     rule_periods = 0;
+  int     burst_length = 0;
+  int     longest_burst = 0;
+  longint closest_starts = 1000;
+  longint closest_after_symbol = 1000;
+  longint closest_first_symbol = 1000;
+
+  function automatic void close_rule_period(input bit last);
+    if (!rule_open) begin
+      return;
+    end
+    // extra symbols were reported as they came; the last period of a run may be cut short
+    if (!rule_searching && !last && rule_symbols < CODEWORD_SYMBOLS) begin
+      fail($sformatf("output rule: period started at output cycle %0d carried %0d symbols", rule_period_start,
+                     rule_symbols));
+    end
+    rule_open = 1'b0;
+  endfunction
+
+  always @(negedge clk) begin : output_rule
+    output_cycle++;
+    if (rst_n && per_start) begin
+      if (output_cycle - rule_start < 4) begin
+        fail($sformatf("output rule: period start %0d cycles after the one before", output_cycle - rule_start));
+      end
+      if (output_cycle - rule_symbol < 4) begin
+        fail($sformatf("output rule: period start %0d cycles after the last symbol", output_cycle - rule_symbol));
+      end
+      if (output_cycle - rule_start < closest_starts) begin
+        closest_starts = output_cycle - rule_start;
+      end
+      if (output_cycle - rule_symbol < closest_after_symbol) begin
+        closest_after_symbol = output_cycle - rule_symbol;
+      end
+      burst_length = (output_cycle - rule_start <= 8) ? burst_length + 1 : 1;
+      if (burst_length > longest_burst) begin
+        longest_burst = burst_length;
+      end
+      close_rule_period(1'b0);
+      rule_open = 1'b1;
+      rule_searching = per_search;
+      rule_period_start = output_cycle;
+      rule_symbols = 0;
+      rule_periods++;
+      rule_start = output_cycle;
+    end
+    if (rst_n && sym_valid) begin
+      if (!rule_open) begin
+        fail("output rule: symbol before the first period start");
+      end else if (rule_symbols == 0 && output_cycle - rule_start < 4) begin
+        fail($sformatf("output rule: first symbol %0d cycles after its period start", output_cycle - rule_start));
+      end
+      if (rule_symbols == 0 && output_cycle - rule_start < closest_first_symbol) begin
+        closest_first_symbol = output_cycle - rule_start;
+      end
+      rule_symbols++;
+      rule_symbol = output_cycle;
+
+      // report an extra symbol when it comes, since the period may not end before the run does
+      if (rule_open && rule_searching && rule_symbols == 1) begin
+        fail($sformatf("output rule: symbol in the search period started at output cycle %0d", rule_period_start));
+      end
+      if (rule_open && !rule_searching && rule_symbols == CODEWORD_SYMBOLS + 1) begin
+        fail($sformatf("output rule: symbol %0d of the period started at output cycle %0d", rule_symbols,
+                       rule_period_start));
+      end
+    end
+  end
+
   // checks see the outputs of the cycle that ends before the next tags go out
   always @(negedge clk) begin
     check_outputs();
@@ -466,6 +570,53 @@ module slot_tracker_tb;
       fail($sformatf("slot width %f, sent %f", seen, wanted));
     end
   endtask
+
+  // Restart in the middle of a locked period, then move the transmitter's framing so that its next marker
+  // ends `distance` slots after the last slot of that period, in the form that the next parity expects or in the
+  // other one. The tracker must lock on it at once.
+  longint restart_delay_min = 1000;
+  longint restart_delay_max = -1000;
+
+  task automatic restart_and_jump(inout longint codeword, input int distance, input bit disagree);
+    longint marker_end;
+    longint marker_codeword;
+    string  form;
+    run_until_codeword(codeword, 0.5);
+    if (trk_state != 2'd1) begin
+      fail($sformatf("not locked before the restart for a marker %0d slots on", distance));
+    end
+    @(negedge clk);
+    cfg_restart = 1'b1;
+    @(negedge clk);
+    cfg_restart = 1'b0;
+    have_offset = 1'b0;
+
+    marker_end = cycle_of(slot_start((codeword + 1) * PERIOD_SLOTS + distance));
+    shift_cycle = cycle_of(slot_start((codeword + 1) * PERIOD_SLOTS - MARKER_SLOTS + distance));
+    shift_periods = -real'(MARKER_SLOTS - distance) / real'(PERIOD_SLOTS) - (disagree ? 1.0 : 0.0);
+    marker_codeword = codeword + 1 + longint'(disagree);
+    while (tagger_cycle < marker_end + 100) begin
+      @(posedge clk);
+    end
+    form = disagree ? "other" : "expected";
+    if (locked_codeword != marker_codeword || locked_cycle < marker_end) begin
+      fail($sformatf("no lock on the marker of codeword %0d, %0d slots after the restarted period (%s form)",
+                     marker_codeword, distance, form));
+    end else begin
+      $display("restart: marker %0d slots after the restarted period, %s form, locked period %0d cycles after its end",
+               distance, form, locked_cycle - marker_end);
+      if (locked_cycle - marker_end < restart_delay_min) begin
+        restart_delay_min = locked_cycle - marker_end;
+      end
+      if (locked_cycle - marker_end > restart_delay_max) begin
+        restart_delay_max = locked_cycle - marker_end;
+      end
+    end
+    codeword = marker_codeword;
+  endtask
+
+  // watchdog limit, raised by the long runs
+  realtime watchdog_time = 20ms;
 
   initial begin
     longint lock_codeword;
@@ -500,9 +651,29 @@ module slot_tracker_tb;
         first_codeword = 2;
       end
       "restart": rate_ppm = -30.0;
+      "restart_marker": begin
+        nominal_width = FULL_RATE_WIDTH;
+        markers_whole = 1'b1;
+        watchdog_time = 60ms;
+      end
+      "restart_marker_fast": begin
+        nominal_width = NEAR_LIMIT_WIDTH;
+        markers_whole = 1'b1;
+        tag_delay_min = 8;
+        seat_fresh = 1'b1;
+        watchdog_time = 60ms;
+      end
+      "burst_fast": begin
+        nominal_width = NEAR_LIMIT_WIDTH;
+        tag_delay_min = 8;
+        seat_fresh = 1'b1;
+        rate_ppm = 10.0;
+        first_codeword = 2;
+      end
       default: fail({"unknown test ", test_name});
     endcase
-    slot_units = real'(SLOT_WIDTH_RESET) / 256.0 * (1.0 + rate_ppm * 1.0e-6);
+    cfg_slot_width = nominal_width;
+    slot_units = real'(nominal_width) / 256.0 * (1.0 + rate_ppm * 1.0e-6);
 
     // the stream starts 20,000 slots into the codeword before the first one seen whole
     next_slot = (first_codeword - 1) * PERIOD_SLOTS + 20000;
@@ -580,6 +751,34 @@ module slot_tracker_tb;
         expect_equal("lock losses", cnt_lock_losses, 0);
         expect_equal("state", trk_state, 1);
       end
+      "restart_marker", "restart_marker_fast": begin
+        lock_codeword = first_codeword + 1;
+        for (int disagree = 0; disagree < 2; disagree++) begin
+          for (int distance = 1; distance <= RESTART_DISTANCES; distance++) begin
+            restart_and_jump(lock_codeword, distance, disagree[0]);
+          end
+        end
+        run_until_codeword(lock_codeword, 0.6);
+        expect_equal("lock entries", lock_entries, 1 + 2 * RESTART_DISTANCES);
+        expect_equal("lock losses", cnt_lock_losses, 0);
+        expect_equal("state", trk_state, 1);
+        $display("locked %0d to %0d cycles after the marker's last slot", restart_delay_min, restart_delay_max);
+      end
+      "burst_fast": begin
+        // as early, with the times scaled to the shorter period: two search periods are missing at the lock
+        lock_codeword = first_codeword + 1;
+        blank_begin = cycle_of(codeword_start(lock_codeword + 1) - 0.01 * slot_units * real'(PERIOD_SLOTS));
+        blank_end = cycle_of(codeword_start(lock_codeword + 9) + 0.25 * slot_units * real'(PERIOD_SLOTS));
+        shift_cycle = cycle_of(codeword_start(lock_codeword + 1));
+        shift_periods = -0.7;
+        run_until_codeword(lock_codeword + 13, 0.5);
+        expect_equal("search entries", search_entries, 1);
+        expect_equal("lock entries", lock_entries, 2);
+        expect_equal("lock losses", cnt_lock_losses, 1);
+        expect_equal("state", trk_state, 1);
+        expect_equal("period starts in the longest burst", longest_burst, 3);
+        mismatch_limit = 20;
+      end
       default: ;
     endcase
 
@@ -598,9 +797,12 @@ module slot_tracker_tb;
     if (latency_max - latency_min > 2 || latency_min < 47 || latency_max > 50) begin
       fail($sformatf("symbol latency ranges from %0d to %0d cycles", latency_min, latency_max));
     end
+    close_rule_period(1'b1);
     $display("run %s: %0d periods (%0d searching), %0d symbols checked, %0d differ, latency %0d to %0d cycles, rate %f",
              test_name, starts, search_starts, symbols_checked, mismatches, latency_min, latency_max,
              real'(trk_slot_width) / 256.0);
+    $display("output rule: %0d periods, longest burst of period starts %0d, closest cycles start to start %0d, symbol to start %0d, start to first symbol %0d",
+             rule_periods, longest_burst, closest_starts, closest_after_symbol, closest_first_symbol);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -611,7 +813,8 @@ module slot_tracker_tb;
 
   // watchdog
   initial begin
-    #20ms;
+    #1ns;
+    #(watchdog_time - 1ns);
     $error("watchdog expired");
     $finish;
   end
