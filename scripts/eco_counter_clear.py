@@ -199,12 +199,60 @@ def buffer_root(netlist, net):
     return net
 
 
+def cone_nets(netlist, net, stop, limit=40):
+    """The nets behind NET back to registers, ports, constants or a net of STOP, and the nets where it stopped, or
+    None beyond LIMIT cells."""
+    inside = set()
+    leaves = set()
+    cells = 0
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        if current in inside or current in leaves:
+            continue
+        if current != net and current in stop or current not in netlist.driver:
+            leaves.add(current)
+            continue
+        master, pins = netlist.cells[netlist.driver[current][0]]
+        if "df" in master or "dll" in master or "lgcp" in master:
+            leaves.add(current)
+            continue
+        inside.add(current)
+        cells += 1
+        if cells > limit:
+            return None
+        pending += [source for pin, source in pins.items() if pin not in OUTPUT_PINS]
+    return inside, leaves
+
+
 def check_select(netlist, functions, register, data, select, level):
     d_net, held = netlist.cells[register][1]["D"], netlist.cells[register][1]["Q"]
-    if not closed_cone(netlist, d_net, {select, held, data}, limit=40):
+    if closed_cone(netlist, d_net, {select, held, data}, limit=40):
+        return all(evaluate(netlist, functions, d_net, {select: s, held: q, data: d}) == (d if s == level else q)
+                   for s in (False, True) for q in (False, True) for d in (False, True))
+
+    # Repair can rebuild the select's complement as a net of its own, so that no single net cuts the cone. D's
+    # cone is then cut where it meets the select's own cone, and the select must give D's value for every value
+    # of the nets at the cut.
+    select_cone = cone_nets(netlist, select, set())
+    if select_cone is None:
         return False
-    return all(evaluate(netlist, functions, d_net, {select: s, held: q, data: d}) == (d if s == level else q)
-               for s in (False, True) for q in (False, True) for d in (False, True))
+    d_cone = cone_nets(netlist, d_net, select_cone[0] | select_cone[1] | {held, data})
+    if d_cone is None or held not in d_cone[1] or data not in d_cone[1]:
+        return False
+    select_cut = cone_nets(netlist, select, d_cone[1] - {select})
+    if select_cut is None:
+        return False
+    free = (d_cone[1] - {select}) | select_cut[1]
+    if len(free) > 12:
+        return False
+    order = sorted(free)
+    for code in range(1 << len(order)):
+        values = {net: bool(code >> index & 1) for index, net in enumerate(order)}
+        selected = evaluate(netlist, functions, select, dict(values)) == level
+        if evaluate(netlist, functions, d_net, dict(values)) != (values[data] if selected else values[held]):
+            return False
+    return True
 
 
 def hold_select(netlist, functions, register, data):
@@ -300,16 +348,27 @@ def write_patch(start, new, functions, output, summary_path):
         register = start.register(f"u_decoder.u_ctrl.decode_cycles_last[{bit}]")
         data = start.cells[start.register(f"u_decoder.u_ctrl.cycles[{bit}]")][1]["Q"]
         select, level = hold_select(start, functions, register, data)
-        selects[bit] = (buffer_root(start, select), level, register, data)
+        selects[bit] = (buffer_root(start, select), level, register, data, select)
     roots = defaultdict(int)
-    for root, level, register, data in selects.values():
+    for root, level, register, data, _ in selects.values():
         roots[(root, level)] += 1
     (root, level), _ = max(roots.items(), key=lambda item: item[1])
-    for bit, (_, _, register, data) in selects.items():
-        if not check_select(start, functions, register, data, root, level):
-            raise PatchError(f"{register}: {root} does not select its data")
-    first = selects[0][2]
-    select_net = patch.cell("sg13g2_buf_2", first, "decoder control", {"A": database_name(root)})
+    chosen = {}
+    if all(check_select(start, functions, register, data, root, level)
+           for _, _, register, data, _ in selects.values()):
+        chosen = {bit: (root, level) for bit in selects}
+    else:
+        # where repair rebuilt the select for some bits, each bit takes its own root, or its own select
+        for bit, (own_root, own_level, register, data, select) in selects.items():
+            if check_select(start, functions, register, data, own_root, own_level):
+                chosen[bit] = (own_root, own_level)
+            else:
+                chosen[bit] = (select, own_level)
+    select_nets = {}
+    for bit in range(WIDTH):
+        if chosen[bit][0] not in select_nets:
+            select_nets[chosen[bit][0]] = patch.cell("sg13g2_buf_2", selects[bit][2], "decoder control",
+                                                     {"A": database_name(chosen[bit][0])})
 
     # counters
     zero = {}
@@ -336,7 +395,8 @@ def write_patch(start, new, functions, output, summary_path):
                 result = patch.cell("sg13g2_mux2_1", register, unit, {"A0": d_net, "A1": event, "S": clear})
             elif kind == "last":
                 data = database_name(start.cells[start.register(f"{detail}[{bit}]")][1]["Q"])
-                if level:
+                select_net = select_nets[chosen[bit][0]]
+                if chosen[bit][1]:
                     zero[bit] = patch.cell("sg13g2_and2_1", register, unit, {"A": select_net, "B": data})
                 else:
                     zero[bit] = patch.cell("sg13g2_nor2b_1", register, unit, {"A": select_net, "B_N": data})
