@@ -63,7 +63,7 @@ The first synthesis gave 55,195 cells at two engines and 35,532 at one, because 
 (run 1 in ``runs/``).
 At the frozen RTL synthesis gives 37,086 cells with 8,738 registers.
 Implementation adds cells that synthesis does not count: clock, reset and ``scan_en`` trees under the fanout limit
-of 8 (about 2,300), hold delay cells on SRAM inputs (about 1,370, derived in the clocking chapter) and tie cells for
+of 8 (about 2,300), hold delay cells on SRAM inputs (about 1,370 in the plan, for a 0.5 ns SRAM clock lead) and tie cells for
 the SRAMs' unused inputs (about 180).
 These were estimates; the placed counts of run 5 are 7,280 repair buffers (the reset, enable and ``scan_en``
 trees among them), 1,628 clock-tree buffers, 2,307 hold cells and 1,451 tie cells.
@@ -172,8 +172,8 @@ Placeholders waiting to be sent are kept as two counts, those due ahead of the s
 it.
 When the stored frame is released, the count behind it moves into the count ahead, so the order holds around the
 stored frame through a stall of any length.
-A codeword whose decoding ends while the previous frame is still held becomes a placeholder and is counted in
-DROPPED.
+A codeword whose final outer pass starts while the previous frame is still held becomes a placeholder and is
+counted in DROPPED.
 
 Two-engine derivative
 ---------------------

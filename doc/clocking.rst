@@ -11,8 +11,9 @@ Paths between the two clocks are timed as synchronous and have no synchronizer.
 A path from ``clk_ctrl`` is captured at the next ``clk_core`` edge, and a path from ``clk_core`` is captured at the
 next ``clk_ctrl`` edge, which can be one core period away.
 Every path between the clocks therefore has one core period (8.695 ns) for setup and a zero-cycle hold check.
-The two trees are built and balanced as one skew group, because any skew between them counts in full in these
-hold checks.
+``clk_ctrl`` has a short tree of its own, delayed at its root by clock buffers until its mean arrival is no
+longer earlier than that of the ``clk_core`` registers on paths between the clocks, because any skew between the
+two trees counts in full in these hold checks.
 
 Clock gates are sg13g2_slgcp_1 cells behind ``clock_gate``, with ``scan_en`` on the test enable.
 A gate sits higher in the tree than the registers it feeds, so its enable gets the period less the insertion delay
@@ -75,10 +76,12 @@ The deepest pipeline that is cleared by shifting rather than by a reset on every
 (CB_READ_LATENCY, 3 cycles), and every unit must be idle after 3 cycles of internal reset.
 The core's reset request is ``core_ready``, which ``axil_regs`` samples on ``clk_ctrl`` edges, every second core
 edge.
-A write is offered on one ``clk_ctrl`` edge and accepted on the next, two core cycles later, so the request must
-lead the internal reset by two core cycles for no write to be accepted once the core is in reset.
+A transfer is offered on one ``clk_ctrl`` edge and accepted on the next, two core cycles later, so the request must
+lead the internal reset by two core cycles for no transfer to be accepted once the core is in reset.
 The two delay registers give that lead, and a write accepted just before the request is cleared by the reset that
 follows.
+A read whose ``axil_arready`` rises at the edge of the request is sampled at the core edge that follows, the last
+before the reset, and ``reg_rd_data`` keeps that value through the reset, so the read returns it.
 The control domain clears all its handshake state in one cycle, and the same 4-cycle rule is kept for its port so
 that both resets have one rule.
 
@@ -91,8 +94,8 @@ that both resets have one rule.
    * - core alone
      - every ``clk_core`` register: slot tracker (to search), deinterleaver, codeword buffer control, decoder,
        frame reassembler, the settings in ``core_regs`` and every counter
-     - AXI4-Lite reads, which return 0, while writes are held with ``axil_awready`` and ``axil_wready`` low
-       until ``core_ready`` rises
+     - AXI4-Lite, with reads and writes held (``axil_arready``, ``axil_awready`` and ``axil_wready`` low) until
+       ``core_ready`` rises
    * - control alone
      - ``axil_regs`` and the AXI4-Lite handshakes
      - the whole core, its settings and counters, and the frame stream
@@ -150,8 +153,8 @@ Clock to A_DOUT rises by 0.13 ns and A_DIN hold by 0.14 ns as the clock slew gro
 slew at A_CLK is kept at 0.2 ns or less.
 
 The SRAM clock pins are driven from the ungated ``clk_core`` tree (A_MEN is the enable) and are tapped so that
-their edge arrives about 0.5 ns at the slow corner ahead of the registers that face them.
-At the fast corner that lead shrinks with the buffer delay to about 0.27 ns (estimate).
+their edge arrives 0.75 ns at the slow corner ahead of the registers that face them.
+At the fast corner that lead shrinks with the buffer delay, to 0.22 to 0.35 ns in run 14.
 The lead helps both checks that limit the macro.
 Every A_DOUT goes straight into a register placed at the macro, with no logic between.
 
@@ -174,8 +177,8 @@ Every A_DOUT goes straight into a register placed at the macro, with no logic be
      - 0.26
    * - margin with the SRAM clock on time
      - 1.26
-   * - margin with the SRAM clock 0.5 ns early, less derate
-     - 1.74
+   * - margin with the SRAM clock 0.75 ns early, less derate
+     - 1.97
 
 Every SRAM input comes from a register near the macro.
 The input setup is small or negative, but the hold is large, so A_DIN, A_BM and A_ADDR are hold-critical.
@@ -192,9 +195,9 @@ The input setup is small or negative, but the hold is large, so A_DIN, A_BM and 
    * - hold uncertainty
      - 0.05
      - 0.05
-   * - SRAM clock lead (estimate)
-     - -0.50
-     - -0.27
+   * - SRAM clock lead (slow: the taps' target; fast: the smallest in run 14)
+     - -0.75
+     - -0.22
    * - launch clock to Q, minimum, early derate 0.95
      - -0.18
      - -0.10
@@ -202,15 +205,13 @@ The input setup is small or negative, but the hold is large, so A_DIN, A_BM and 
      - -0.02
      - -0.01
    * - delay to add
-     - 0.41
-     - 0.08
+     - 0.16
+     - 0.13
 
-One sg13g2_dlygate4sd3_1 (0.58 to 0.61 ns slow, 0.27 to 0.28 ns fast) covers both corners on each A_DIN and A_BM
-bit, and one sg13g2_dlygate4sd2_1 (0.30 to 0.34 ns slow) covers the 0.27 ns that A_ADDR needs.
-The control pins need none.
+By the same sums A_ADDR needs 0.02 ns slow and 0.10 ns fast, and the control pins need none.
+One sg13g2_dlygate4sd3_1 (0.58 to 0.61 ns slow, 0.27 to 0.28 ns fast) covers both corners on any of these bits.
 Without the clock lead each A_DIN and A_BM bit would need two delay cells.
-With 137 hold-critical pins a macro, the ten macros take about 1,370 delay cells (estimate), fewer where A_BM is
-tied because a unit writes whole words.
+The released block's hold repair placed 1,079 hold cells, 383 of them delay cells (run 18).
 The added delay leaves more than 6 ns of setup slack on these paths.
 
 Port budgets

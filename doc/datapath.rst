@@ -321,10 +321,11 @@ Read path
 ~~~~~~~~~
 
 ``axil_arready`` rises for one cycle, one ``clk_ctrl`` cycle after ``axil_arvalid``, when no read data is
-waiting.
-The accepting edge loads ``reg_rd_addr``.
-``reg_rd_data`` is loaded at every core edge from the register that ``reg_rd_addr`` selects, and the next
-``clk_ctrl`` edge copies it to ``axil_rdata`` and raises ``axil_rvalid``.
+waiting and ``core_ready`` is high.
+The edge at which it rises loads ``reg_rd_addr``, since AXI holds ``axil_araddr`` until the handshake.
+``reg_rd_data`` is loaded at every core edge while the core is out of reset, from the register that
+``reg_rd_addr`` selects, and the ``clk_ctrl`` edge after the handshake copies it to ``axil_rdata`` and raises
+``axil_rvalid``.
 A read therefore returns the value in the core one core cycle after its acceptance.
 A write accepted in the same ``clk_ctrl`` cycle reaches the core at that same core edge, so the read returns
 the value before the write, and a read accepted in any later cycle returns the written value.
@@ -333,11 +334,17 @@ CONFIG (0x5C50_0000 plus ``ENGINES``) is a constant in the read multiplexer.
 Resets
 ~~~~~~
 
-``core_ready`` is a core register, low while the core is in reset and high from the first cycle after it.
-While it is low ``axil_awready`` and ``axil_wready`` stay low, so a write waits for the core.
-``reg_rd_data`` is held at 0 in reset, so reads complete and return 0.
-A write whose ``axil_awready`` rose in the ``clk_ctrl`` cycle in which the core reset asserts completes on
-the bus but is lost, and so is a write accepted at the edge at which the control reset asserts.
+``core_ready`` is the core's synchronised reset request, a core register that falls two cycles before the
+core's internal reset asserts and rises two cycles before it releases.
+While it is low ``axil_awready``, ``axil_wready`` and ``axil_arready`` stay low, so writes and reads wait for the
+core, and the first transfer after a core reset is accepted once the core has left it.
+A transfer whose ready rose at the ``clk_ctrl`` edge at which the request asserts is accepted at the edge at which
+the internal reset asserts.
+Such a write completes on the bus but is lost, and so is a write accepted at the edge at which the control reset
+asserts.
+Such a read sampled its register at the core edge between, the last before the reset, and ``reg_rd_data``, which
+has no reset and loads only while ``core_regs`` sees the core out of reset, keeps that value, so the read returns
+it.
 
 Clock gates
 -----------
@@ -353,8 +360,9 @@ Verification
 ------------
 
 Each unit has a self-checking testbench in tests/unit, which ends with BENCH PASS.
-All four pass in the two-state simulator (Verilator 5, ``--binary --timing``) and in the four-state simulator
-with seeds 1 to 3, both from reset and from a random start state of the unit.
+The first four pass in the two-state simulator (Verilator 5, ``--binary --timing``) and in the four-state
+simulator with seeds 1 to 3, both from reset and from a random start state of the unit.
+``register_reset_tb`` passes in Verilator and has not been run in the four-state simulator.
 They use the kit's SRAM model with FUNCTIONAL defined and the clock gate model in tb/models.
 
 .. list-table::
@@ -383,8 +391,14 @@ They use the kit's SRAM model with FUNCTIONAL defined and the clock gate model i
      - ``reset_sync``, ``core_regs``, ``axil_regs``
      - reset values of all 64 addresses, byte strobes, read-only and unused addresses, RESTART pulses, a write
        and a read accepted together, the write reaching the core one core cycle after acceptance, core reset
-       alone with a write held and reads returning 0, control reset at each of 12 core cycles of a write,
-       first accesses after each reset, and both resets together
+       alone with a write and a read held and the read returning CONFIG, control reset at each of 12 core cycles
+       of a write, first accesses after each reset, and both resets together
+   * - ``register_reset_tb``
+     - the whole block (``scppm_channel``), one engine
+     - back-to-back reads of CONFIG, SLOT_WEIGHT and STATUS, with and without writes beside them, while
+       ``rst_core_n`` is pulsed low for 4, 5, 100 and 1,000 core cycles from each of 24 core cycles against the
+       read stream (360 cases): every read returns the constant, the written or reset value or the status, no
+       handshake in the hold, reads resume after every reset
 
 The benches read test files relative to the repository root and run from there, for example::
 
@@ -432,6 +446,12 @@ Each check was seen to fail on a design with one fault put in on purpose:
    * - write accepted while the core is in reset
      - registers
      - awready during core reset
+   * - read accepted while the core's reset is requested, with read data reset to 0 (release 1.4)
+     - ``register_reset_tb``
+     - a read of CONFIG that returned 0
+   * - ``axil_arready`` held, but read data reset to 0
+     - ``register_reset_tb``
+     - a read accepted at the edge at which the core reset asserts that returned 0
    * - write strobe taken on both core edges
      - registers
      - restart pulse of two cycles

@@ -154,7 +154,9 @@ Both clocks must run while either reset is asserted.
      - 4 ``clk_core`` cycles
      - Every ``clk_core`` register returns to its reset value, including every setting and status counter.
        A frame in progress is abandoned and the next frame starts with sequence number 0. The AXI4-Lite port keeps
-       working, holds writes and returns 0 on reads until the core leaves reset.
+       working, and holds reads and writes from the first ``clk_ctrl`` edge after the reset request, two
+       ``clk_core`` cycles after the port falls, until the request ends. The next transfer is accepted once the
+       core has left reset.
    * - ``rst_ctrl_n``
      - 4 ``clk_ctrl`` cycles
      - The AXI4-Lite interface returns to idle and a transfer in progress is lost. The core and the frame stream

@@ -26,7 +26,7 @@ Both clocks must run while either reset is asserted.
 Each reset is sampled by two registers of its own clock, so it changes only on an edge of that clock.
 The control domain's internal reset asserts and releases two ``clk_ctrl`` cycles after its port changes.
 The core's reset request follows its port two ``clk_core`` cycles later, and the core's internal reset two cycles
-after the request, so that the register port has stopped taking writes before the core resets.
+after the request, so that the register port has stopped taking transfers before the core resets.
 With ``scan_mode`` high the port resets act directly.
 
 Reset of the core domain alone
@@ -36,10 +36,14 @@ Reset of the core domain alone
   A frame in progress is abandoned: ``frm_tvalid`` falls in the cycle the internal reset asserts, and the next
   frame starts with sequence number 0.
   Tags are ignored while the core is in reset.
-  The AXI4-Lite interface keeps working: from the core's reset request until the core leaves reset, writes are
-  held (``axil_awready`` and ``axil_wready`` stay low); reads complete and return 0.
-  A write accepted in the last ``clk_ctrl`` cycle before the request completes on the bus and is then cleared by
-  the reset.
+  The AXI4-Lite interface keeps working, but takes no transfer while the core's reset is requested: reads and
+  writes are held, with ``axil_arready``, ``axil_awready`` and ``axil_wready`` low from the first ``clk_ctrl``
+  edge after the request asserts.
+  They can rise again at the first ``clk_ctrl`` edge after the request ends, which may be one ``clk_core`` cycle
+  before the internal reset releases, so a transfer is taken at the next ``clk_ctrl`` edge, once the core has left
+  reset, and a read then returns the value of the running core.
+  A transfer accepted in the last ``clk_ctrl`` cycle before the request completes on the bus.
+  Such a read returns the register's value from before the reset, and such a write is cleared by the reset.
 
 Reset of the control domain alone
   The AXI4-Lite interface returns to idle: ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``
@@ -126,12 +130,12 @@ during the fourth, because the channel interleaver spreads every codeword over f
 Back-pressure
   ``frm_tready`` may stay low for any time.
   The decoded bits of one codeword are held while its frame is sent.
-  A codeword whose decoding ends while the held frame has not been sent completely becomes a placeholder,
-  counted in DROPPED, and keeps its place in the sequence.
+  A codeword whose final outer pass starts while the held frame has not been sent completely becomes a
+  placeholder, counted in DROPPED, and keeps its place in the sequence.
   A decoded frame's first beat is offered at most about 2,500 cycles after its last decision is written (the
   CRC pass reads the decisions once before the frame is sent).
-  At the rated rate a stall of up to about 100,000 cycles costs no codeword (the next decode's final pass
-  starts about 112,000 cycles after the last one ended).
+  At the rated rate a stall of up to about 100,000 cycles with one engine, or 45,000 with two, costs no codeword
+  (the next decode's final pass starts about 112,000 or 56,000 cycles after the last one ended).
   A placeholder frame is sent and stalled like any other frame, and codewords that complete while it waits queue
   behind it in the same way.
   Placeholders waiting behind a stalled frame are counted, so a stall of up to 65,535 codeword periods (about
@@ -197,15 +201,16 @@ Registers
      - LOOP
      - RW
      - 0x0000_1004
-     - bits 4:0 phase gain shift, bits 12:8 rate gain shift of the slot loop; see the slot tracker. Taken at the
-       start of each codeword period.
+     - bits 4:0 phase gain shift, bits 12:8 rate gain shift of the slot loop; see the slot tracker. Rate gain
+       shift 10 to 31; smaller shifts are not supported. Taken at the first slot of each period's marker and when
+       a search starts.
    * - 0x10
      - MARKER
      - RW
      - 0x0000_0412
      - bits 4:0 marker threshold, the least number of the 24 marker pulses that must be detected (default 18);
        bits 11:8 flywheel limit L: the L-th marker missed in a row returns the tracker to search (default 4; 0
-       acts as 1). Taken at the start of each codeword period.
+       acts as 1). Taken at the first slot of each period's marker and when a search starts.
    * - 0x14
      - ITERATIONS
      - RW
@@ -262,12 +267,14 @@ Registers
      - DECODED
      - RO
      - 0
-     - codewords decoded
+     - codewords decoded. DECODED and DROPPED count in the codeword's last busy cycle, one outer pass after
+       TRUNCATED.
    * - 0x44
      - TRUNCATED
      - RO
      - 0
-     - codewords decoded with fewer iterations than ITERATIONS, because the next codeword was due
+     - codewords decoded with fewer iterations than ITERATIONS, because the next codeword was due. Counted when
+       the codeword's final outer pass starts, so a read during that pass sees TRUNCATED ahead of DECODED.
    * - 0x48
      - DROPPED
      - RO
@@ -347,8 +354,8 @@ Truncated flag
   The bit is 0 on every frame decoded with all its iterations and on every placeholder.
   A cut codeword whose frame is dropped because the previous frame is still held leaves as a placeholder with bit 12
   at 0, so the frames sent with bit 12 can count fewer than TRUNCATED.
-  Counted from a core reset or a clear, once every frame of the codewords counted has been sent, the frames sent
-  with bit 12 plus the cut codewords dropped equal TRUNCATED.
+  Counted from a core reset or a clear, once every frame of the codewords counted has been sent, the frames of
+  those codewords sent with bit 12 plus the cut codewords dropped equal TRUNCATED.
   An ITERATIONS write during a decode changes nothing for that codeword: a codeword that started at 15 iterations
   and is cut after 8 is flagged, even when ITERATIONS has since been written to 2, and a codeword that completes
   the iterations taken at its start is not.

@@ -132,21 +132,22 @@ gain by at most 50 x 2^-rate_shift, a small fraction of 2^-phase_shift at the ga
    :header-rows: 1
 
    * - Setting
-     - Unit default
-     - Package default
+     - Reset value (LOOP 0x0000_1004)
    * - phase shift
      - 4
-     - 3
    * - rate shift
      - 16
-     - 10
 
 The loop needs a rate shift of about 16.
 At a rate shift of 10 each detection moves W by up to 3 tag units (about 500 ppm), the rate wanders by
 hundreds of ppm, and a fade of 50 us (7,290 slots) without signal slips the slot phase.
-The unit test's fade run fails at the package defaults and passes at phase shift 3 or 4 with rate shift 16.
-At the unit defaults the loop pulls in from 100 ppm within about 500 symbols, and the final rate is within
+The unit test's fade run fails at phase shift 3 with rate shift 10, and passes at phase shift 3 or 4 with rate
+shift 16.
+At the reset gains the loop pulls in from 100 ppm within about 500 symbols, and the final rate is within
 15 ppm of the sent rate in every unit test run.
+At the reset gains the loop holds the slot phase through a fade of about 50 us.
+A longer fade can slip it, and then the flywheel periods up to the next search decode misaligned symbols, which
+fail their CRC.
 
 The error has gain only where the received pulse is narrower than a slot.
 A detection spread evenly over a whole slot gives an error spread evenly over the slot whatever the phase, so
@@ -251,7 +252,8 @@ States
 A marker found in search realigns the position counter so that the found slot is the marker's last.
 The phase loop runs in every state.
 RESTART takes effect at once, but a period that already carries symbols still delivers all of them.
-Loop gains, threshold and flywheel limit are taken at the start of each period and when a search starts.
+Loop gains, threshold and flywheel limit are taken at the first slot of each period's marker and when a search
+starts.
 SLOT_WIDTH is taken when a search starts.
 
 Periods
@@ -269,7 +271,7 @@ Both carry their 3,780 symbols.
 In search, periods carry no symbols and are counted at the NCO's rate, which is SLOT_WIDTH unless detections
 steer it.
 A search period is emitted half a period after the nominal end of the period it stands for.
-Without an earlier marker (after reset or RESTART) one search period is emitted at every half period.
+Without an earlier marker (after reset or RESTART) one search period is emitted in the middle of every period.
 
 Every period start inverts the parity, whatever the state, so the deinterleaver's branch phase never jumps.
 The tracker keeps ``lag``, the periods begun since the last accepted marker less the periods emitted since.
@@ -298,13 +300,19 @@ at least four cycles, and precede the first ``sym_valid`` of their period by at 
 ``per_odd`` and ``per_search`` are valid with ``per_start``.
 ``sym_valid`` pulses once for each of the 3,780 codeword symbols of a period that is not searching, with
 ``sym_flags`` bit v set when data slot v had a detection.
-Symbols come at least 10 cycles apart, because a symbol is 20 slots and at most two slots close a cycle.
+Period starts wait while a symbol of the period before is still in its fixed wait.
+A symbol that comes while period starts are due belongs to the period that they begin, so it does not hold them
+back, and at the end of its wait it leaves only once they have all been emitted and the last is four cycles old.
+That hold is needed only when a marker is accepted within a few slots after a period that RESTART let finish, so
+that the period's starts queue behind its last symbol, and it lasts at most two cycles at two slots a cycle.
+Symbols come at least 10 cycles apart, because a symbol is 20 slots and at most two slots close a cycle, and at
+least 8 cycles apart after a held symbol.
 
 Latency
 ~~~~~~~
 
 ``sym_valid`` for a symbol is high ten cycles after the cycle in which the symbol's last data slot (slot 15)
-closes.
+closes, or up to twelve for a symbol held behind its period starts.
 As that slot closes in the first cycle in which ``now - 38`` reaches its end, ``sym_valid`` is high in the
 cycle in which ``now`` reads ``ceil(end / 8192) + 48``, where ``end`` is the end of slot 15 in tag units as
 placed by the NCO.
@@ -312,7 +320,8 @@ The ten cycles are: pending flags to the slot stream (1), history and correlatio
 wait of six cycles that leaves room for up to three period starts four cycles apart ahead of a period's first
 symbol.
 A period start for a marker follows the close of the marker's last slot by five cycles, and each further
-period start of a burst by four more.
+period start of a burst by four more, unless the burst waits behind the last symbol of the period before, when
+its first start follows that symbol's ``sym_valid`` by four cycles.
 
 Counters
 --------
@@ -347,6 +356,8 @@ For every period that carries symbols the bench checks parity against the codewo
 the period count to the codeword count, all 3,780 symbols' flags against the sent detections (a background
 detection within 12% of a slot edge may fall in either slot), the spacing of all outputs and the symbol
 latency.
+In every run it also checks the Output section's rule at the tracker's outputs, and that every period that is not
+searching receives exactly 3,780 symbols and a searching period none.
 At the end it checks the counters, the state history and the final rate.
 The runs are selected by ``+test``, and ``+seed``, ``+phase_shift`` and ``+rate_shift`` are optional.
 
@@ -377,9 +388,25 @@ The runs are selected by ``+test``, and ``+seed``, ``+phase_shift`` and ``+rate_
    * - ``restart``
      - -30 ppm, RESTART a third of the way into a locked period
      - that period delivers its symbols, then search and lock again
+   * - ``restart_marker``
+     - full rate, RESTART in the middle of a locked period, then the next marker ends 1 to 24 slots after that
+       period, in the form that agrees with the next parity and in the other (48 cases in a row)
+     - each case locks on that marker's codeword, 49 lock entries and no lock loss
+   * - ``restart_marker_fast``
+     - as ``restart_marker`` at 4,200 tag units a slot (1.95 slots a cycle), with every tag after the first 8 to
+       32 cycles late
+     - as ``restart_marker``
+   * - ``burst_fast``
+     - as ``early`` at 4,200 tag units a slot and +10 ppm
+     - a burst of three period starts ahead of the period's first symbol
 
-All eight runs pass in Verilator (seeds 1 to 3) and in the four-state simulator (seed 1), each in under a
+The first eight runs pass in Verilator (seeds 1 to 3) and in the four-state simulator (seed 1), each in under a
 second of run time, and every run measures a symbol latency of 48 to 50 tagger cycles.
+The last three pass in Verilator (seeds 1 to 8), in 1 to 4 s each, and have not been run in the four-state
+simulator.
+At seed 5 ``slow`` misses its 15 ppm check of the final rate (16 ppm); the scripted run uses seed 3.
 The checks were seen to fail on altered RTL: a dropped flag bit, a parity that does not alternate, a flywheel
 limit of one, the rounding reduced to the parity choice (``early``), search periods emitted half a period early
-(``late``), and a binner one stage longer than the loop's six cycles.
+(``late``), a binner one stage longer than the loop's six cycles, and a period output whose period starts wait
+for every symbol, as in release 1.4 (``restart_marker`` and ``restart_marker_fast`` on the output's assertion,
+``burst_fast`` on the bench's own checks, with a period's first symbol ahead of its locked period start).

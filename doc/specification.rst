@@ -22,7 +22,8 @@ Signal format
    * - PPM symbol
      - 20 slots: 16 data slots (values 0 to 15) then 4 guard slots; one pulse, centred in the data slot given by
        the value and narrower than a slot, since the slot loop tracks the detections' mean offset from the slot
-       centre
+       centre; at the reset loop gains, lock holds with pulses up to about 0.85 of a slot on a channel with little
+       background
    * - information block
      - 7,526 user bits, then 32 CRC bits, then 2 zero termination bits: 7,560 bits, u(0) to u(7559)
    * - CRC
@@ -144,8 +145,10 @@ Registers between the clocks
   ``axil_regs`` raises ``reg_wr_valid`` for exactly one ``clk_ctrl`` cycle per accepted write, never in two
   cycles in a row, with ``reg_wr_addr`` (word address), ``reg_wr_data`` and ``reg_wr_strb``; ``core_regs`` acts
   on its rising edge, so the write takes effect once.
-  ``reg_rd_addr`` (word address) is a ``clk_ctrl`` register, and ``reg_rd_data`` a ``clk_core`` register that
-  follows it one ``clk_core`` cycle later.
+  ``reg_rd_addr`` (word address) is a ``clk_ctrl`` register, loaded when ``axil_arready`` rises, and
+  ``reg_rd_data`` a ``clk_core`` register that follows it one ``clk_core`` cycle later while the core is out of
+  reset and holds its value in reset.
   ``core_ready`` is the core's synchronised reset request, a ``clk_core`` register that falls two cycles before
   the core's internal reset asserts and rises two cycles before it releases.
+  ``axil_regs`` holds reads and writes while it is low.
   Paths between the clocks are timed as synchronous and need no synchroniser.

@@ -238,7 +238,7 @@ PERIODS
   completes.
 
 Dropped codewords
-  A codeword becomes a placeholder exactly when its decode ends while the held frame is unfinished.
+  A codeword becomes a placeholder exactly when its final outer pass starts while the held frame is unfinished.
   The bench estimates each decode's end as the codeword's reference point plus the DECODE_LAST of the first frame,
   and requires placeholders for the codewords whose estimate falls inside the stall.
   An estimate within 3,000 cycles of either end of the stall fails the run as undecidable.
