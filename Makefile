@@ -236,7 +236,7 @@ signoff-scppm_channel_e2_dense:
 dense-%:
 	$(DENSE_MAKE) $*
 
-# the counter-clear ECO of the compact derivative, in a build folder of its own, on release 1.2's final database as
+# the counter-clear ECO of the compact derivative, in a build folder of its own, on the compact derivative's final database as
 # make dense-final rebuilds it: make eco1-TARGET runs a flow or project target there (eco1-eco-source, eco1-synth,
 # eco1-functional-eco ...)
 ECO1_BUILD = $(BUILD)/e2_dense_eco1
@@ -245,7 +245,7 @@ ECO1_MAKE = $(MAKE) --no-print-directory DERIVATIVE=e2_dense_eco1 BUILD=$(ECO1_B
 
 .PHONY: signoff-scppm_channel_e2_dense_eco1
 # The compact derivative's final round runs again whenever make final is called, and its GDS merge then writes a
-# GDS with a new hash, which its sign-off did not read; so the ECO builds release 1.2's final database only where
+# GDS with a new hash, which its sign-off did not read; so the ECO builds the compact derivative's final database only where
 # none is built yet (the ECO stage checks its DEF hash in either case).
 signoff-scppm_channel_e2_dense_eco1:
 	test -f $(DENSE_BUILD)/layout/final.def || $(DENSE_MAKE) final
@@ -284,7 +284,7 @@ eco1-signoff-bench:
 	signoff run signoff/scppm_channel_e2_dense_eco1.toml --only lock,design,bench --out $(ECO1_BUILD)/signoff/bench
 
 # The ECO rebuilt from the platform that its hand-off delivers, on the same start database, must give the same final
-# DEF; then its views against release 1.2's, and a planted change in a copy that the compare must find.
+# DEF; then its views against the compact derivative's, and a planted change in a copy that the compare must find.
 ECO1_EQUAL_VIEWS = lef-size lef-pins lib-pins netlist-ports
 .PHONY: eco1-final-delivered eco1-view-compare eco1-view-compare-bad
 eco1-final-delivered:
@@ -301,7 +301,7 @@ eco1-view-compare:
 	$(PYTHON) scripts/handoff_view_compare.py $(DENSE_BUILD)/handoff $(ECO1_BUILD)/handoff scppm_channel_e2_dense \
 	    --equal $(ECO1_EQUAL_VIEWS)
 
-# The planted change widens the abstract's outline in a copy of release 1.2's views; this target passes only when
+# The planted change widens the abstract's outline in a copy of the compact derivative's views; this target passes only when
 # the compare fails and names the outline as changed, so a plant that misses cannot pass for a catch.
 eco1-view-compare-bad:
 	rm -rf $(ECO1_BUILD)/handoff_bad && mkdir -p $(ECO1_BUILD)/handoff_bad
@@ -320,7 +320,7 @@ counter-clear-bench: eco-source
 	BENCH_DIR=$(BUILD)/source/tests/e2 bash tests/e2/run_bench.sh $(BUILD)/counter_clear $(BUILD)/source/rtl \
 	    counter_clear_tb $(ECO1_CLEAR_CASES)
 
-# the same 33 cases on release 1.2's RTL, which ignores CLEAR: the check passes only when every case is built and
+# the same 33 cases on the compact derivative's RTL, which ignores CLEAR: the check passes only when every case is built and
 # fails
 .PHONY: counter-clear-bench-released
 counter-clear-bench-released: eco-source
@@ -329,7 +329,7 @@ counter-clear-bench-released: eco-source
 	status=$$?; cat $(BUILD)/counter_clear_released.txt; \
 	failed=$$(grep -c '^FAIL counter_clear_tb +test=' $(BUILD)/counter_clear_released.txt); \
 	passed=$$(grep -c '^PASS' $(BUILD)/counter_clear_released.txt); \
-	echo "on release 1.2's RTL: $$failed of 33 cases fail, $$passed pass (bench exit $$status)"; \
+	echo "on the compact derivative's RTL: $$failed of 33 cases fail, $$passed pass (bench exit $$status)"; \
 	test $$status -eq 1 && test $$failed -eq 33 && test $$passed -eq 0
 
 # the spare-cell design and the metal-only ECO, each in a build folder of its own: make eco2-TARGET and eco3-TARGET
@@ -412,7 +412,7 @@ mask-compare:
 	done; \
 	echo "PASS masks changed: $$masks"
 
-# the same compare from release 1.3's GDS, before the spares, which must fail on the base layers
+# the same compare from the counter-clear ECO's GDS, before the spares, which must fail on the base layers
 mask-compare-bad:
 	! $(MAKE) --no-print-directory mask-compare BUILD=$(BUILD) \
 	    MASK_START_GDS=$(ECO_START_BUILD)/layout/start/final.gds MASK_REPORT=$(BUILD)/masks_bad.txt \

@@ -310,14 +310,14 @@ $(RTL_FILES): $(ECO_SOURCE_DIR_PATCHED)/applied
 eco-source: $(ECO_SOURCE_DIR_PATCHED)/applied
 endif
 
-# release 1.2's final database, as make rebuilt it, copied in once its DEF hash is checked
+# the start design's final database, as make rebuilt it, copied in once its DEF hash is checked
 functional-eco-start:
 	test -n "$(ECO_START_BUILD)" && test -f $(ECO_START_BUILD)/layout/final.def
 	hash=$$(sha256sum < $(ECO_START_BUILD)/layout/final.def | cut -c1-16); \
 	if [ "$$hash" != "$(ECO_START_DEF_HASH)" ]; then \
-	    echo "FAIL start database: final DEF $$hash, not the released $(ECO_START_DEF_HASH)"; exit 1; \
+	    echo "FAIL start database: final DEF $$hash, not the expected $(ECO_START_DEF_HASH)"; exit 1; \
 	fi; \
-	echo "start database: final DEF $$hash, the released one"
+	echo "start database: final DEF $$hash, the expected one"
 	rm -rf $(ECO1_RESULTS_DIR) $(ECO1_REPORTS_DIR) $(LAYOUT_DIR)/start
 	mkdir -p $(ECO1_RESULTS_DIR) $(ECO1_REPORTS_DIR) $(LAYOUT_DIR)/start $(RESULTS_DIR)
 	cp $(ECO_START_BUILD)/layout/results/ihp-sg13g2/scppm_channel/eco/6_final.odb $(ECO1_RESULTS_DIR)/6_start.odb
@@ -368,7 +368,7 @@ layout-eco-start:
 	test -n "$(ECO_START_BUILD)" && test -f $(ECO_START_BUILD)/layout/final.def
 	hash=$$(sha256sum < $(ECO_START_BUILD)/layout/final.def | cut -c1-16); \
 	if [ "$$hash" != "$(ECO_START_DEF_HASH)" ]; then \
-	    echo "FAIL start database: final DEF $$hash, not the released $(ECO_START_DEF_HASH)"; exit 1; \
+	    echo "FAIL start database: final DEF $$hash, not the expected $(ECO_START_DEF_HASH)"; exit 1; \
 	fi; \
 	echo "start database: final DEF $$hash, as released"
 	rm -rf $(LAYOUT_ECO_RESULTS_DIR) $(LAYOUT_ECO_REPORTS_DIR) $(LAYOUT_DIR)/start

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] stage_timing.tcl]
 source [file join [file dirname [info script]] corner_parasitics.tcl]
 source [file join [file dirname [info script]] test_inputs.tcl]
 
-# release 1.2's final database, copied in by make once its DEF hash was checked
+# the compact derivative's final database, copied in by make once its DEF hash was checked
 load_design 6_start.odb 6_start.sdc
 read_block_sdc
 set block [ord::get_db_block]
@@ -87,8 +87,8 @@ set eco_cells {}
 source $::env(ECO1_PATCH_TCL)
 puts "eco1: [llength $eco_cells] logic cells added, no register"
 
-# The clear has no register, so no clock leaf, reset, scan-enable or chain changes: the ECO writes release 1.2's
-# chain order as its own, for the shift on its final netlist.
+# The clear has no register, so no clock leaf, reset, scan-enable or chain changes: the ECO writes the start
+# database's chain order as its own, for the shift on its final netlist.
 file copy -force $::env(ECO1_START_DIR)/scan_order.txt $::env(RESULTS_DIR)/scan_order.txt
 
 # The clear's buffer tree, and buffers wherever the new loads break a limit. Start cells are kept from resizing,

@@ -1,6 +1,6 @@
-# The counter-clear ECO of the compact derivative, scppm_channel_e2_dense_eco1 (release 1.3): the compact
-# derivative's settings, with its RTL and tests patched in a copy (eco/) and its layout made by the ECO stage on
-# release 1.2's final database, which make rebuilds in the compact derivative's build folder.
+# The counter-clear ECO of the compact derivative, scppm_channel_e2_dense_eco1: the compact derivative's settings,
+# with its RTL and tests patched in a copy (eco/) and its layout made by the ECO stage on the compact derivative's
+# final database, which make rebuilds in the compact derivative's build folder.
 include flow/e2_dense.mk
 
 SIGNOFF_CONFIG := signoff/scppm_channel_e2_dense_eco1.toml
@@ -11,10 +11,10 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCE_TREES = rtl tb tests model
 RTL_FILES := $(patsubst rtl/%,$(BUILD_DIR)/source/rtl/%,$(RTL_FILES))
 
-# the layout: the functional ECO stage on release 1.2's final database, checked by the hash of its DEF
+# the layout: the functional ECO stage on the compact derivative's final database, checked by the hash of its DEF
 FINAL_STAGE = functional-eco
 ECO_START_BUILD ?= $(BUILD_DIR)/../e2_dense
-ECO_START_DEF_HASH = ad8b7025f5dd1549
+ECO_START_DEF_HASH = d9f7b148ebef6edf
 FUNCTIONAL_ECO_SCRIPT = flow/counter_clear_eco.tcl
 FUNCTIONAL_ECO_PATCH = scripts/eco_counter_clear.py
 

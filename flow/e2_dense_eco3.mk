@@ -1,4 +1,4 @@
-# The metal-only ECO of the spare-cell design, scppm_channel_e2_dense_eco3 (release 1.4): release 1.3's sources with
+# The metal-only ECO of the spare-cell design, scppm_channel_e2_dense_eco3: the counter-clear ECO's sources with
 # the counter-clear patches and then the metal-only patches of eco/metal_only/, which only this design reads; its
 # layout is the spare-cell design's final database with a patch made of spare and existing cells.
 include flow/e2_dense_eco1.mk
@@ -14,7 +14,7 @@ FINAL_STAGE = layout-eco
 LAYOUT_ECO_VARIANT = eco3
 ECO_START_VARIANT = eco2
 ECO_START_BUILD = $(BUILD_DIR)/../e2_dense_eco2
-ECO_START_DEF_HASH = 0aeb9d1ab4e8abae
+ECO_START_DEF_HASH = 3ee42438dc587e20
 LAYOUT_ECO_SCRIPT = flow/metal_eco.tcl
 LAYOUT_ECO_PREREQUISITES = $(SYNTH_DIR)/scppm_channel.v
 ECO3_FINAL_DIR = $(BUILD_DIR)/layout/results/ihp-sg13g2/scppm_channel/eco3
@@ -24,7 +24,7 @@ LAYOUT_ECO_ARGS = METAL_ECO_PATCH=$(CURDIR)/flow/truncated_flag_patch.tcl
 # only the patch's nets are routed, on Metal1 to Metal3, with every other net held
 LAYOUT_ECO_HELD = 1
 
-# the project's checks of the final layout: release 1.3's, the flag's cases, its hand-made mutants and the proof of
+# the project's checks of the final layout: the counter-clear ECO's, the flag's cases, its hand-made mutants and the proof of
 # the one that no case can catch, the shift on the ECO's own chain order (and with the spare-cell design's, which
 # must fail), and the masks that changed
 SIGNOFF_OWN_CHECKS = truncated-flag-unit truncated-flag-deadline-bench counter-clear-bench counter-clear-bench-released \

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] stage_timing.tcl]
 source [file join [file dirname [info script]] corner_parasitics.tcl]
 source [file join [file dirname [info script]] layout_state.tcl]
 
-# release 1.3's final database, copied in by make once its DEF hash was checked
+# the counter-clear ECO's final database, copied in by make once its DEF hash was checked
 load_design 6_start.odb 6_start.sdc
 read_block_sdc
 set block [ord::get_db_block]

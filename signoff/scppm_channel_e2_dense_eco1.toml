@@ -1,6 +1,6 @@
 # The counter-clear ECO of the compact derivative (release 1.3): CONTROL bit 1 clears the status counters. The
 # patched RTL, bench and tests are copies that make writes to build/e2_dense_eco1/source from eco/, the netlist
-# of files.synth is that RTL resynthesised with release 1.2's settings, and the layout is release 1.2's final
+# of files.synth is that RTL resynthesised with the compact derivative's settings, and the layout is its final
 # database with the ECO stage's patch (flow/counter_clear_eco.tcl).
 include = "signoff/scppm_channel_e2_dense_eco1.limits.toml"
 design = "designs/scppm_channel_e2_dense_eco1.json"
@@ -11,7 +11,7 @@ synth = "build/e2_dense_eco1/synth/scppm_channel.v"
 def = "build/e2_dense_eco1/layout/final.def"
 gds = "build/e2_dense_eco1/layout/final.gds"
 
-# release 1.2's final layout, copied in by make once its DEF hash (ad8b7025f5dd1549) is checked; the ECO adds no
+# the compact derivative's final layout, copied in by make once its DEF hash is checked; the ECO adds no
 # register, so the clock tree is compared with no exception
 [frozen]
 start = "build/e2_dense_eco1/layout/start/final.def"

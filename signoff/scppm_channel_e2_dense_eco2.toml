@@ -1,5 +1,5 @@
-# The spare-cell design of the compact derivative (release 1.4): release 1.3's function, RTL, netlist and benches,
-# and release 1.3's final layout with clusters of spare cells added by the spare stage (flow/spare_cells.tcl).
+# The spare-cell design of the compact derivative: the counter-clear ECO's function, RTL, netlist and benches, and
+# its final layout with clusters of spare cells added by the spare stage (flow/spare_cells.tcl).
 include = "signoff/scppm_channel_e2_dense_eco2.limits.toml"
 design = "designs/scppm_channel_e2_dense_eco2.json"
 patience = 3
@@ -9,7 +9,7 @@ synth = "build/e2_dense_eco2/synth/scppm_channel.v"
 def = "build/e2_dense_eco2/layout/final.def"
 gds = "build/e2_dense_eco2/layout/final.gds"
 
-# release 1.3's final layout, copied in by make once its DEF hash (b9f7a8d64b9363a4) is checked
+# the counter-clear ECO's final layout, copied in by make once its DEF hash is checked
 [frozen]
 start = "build/e2_dense_eco2/layout/start/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree", "netlist"]

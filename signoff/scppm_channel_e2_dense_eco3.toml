@@ -1,6 +1,6 @@
 # The metal-only ECO of the spare-cell design (release 1.4): frm_tuser bit 12 truncated and CONFIG REVISION, with
 # the counter-clear and the metal-only patches applied to a copy of the sources, files.synth that RTL resynthesised
-# with release 1.2's settings, and the layout the spare-cell design's final database with a patch of spare and
+# with the compact derivative's settings, and the layout the spare-cell design's final database with a patch of spare and
 # existing cells routed on Metal1 to Metal3 (flow/metal_eco.tcl).
 include = "signoff/scppm_channel_e2_dense_eco3.limits.toml"
 design = "designs/scppm_channel_e2_dense_eco3.json"
