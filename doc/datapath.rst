@@ -362,7 +362,8 @@ Verification
 Each unit has a self-checking testbench in tests/unit, which ends with BENCH PASS.
 The first four pass in the two-state simulator (Verilator 5, ``--binary --timing``) and in the four-state
 simulator with seeds 1 to 3, both from reset and from a random start state of the unit.
-``register_reset_tb`` passes in Verilator and has not been run in the four-state simulator.
+``datapath_regs_tb`` as it now stands was run in the four-state simulator from reset only.
+``register_reset_tb`` passes in Verilator.
 They use the kit's SRAM model with FUNCTIONAL defined and the clock gate model in tb/models.
 
 .. list-table::

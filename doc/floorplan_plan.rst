@@ -715,15 +715,16 @@ Points that fall outside the region are moved onto its nearest edge, which bring
 inside.
 A channel lower than the radius gets a single line of n points at the centres of n equal lengths, where n is the
 smallest count with W / 2n + H / 2 at most r for a channel of width W and height H.
-``scripts/spare_plan.py`` reads release 1.3's final DEF, with its fill taken as free sites, and puts every cell of a
+``scripts/spare_plan.py`` reads the counter-clear ECO's final DEF, with its fill taken as free sites, and puts every cell of a
 cluster, the flop first, in the free sites whose centre is nearest to the cluster's point.
 The 30 um between the radius of 120 um and the rule's 150 um is left for the cluster's own extent and for the
 free sites that it takes.
-Where the placed cells are dense, a flop's 35 free sites can lie up to 77 um from its point, so the plan measures
+Where the placed cells are dense, a flop's 35 free sites can lie up to 91 um from its point, so the plan measures
 the rule on its own result, and a register left without a whole cluster in reach gets one more cluster, placed the
 same way around the register itself.
-On release 1.3's layout the lattice gives 156 clusters (85 in the west column, 11 in channel J, 51 in channel K and
-9 in channel L) and 3 more are added, 159 in all, 2,226 cells and 29,714 um2 (2.0% of the cell area).
+On the counter-clear ECO's layout of run 37 the lattice gives 156 clusters (85 in the west column, 11 in channel J,
+51 in channel K and 9 in channel L) and 6 more are added, 162 in all, 2,268 cells and 30,275 um2 (2.0% of the cell
+area).
 That is more than a 150 um grid without displacement would need, because every cell of a cluster must be in reach,
 not its centre.
 The places are legal, so legalization with every start cell locked moves none of them, and the stage checks this.
@@ -731,7 +732,7 @@ The tie nets are then routed incrementally.
 ``scripts/check_spares.py`` measures the rule again on the final layout, from the DEF, and fails on any register
 that has no whole cluster within 150 um, on a cluster whose mix or ties are wrong, and on a tie net that reaches
 another cluster.
-On the spare-cell design's layout the farthest register has a whole cluster within 149.9 um.
+On the spare-cell design's layout of run 37 the farthest register has a whole cluster within 149.2 um.
 
 Thirty clusters have a tie net that the router took partly onto Metal4 (one also onto Metal5).
 A metal change that unties one of their spares routes that tie net again and would recut Metal4, so the metal-only

@@ -7,7 +7,13 @@ Each has its own clocks, resets, tags, frame stream and AXI4-Lite port, and the 
 ``clk_core``.
 
 Measured figures below are marked with the run that gave them.
-All come from run 17, the release run, with its layout, its sign-off and its hand-off views.
+Those of the released block come from run 17, the release run, with its layout, its sign-off and its hand-off
+views, and those of the two-engine and compact derivatives from runs 23 and 27, all on the RTL before the
+register-read and period-output repair.
+Run 37 laid every design out again after that repair; the pins, outline and grid are unchanged, and its sign-off
+figures of each design are in its run record, while the figures of these first sections have not been measured
+again.
+The sections on the three ECOs give run 37's figures.
 The hand-off checks print the layout figures again when ``make handoff`` runs.
 
 Outline and placement
@@ -466,34 +472,35 @@ Counter-clear ECO
 -----------------
 
 ``scppm_channel_e2_dense_eco1`` is the compact derivative with CONTROL bit 1 CLEAR (chapter "Interface", section
-Counter clear), made as a functional ECO on release 1.2's final layout.
+Counter clear), made as a functional ECO on the compact derivative's final layout.
 It is handed off under the compact derivative's macro name, ``scppm_channel_e2_dense``, so that the chip swaps it in
-for release 1.2's views.
-Figures below come from run 30 (the ECO stage on release 1.2's final database as make rebuilt it, final DEF
-``b9f7a8d64b9363a4``); the views are compared by ``make eco1-view-compare`` on that build's hand-off against
-release 1.2's, rebuilt in the same build folder (25 of 35 files equal).
+for the compact derivative's views.
+Figures below come from run 37 (the ECO stage on the compact derivative's final database as make rebuilt it, final
+DEF ``c15b0629d546f6a2``); the views are compared by ``make eco1-view-compare`` on that build's hand-off against
+the compact derivative's, built in the same build folder (25 of 35 files equal).
 Run 29 made an earlier form with a clear register, which lost the events of one cycle between a read and the clear
 (design review, "Counter-clear ECO", E6); it is not handed off.
 
-What the ECO holds unchanged is what sign-off's frozen table compares with release 1.2's final DEF: the ports, the
+What the ECO holds unchanged is what sign-off's frozen table compares with the compact derivative's final DEF: the
+ports, the
 placement of every start cell (none moved, none removed), the pin shapes, the pin order, the outline, the clock
 tree's cells, places and sinks (with no exception, since the ECO adds no register) and the TopMetal1 layer.
 Nothing else is claimed unchanged.
-The router rebuilt the wires of 1,146 nets, so Metal1 to Metal5 wiring, clock trunks included, may differ from
-release 1.2's anywhere those nets run.
+The router rebuilt the wires of 1,129 nets, so Metal1 to Metal5 wiring, clock trunks included, may differ from
+the compact derivative's anywhere those nets run.
 
-.. list-table:: Views of the ECO against release 1.2's
+.. list-table:: Views of the ECO against the compact derivative's
    :header-rows: 1
 
    * - View
-     - Against release 1.2
+     - Against the compact derivative
      - What the chip must run again
    * - ``scppm_channel_e2_dense.v``
-     - changed: 616 cells added (513 logic cells of the patch and 103 buffers of the clear's tree and the new
+     - changed: 606 cells added (516 logic cells of the patch and 90 buffers of the clear's tree and the new
        loads), none removed or resized; ports equal
      - the chip's netlist read, flat timing, gate-level simulation, equivalence of the chip netlist
    * - ``scppm_channel_e2_dense_slow.lib``, ``_fast.lib``
-     - changed: written again from the ECO's layout, so its tables can differ; pins equal by the view compare
+     - changed: written again from the ECO's layout, 737 and 734 of 1,228 tables; pins equal by the view compare
      - timing at every corner, with the inter-clock skew rule below checked again
    * - ``scppm_channel_e2_dense_slow.spef``, ``_fast.spef``
      - changed: extracted from the ECO's layout
@@ -506,74 +513,74 @@ release 1.2's anywhere those nets run.
      - nothing
    * - ``scppm_channel_e2_dense_func.sdc``, ``_shift.sdc``
      - changed in 446 of 711 and 706 lines: the port budgets' ``-reference_pin`` names another register of the
-       same clock (``axil_rdata[5]`` for ``axil_rdata[23]``), since the reference follows the clock arrivals, which
-       the rerouted trunks moved; every value is equal
+       same clock, since the reference follows the clock arrivals, which the rerouted trunks moved
      - the chip reads the block's constraints again
    * - ``platform/``
      - equal file for file, except ``stage_margins.txt``, which adds the ECO stage's margin
      - nothing, unless the chip rebuilds the block
 
-The inter-clock hold slack is 0.11 ns at the fast corner and 0.27 ns at the slow one, and setup slack at least
-3.62 ns (``make eco1-integration-timing`` on run 30's final DEF with the ECO's hand-off SPEF of each corner), as for
-release 1.2, so the skew rule between ``clk_core`` and ``clk_ctrl`` at the ports stays 0.10 ns.
-The ECO rebuilt from the platform that its hand-off delivers, on release 1.2's final database, gives the same final
-DEF (``make eco1-final-delivered``).
+The inter-clock hold slack is 0.11 ns at the fast corner and 0.23 ns at the slow one, and setup slack at least
+2.88 ns (``make eco1-integration-timing`` on run 37's final DEF with the ECO's hand-off SPEF of each corner), so
+the skew rule between ``clk_core`` and ``clk_ctrl`` at the ports stays 0.10 ns.
+The ECO rebuilt from the platform that its hand-off delivers, on the compact derivative's final database, gives the
+same final DEF (``make eco1-final-delivered``).
 
-The ECO adds no register: the scan chains are release 1.2's, four of 3,518 flops (14,072 in all, the shift
-simulation of run 30's routed netlist on the chain order that the ECO writes, a copy of release 1.2's), and the
-test program's patterns keep their lengths.
+The ECO adds no register: the scan chains are the compact derivative's, four of 3,519 flops (14,076 in all, the
+shift simulation of run 37's routed netlist on the chain order that the ECO writes, a copy of the compact
+derivative's), and the test program's patterns keep their lengths.
 The clear is decoded in the core register block from the write's ``clk_ctrl`` registers and reaches the counters
 in the same ``clk_core`` cycle, a path from ``clk_ctrl`` to ``clk_core`` within one core period that the block's
 constraints time like the other register writes.
-The block's outline, pins, supply straps and reset, clock and scan-enable connections are as in release 1.2, and its
-power, drop and insertion delays are given in the run record of run 30.
+The block's outline, pins, supply straps and reset, clock and scan-enable connections are the compact
+derivative's, and its power, drop and insertion delays are given in the run record of run 37.
 
 Spare-cell design
 -----------------
 
-``scppm_channel_e2_dense_eco2`` is release 1.3's counter-clear block with 159 clusters of spare cells (chapter
+``scppm_channel_e2_dense_eco2`` is the counter-clear block with 162 clusters of spare cells (chapter
 "Floorplan", section Spare cells), so that a later change to the block that the chip carries twice can be made in
 the metal layers alone.
-Its function, RTL, netlist apart from the spares, benches and scan chains are release 1.3's, and it is handed off
-under the compact derivative's macro name, ``scppm_channel_e2_dense``, in place of release 1.3's views.
-Figures below come from run 33 (the spare stage on release 1.3's final database as make rebuilt it, final DEF
-``0aeb9d1ab4e8abae``); the views are compared by ``make eco2-view-compare`` against release 1.3's in the same build
-(24 of 35 files equal).
+Its function, RTL, netlist apart from the spares, benches and scan chains are the counter-clear ECO's, and it is
+handed off under the compact derivative's macro name, ``scppm_channel_e2_dense``, in place of the counter-clear
+ECO's views.
+Figures below come from run 37 (the spare stage on the counter-clear ECO's final database as make rebuilt it,
+final DEF ``3ee42438dc587e20``); the views are compared by ``make eco2-view-compare`` against the counter-clear
+ECO's in the same build (24 of 35 files equal).
 
 Every cluster lies on a lattice over the west column and channels J, K and L, so that every register has a whole
 cluster within 150 um.
 Each holds two ``sg13g2_inv_2``, one ``sg13g2_buf_4``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
 ``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1``, one ``sg13g2_mux2_1``, one ``sg13g2_xor2_1`` and one
 ``sg13g2_sdfrbpq_1``, with a ``sg13g2_tielo`` and a ``sg13g2_tiehi`` of its own, all named
-``spare_<cluster>_<cell>`` (2,226 cells, 29,714 um2).
+``spare_<cluster>_<cell>`` (2,268 cells, 30,275 um2).
 Every spare input is on its cluster's tie net, the flop's reset is held active and its clock, scan enable and scan
 input low, and every output is open, so the spares only add leakage (0.4 uW at the typical corner).
 The spare flops are on no clock tree and no chain: the chip's scan flow must leave the cells named ``spare_*``
 whose clock is on a tie cell out of its chain count, as the block's own shift check does.
 A metal change uses them as chapter "Floorplan", section Using the spares, describes.
-The tie nets of 30 clusters run partly on Metal4 (one also on Metal5), so a change that must recut only Metal1 to
-Metal3 takes its spares from the other 129.
+The tie nets of 26 clusters run partly on Metal4, so a change that must recut only Metal1 to Metal3 takes its
+spares from the other 136.
 
-What the design holds unchanged is what sign-off's frozen table compares with release 1.3's final DEF: the ports,
-the placement of every start cell (none moved, removed or resized), the pin shapes, the pin order, the outline, the
-clock tree (its 159 changes are the spare flops, which the table excepts by name), the netlist apart from the
-spares, and the TopMetal1 layer.
+What the design holds unchanged is what sign-off's frozen table compares with the counter-clear ECO's final DEF:
+the ports, the placement of every start cell (none moved, removed or resized), the pin shapes, the pin order, the
+outline, the clock tree (its 162 changes are the spare flops, which the table excepts by name), the netlist apart
+from the spares, and the TopMetal1 layer.
 Nothing else is claimed unchanged.
-The router rerouted 770 nets, 318 of them the new tie nets, and the compare of the two GDS files finds changes on
-the base layers (the new cells) and on Metal1 to Metal5 and Via1 to Via4.
+The stage routes the 324 new tie nets and the wires that they displace, so the GDS changes on the base layers (the
+new cells) and on the metal and via layers below TopMetal1.
 
-.. list-table:: Views of the spare-cell design against release 1.3's
+.. list-table:: Views of the spare-cell design against the counter-clear ECO's
    :header-rows: 1
 
    * - View
-     - Against release 1.3
+     - Against the counter-clear ECO
      - What the chip must run again
    * - ``scppm_channel_e2_dense.v``
-     - changed: 2,226 spare cells added, none removed or resized; ports equal
+     - changed: 2,268 spare cells added, none removed or resized; ports equal
      - the chip's netlist read, gate-level simulation, equivalence of the chip netlist (the spares change no
        output)
    * - ``scppm_channel_e2_dense_slow.lib``, ``_fast.lib``
-     - changed: written again from the new layout, 997 and 981 of 1,228 tables; pins equal
+     - changed: written again from the new layout, 1,009 and 987 of 1,228 tables; pins equal
      - timing at every corner, with the inter-clock skew rule below checked again
    * - ``scppm_channel_e2_dense_slow.spef``, ``_fast.spef``
      - changed: extracted from the new layout
@@ -582,21 +589,21 @@ the base layers (the new cells) and on Metal1 to Metal5 and Via1 to Via4.
      - changed: the new cells, their tie nets and the rerouted wires
      - the GDS merge, DRC and LVS of the chip
    * - ``scppm_channel_e2_dense.lef``
-     - size, pin shapes and obstructions equal; the antenna figures of 5 of 231 pins changed, because the router
-       rerouted wires on their nets
+     - size, pin shapes and obstructions equal; the antenna figures of 1 of 231 pins changed, because the router
+       rerouted wires on its net
      - the chip's antenna check at those pins
    * - ``scppm_channel_e2_dense_func.sdc``, ``_shift.sdc``
-     - changed in 250 of 711 and 706 lines: the port budgets' ``-reference_pin`` names another register of the
-       same clock, since the reference follows the clock arrivals; every value is equal
+     - changed in 446 of 711 and 706 lines: the port budgets' ``-reference_pin`` names another register of the
+       same clock, since the reference follows the clock arrivals
      - the chip reads the block's constraints again
    * - ``platform/``
      - equal file for file, except ``stage_margins.txt``, which adds the spare stage's margin
      - nothing, unless the chip rebuilds the block
 
-The inter-clock hold slack is 0.13 ns at the fast corner and 0.28 ns at the slow one, and setup slack at least
-3.60 ns (``make eco2-integration-timing`` with the design's hand-off SPEF of each corner), so the skew rule between
+The inter-clock hold slack is 0.10 ns at the fast corner and 0.24 ns at the slow one, and setup slack at least
+2.90 ns (``make eco2-integration-timing`` with the design's hand-off SPEF of each corner), so the skew rule between
 ``clk_core`` and ``clk_ctrl`` at the ports stays 0.10 ns.
-The scan chains are release 1.3's, four of 3,518 flops.
+The scan chains are the counter-clear ECO's, four of 3,519 flops.
 
 Metal-only ECO
 --------------
@@ -605,26 +612,27 @@ Metal-only ECO
 REVISION 1 (chapter "Interface", section Truncated flag), made in the metal layers alone from nine of its spares.
 It is handed off under the compact derivative's macro name, ``scppm_channel_e2_dense``, in place of the spare-cell
 design's views, and the chip needs new masks for Metal1, Via1, Metal2, Via2 and Metal3 only.
-Figures below come from run 34 (the metal-only stage on the spare-cell design's final database, final DEF
-``21ed4a43a64bc78b``); the views are compared by ``make eco3-view-compare`` against the spare-cell design's in the
+Figures below come from run 37 (the metal-only stage on the spare-cell design's final database, final DEF
+``5500d13c27468589``); the views are compared by ``make eco3-view-compare`` against the spare-cell design's in the
 same build (24 of 35 files equal).
 
-The flag register is ``spare_68_sdfrbpq_1`` beside decoder control, and the patch uses three spare multiplexers,
-a NAND and four spare buffers (run 34 lists them).
-The flag register's clock is on ``clknet_leaf_21_clk_core``, an ungated ``clk_core`` leaf that now drives 8 sinks,
+The flag register is ``spare_85_sdfrbpq_1`` beside decoder control, and the patch uses four spare multiplexers
+and four spare buffers (``flow/truncated_flag_patch.tcl``, run 37 lists them).
+The flag register's clock is on ``clknet_leaf_74_clk_core``, an ungated ``clk_core`` leaf that now drives 2 sinks,
 its reset on a driver of the core reset's tree and its scan enable on one of ``scan_en``'s.
-It joins scan chain 0, so the chains are 3,519, 3,518, 3,518 and 3,518 flops, and the test program's patterns for
-chain 0 are one bit longer; the other 158 spare flops stay on no chain.
-153 of the 159 clusters remain whole for the next change (clusters 63, 67, 68, 112, 117 and 122 gave spares), 123
+It joins scan chain 0, so the chains are 3,520, 3,519, 3,519 and 3,519 flops, and the test program's patterns for
+chain 0 are one bit longer; the other 161 spare flops stay on no chain.
+156 of the 162 clusters remain whole for the next change (clusters 67, 69, 85, 107, 109 and 120 gave spares), 130
 of them with their tie nets on Metal1 to Metal3.
-With six clusters used, 339 registers no longer have a whole cluster within 150 um, the farthest 240 um away
+With six clusters used, 361 registers no longer have a whole cluster within 150 um, the farthest 250 um away
 (``scripts/check_spares.py`` on the final layout), which the next change must allow for.
 
 What the ECO holds unchanged is what sign-off's frozen table compares with the spare-cell design's final DEF: the
 base layers (the same cells in the same places, fill included, so no cell was added, removed, moved or resized),
 the ports, the pin shapes, the pin order, the outline, the clock tree (with the flag register's clock connection
 excepted, since it is a new sink of a leaf), and the layers Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1.
-The compare of the two GDS files agrees: only Via1 and Via2 cells and Metal2 and Metal3 shapes of 28 nets changed.
+The compare of the two GDS files agrees: only Via1 and Via2 cells (67 and 203 placed or removed, Metal1 only in
+those cells) and Metal2 and Metal3 shapes of 28 nets changed.
 
 .. list-table:: Views of the metal-only ECO against the spare-cell design's
    :header-rows: 1
@@ -636,7 +644,7 @@ The compare of the two GDS files agrees: only Via1 and Via2 cells and Metal2 and
      - changed: nine spares connected and 28 nets changed, no instance added or removed; ports equal
      - the chip's netlist read, gate-level simulation, equivalence of the chip netlist with the new RTL
    * - ``scppm_channel_e2_dense_slow.lib``, ``_fast.lib``
-     - changed: written again from the new layout, 646 and 614 of 1,228 tables; pins equal
+     - changed: written again from the new layout, 568 and 542 of 1,228 tables; pins equal
      - timing at every corner, with the inter-clock skew rule below checked again
    * - ``scppm_channel_e2_dense_slow.spef``, ``_fast.spef``
      - changed: extracted from the new layout
@@ -648,15 +656,14 @@ The compare of the two GDS files agrees: only Via1 and Via2 cells and Metal2 and
      - size, pin shapes, antenna figures and obstructions equal; the pins are written in another order
      - nothing
    * - ``scppm_channel_e2_dense_func.sdc``, ``_shift.sdc``
-     - changed in 250 of 711 and 706 lines: the port budgets' ``-reference_pin`` names another register of the
-       same clock; every value is equal
+     - changed in 250 of 711 lines: the port budgets' ``-reference_pin`` names another register of the same clock
      - the chip reads the block's constraints again
    * - ``platform/``
      - equal file for file, except ``stage_margins.txt``, which adds the metal-only stage's margin
      - nothing, unless the chip rebuilds the block
 
-The inter-clock hold slack is 0.13 ns at the fast corner and 0.29 ns at the slow one, and setup slack at least
-3.60 ns (``make eco3-integration-timing``), so the skew rule between ``clk_core`` and ``clk_ctrl`` at the ports
+The inter-clock hold slack is 0.10 ns at the fast corner and 0.24 ns at the slow one, and setup slack at least
+2.90 ns (``make eco3-integration-timing``), so the skew rule between ``clk_core`` and ``clk_ctrl`` at the ports
 stays 0.10 ns.
 The ECO rebuilt from the platform that its hand-off delivers, on the spare-cell design's final database, gives the
 same final DEF (``make eco3-final-delivered``), and nine of nine planted faults are caught in its hand-off.

@@ -383,6 +383,18 @@ Runs
      - as runs 18, 23, 27 and 30
      - 0
      - 928,793 released; 1,461,835 two engines; 1,455,307 compact; 1,461,420 ECO
+   * - 37 (the six designs after the register-read and period-output repair)
+     - b94d2bd
+     - every design laid out again from the repaired RTL, each ECO on the new design before it, sign-off one at a
+       time with --record, all SIGNOFF PASS; project checks pass but for the released block's stage margins and
+       RC correlation and the counter-clear ECO's RC correlation; the six hand-offs; not a release
+     - +0.717 released; +0.747 two engines; +0.918 compact; +0.920 counter-clear; +0.917 spare; +0.917 metal-only
+     - 0
+     - +0.054 released; +0.061 two engines; +0.052 compact, counter-clear, spare and metal-only
+     - 5, 3 and 9 tracks at global route (released, two engines, compact), no edge short of tracks
+     - 0
+     - 933,826 released; 1,457,368 two engines; 1,458,542 compact; 1,464,571 counter-clear; 1,494,846 spare and
+       metal-only
 
 Runs 10 to 15 are recorded in "Runs 10 to 15: sign-off's parasitics in the flow"; for runs 10 to 13 only the sign-off command's
 slack figures were kept, and their overflow, DRC and cell area were not recorded.
@@ -394,8 +406,8 @@ Runs 29 and 30, of the counter-clear ECO, are recorded in "Run 29: the counter-c
 counter-clear ECO with no clear register", run 31 in "Run 31: release 1.3 attempted, one hand-off failed", and
 run 32 in "Run 32: release 1.3".
 Runs 33 and 34, of release 1.4's two designs, are recorded in "Run 33: the spare-cell design" and "Run 34: the
-metal-only ECO", run 35 in "Run 35: release 1.4's two designs from a clean clone", and run 36 in "Run 36: release
-1.4".
+metal-only ECO", run 35 in "Run 35: release 1.4's two designs from a clean clone", run 36 in "Run 36: release
+1.4", and run 37 in "Run 37: the six designs after the register-read and period-output repair".
 Runs 19 and 20, of the two-engine derivative, are recorded in "Run 19: two-engine synthesis, outline and bench" and
 "Run 20: first placement of the two-engine derivative"; run 20 compares six floorplan variants, and the row gives the
 chosen one, 20f.
