@@ -177,8 +177,21 @@ Holding those registers at their SRAM during global placement, as the two-engine
      - +0.716
      - +0.605
 
-Held, the registers sat 210 um from their macro and the SRAM read class still failed, so the change was dropped and
-the block was built again as before, to the same final DEF.
+Held, the registers sat 210 um from their macro and the SRAM read class still failed.
+Its worst path at ``3_5_place_dp`` (rebuilt for this record in a scratch folder, and timed on placement estimates)
+runs from ``cb1``'s A_DOUT[44] through the lane multiplexer, whose inputs are the word's bits 12, 28, 44 and 60:
+
+.. code-block:: text
+
+   cap pF  slew   delay  arrival
+   0.129  0.295   6.819   6.819 v u_cw_buffer.u_cb1.u_macro/A_DOUT[44]
+   0.155  2.000   1.534   8.549 ^ _47792_/Y (sg13g2_a22oi_1)
+   0.169  1.193   1.591  10.140 v _47798_/Y (sg13g2_nand2_2)
+                         11.146 v u_cw_buffer.g_half[0].upper_symbol[12]$_DFF_PP0_/D     slack -3.151
+
+The multiplexer's gates, not the register, carry the long unbuffered wires before repair, so holding the register
+does not shorten the path, and the change was dropped; the block was built again as before, to the same final DEF.
+Why the placer put the multiplexer's gates there was not examined further.
 The seven RC paths all pass through one net of engine 0's inner extrinsic unit (``make rc-path-breakdown``): its
 global route runs 143 um, 65 um of it on Metal5, where the router laid 44 um on Metal2 and Metal3, so the estimate
 is up to 0.302 ns lower than the extraction.
