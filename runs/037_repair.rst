@@ -263,6 +263,9 @@ Inter-clock slack from the spare design's and the metal-only ECO's hand-off SPEF
 least 2.895 ns (``clk_ctrl`` to ``clk_core`` at the slow corner, against 3.746 ns in release 1.4; the path that sets it was
 not read) and hold at least 0.105 ns at the fast corner.
 
+CI (``.ci/run``) from a fresh clone of ``80adaa0`` with an empty HOME passed its 48 checks in 1,354 s, beside a
+scratch placement for this record.
+
 What was not done
 -----------------
 
