@@ -363,7 +363,8 @@ Each unit has a self-checking testbench in tests/unit, which ends with BENCH PAS
 The first four pass in the two-state simulator (Verilator 5, ``--binary --timing``) and in the four-state
 simulator with seeds 1 to 3, both from reset and from a random start state of the unit.
 ``datapath_regs_tb`` as it now stands was run in the four-state simulator from reset only.
-``register_reset_tb`` passes in Verilator.
+``register_reset_tb`` passes in Verilator; in the four-state simulator (seed 1) its checks pass, but the period
+output's pending-count assertion fires a few times, as it does with the RTL before the read hold.
 They use the kit's SRAM model with FUNCTIONAL defined and the clock gate model in tb/models.
 
 .. list-table::
