@@ -143,8 +143,8 @@ At a rate shift of 10 each detection moves W by up to 3 tag units (about 500 ppm
 hundreds of ppm, and a fade of 50 us (7,290 slots) without signal slips the slot phase.
 The unit test's fade run fails at phase shift 3 with rate shift 10, and passes at phase shift 3 or 4 with rate
 shift 16.
-At the reset gains the loop pulls in from 100 ppm within about 500 symbols, and the final rate is within
-15 ppm of the sent rate in every unit test run.
+At the reset gains the loop pulls in from 100 ppm within about 500 symbols, and the final rate is within about
+16 ppm of the sent rate in the unit test runs.
 At the reset gains the loop holds the slot phase through a fade of about 50 us.
 A longer fade can slip it, and then the flywheel periods up to the next search decode misaligned symbols, which
 fail their CRC.
