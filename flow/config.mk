@@ -35,6 +35,13 @@ export POST_PDN_TCL = $(dir $(DESIGN_CONFIG))post_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# SRAM read-data registers and the gates between them and their macro, held at the macro during global placement
+export PRE_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))pre_global_place.tcl
+export SRAM_READ_REGISTERS = u_cw_buffer.g_half*.lower_symbol* u_cw_buffer.g_half*.upper_symbol* \
+    u_decoder.u_ext_store.read_data* u_deinterleaver.g_macro*.word*
+# the frame reassembler's registers that capture frm_tready, held beside the port during global placement
+export PORT_REGISTER_INPUTS = frm_tready
+export PORT_REGISTER_SCOPE = u_frame_reassembler.*
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

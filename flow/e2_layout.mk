@@ -5,11 +5,6 @@
 # (Floorplan, section Two-engine derivative)
 export CHANNEL_SHARES = 1.25 5 1
 
-# SRAM read-data registers held at their macros during global placement
-export PRE_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))pre_global_place.tcl
-export SRAM_READ_REGISTERS = u_cw_buffer.g_half*.lower_symbol* u_cw_buffer.g_half*.upper_symbol* \
-    u_decoder.u_ext_store.read_data* u_deinterleaver.g_macro*.word*
-
 # Hold repair after the tree keeps each class's largest fall of hold WNS from the tree's estimate to extraction
 # over the derivative's runs 21, 21a and 21b (0.038 ns for the registers, 0.067 ns at the SRAM inputs), plus the
 # ECO round's own 0.02 ns, so that the ECO round has few hold misses to mend on the routed block.
