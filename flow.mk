@@ -40,7 +40,7 @@ ECO_REPORTS_DIR = $(LAYOUT_DIR)/reports/ihp-sg13g2/scppm_channel/eco
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD_DIR) WORK_HOME=$(LAYOUT_DIR) \
     PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(LAYOUT_ENGINE) NUM_CORES=$(FLOW_THREADS) \
-    LAYOUT_VARIANT_CONFIG=$(LAYOUT_VARIANT_CONFIG) \
+    LAYOUT_VARIANT_CONFIG=$(LAYOUT_VARIANT_CONFIG) STAGE_MARGINS_FILE=$(abspath $(STAGE_MARGINS)) \
     -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
 PLACE_STAGES = 2_1_floorplan 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing

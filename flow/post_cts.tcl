@@ -147,6 +147,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup, then hold with the delay cells freed
+set ::env(SETUP_SLACK_MARGIN) [stage_setup_target 4_1_cts]
 repair_timing_helper -setup
 unset_dont_use $::env(DELAY_CELLS)
 sram_hold_margin 1

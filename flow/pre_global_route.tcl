@@ -24,6 +24,8 @@ puts "global route: $held SRAM output nets held"
 # margin of 0 the repair still pads endpoints that meet hold narrowly (434 buffers in run 13), and a margin just
 # below 0 leaves that to the ECO.
 set ::env(HOLD_SLACK_MARGIN) -0.001
+source [file join [file dirname [info script]] stage_timing.tcl]
+set ::env(SETUP_SLACK_MARGIN) [stage_setup_target 5_1_grt]
 
 # the scan-enable tree is repaired here too, and its case analysis set again in post_global_route.tcl
 source [file join [file dirname [info script]] test_inputs.tcl]

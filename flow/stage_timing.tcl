@@ -30,3 +30,17 @@ proc record_routed_stage {stage} {
     close $channel
     puts "stage hold: $line"
 }
+
+# Setup repair at the end of a stage aims at that stage's margin, never below 0, so that the stage keeps what the
+# flow further down has been seen to lose.
+proc stage_setup_target {stage} {
+    set channel [open $::env(STAGE_MARGINS_FILE)]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+        if {[regexp {^(\S+)\s+([-+]?[0-9.]+)\s*$} $line -> name margin] && $name eq $stage} {
+            return [expr {max(0.0, $margin)}]
+        }
+    }
+    utl::error FLW 933 "no margin for $stage in $::env(STAGE_MARGINS_FILE)"
+}
