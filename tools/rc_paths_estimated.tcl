@@ -1,12 +1,18 @@
 set platform $::env(RC_PLATFORM)
 set work $::env(RC_WORK)
 
-# slow corner, the flow's global-route database and its estimate
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Both corners, as the flow's own session loads them: the port budgets take their reference register's clock
+# latency from the session, and with the slow corner alone a port path read 3.6 ps apart from the flow's record.
+define_corners slow fast
 set channel [open $platform/config.mk]
-regexp {SRAM_SLOW_LIB = \$\(PLATFORM_DIR\)/(\S+)} [read $channel] -> sram_lib
+set config [read $channel]
 close $channel
-read_liberty $platform/$sram_lib
+regexp {SRAM_SLOW_LIB = \$\(PLATFORM_DIR\)/(\S+)} $config -> sram_slow
+regexp {SRAM_FAST_LIB = \$\(PLATFORM_DIR\)/(\S+)} $config -> sram_fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/$sram_slow
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/$sram_fast
 read_db $::env(RC_DB)
 source $::env(RC_SETRC)
 estimate_parasitics -global_routing
