@@ -14,7 +14,7 @@ RTL_FILES := $(patsubst rtl/%,$(BUILD_DIR)/source/rtl/%,$(RTL_FILES))
 # the layout: the functional ECO stage on the compact derivative's final database, checked by the hash of its DEF
 FINAL_STAGE = functional-eco
 ECO_START_BUILD ?= $(BUILD_DIR)/../e2_dense
-ECO_START_DEF_HASH = d9f7b148ebef6edf
+ECO_START_DEF_HASH = c651eb237462ed2b
 FUNCTIONAL_ECO_SCRIPT = flow/counter_clear_eco.tcl
 FUNCTIONAL_ECO_PATCH = scripts/eco_counter_clear.py
 

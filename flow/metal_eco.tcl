@@ -135,14 +135,70 @@ proc wire_layers {net} {
 }
 set lower_layers {Metal1 Metal2 Metal3 Metal1/Metal2 Metal2/Metal3}
 
+# Spares with a pin under another net's Metal1 or Metal2 wiring. The patch's route holds every wire that it does
+# not change, so the router finds no way into such a pin.
+proc covered_spares {} {
+    if {[info exists ::covered]} { return $::covered }
+    set size [expr {20 * $::units}]
+    set pins {}
+    foreach inst [$::block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set transform [$inst getTransform]
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            foreach mpin [$mterm getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    set box [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+                    $transform apply $box
+                    set pin [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    for {set x [expr {[$box xMin] / $size}]} {$x <= [$box xMax] / $size} {incr x} {
+                        for {set y [expr {[$box yMin] / $size}]} {$y <= [$box yMax] / $size} {incr y} {
+                            dict lappend pins $x,$y $pin
+                        }
+                    }
+                }
+            }
+        }
+    }
+    set ::covered {}
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set own [lmap iterm [$net getITerms] { [$iterm getInst] getName }]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal1 Metal2}} continue
+            set x0 [$shape xMin]
+            set y0 [$shape yMin]
+            set x1 [$shape xMax]
+            set y1 [$shape yMax]
+            for {set x [expr {$x0 / $size}]} {$x <= $x1 / $size} {incr x} {
+                for {set y [expr {$y0 / $size}]} {$y <= $y1 / $size} {incr y} {
+                    if {![dict exists $pins $x,$y]} continue
+                    foreach pin [dict get $pins $x,$y] {
+                        lassign $pin name px0 py0 px1 py1
+                        if {$px0 < $x1 && $px1 > $x0 && $py0 < $y1 && $py1 > $y0 && $name ni $own} {
+                            dict set ::covered $name 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    puts "metal eco: [dict size $::covered] spares have a pin under another net's Metal1 or Metal2 wiring"
+    return $::covered
+}
+
 # Unused spares of a master. Only a cluster whose tie nets lie on Metal1 to Metal3 gives one, since those nets are
-# routed again when a spare leaves them.
+# routed again when a spare leaves them, and only a spare whose pins no other net's wiring covers.
 set used {}
 proc usable_spares {master} {
     set found {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {![string match spare_* $name] || [[$inst getMaster] getName] ne $master || $name in $::used} continue
+        if {[dict exists [covered_spares] $name]} continue
         set upper 0
         foreach level {low high} {
             foreach layer [wire_layers [find_net [own_tie $inst $level]]] {

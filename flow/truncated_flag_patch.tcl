@@ -1,27 +1,30 @@
 # The truncated flag and REVISION in spare cells. Nets are the spare-cell design's, whose final DEF make checks by
 # its hash, so their names are fixed:
-#   _028992_  decoder control's commit, the cycle in which pass_decisions is loaded with 1
+#   _028987_  decoder control's commit state, in which pass_decisions is loaded with !decisions_held
+#   _011658_  decisions_held inverted
 #   _033530_  decoder control's cut codeword, the event that TRUNCATED counts
 #   _036986_  the reassembler's end of the CRC check, inverted: low when frm_tuser is loaded
 #   _037429_  frm_tuser[12]'s old next state, its hold term
-#   net14865  the core register read's address 0 decode, after its repeater rebuffer14865
-#   _033410_  CONFIG's read bit 4 before its repeater load_slew5301
-# The decode itself (_010375_) comes from a nor2b_1, which gave 0.54 ns of slew at the slow corner on the way to
-# the multiplexer, so the multiplexer takes it from the repeater.
-set commit [find_net _028992_]
+#   net14584  the core register read's address 0 decode, after its repeater rebuffer14584
+#   _033410_  CONFIG's read bit 4 before its repeater load_slew5426
+# Repair folded the commit itself, the commit state with decisions_held low, into the gate ahead of pass_decisions,
+# so a spare multiplexer forms it again. The decode itself (_010375_) comes from a nor2b_1, which gave 0.54 ns of
+# slew at the slow corner on the way to the multiplexer, so the multiplexer takes it from the repeater.
+set commit_state [find_net _028987_]
+set not_held [find_net _011658_]
 set truncate [find_net _033530_]
 set check_end_n [find_net _036986_]
 set tuser_hold [find_net _037429_]
-set address_zero [find_net net14865]
+set address_zero [find_net net14584]
 set read_bit [find_net _033410_]
 set tuser [find_inst {u_frame_reassembler.frm_tuser[12]$_DFFE_PP0P_}]
-set repeater [find_inst load_slew5301]
+set repeater [find_inst load_slew5426]
 
-# Flag register beside decoder control: flag = commit ? truncate : flag. Commit comes from a small gate, so a spare
-# buffer beside it drives the way to the multiplexer. Another drives the flag east and the next register of the
-# chain, whose scan data it also delays for hold.
-set middle [list [expr {([lindex [centre [driver $commit]] 0] + [lindex [centre [driver $truncate]] 0]) / 2}] \
-    [expr {([lindex [centre [driver $commit]] 1] + [lindex [centre [driver $truncate]] 1]) / 2}]]
+# Flag register beside decoder control: flag = commit ? truncate : flag. Commit comes from a spare multiplexer
+# (commit state ? !decisions_held : 0), so a spare buffer beside it drives the way to the flag's multiplexer.
+# Another drives the flag east and the next register of the chain, whose scan data it also delays for hold.
+set middle [list [expr {([lindex [centre [driver $commit_state]] 0] + [lindex [centre [driver $truncate]] 0]) / 2}] \
+    [expr {([lindex [centre [driver $commit_state]] 1] + [lindex [centre [driver $truncate]] 1]) / 2}]]
 set flag [take_spare_flop $middle {u_decoder.u_ctrl.pass_decisions$_DFFE_PP0P_}]
 set flag_q [$flag getName]_q
 connect $flag Q $flag_q
@@ -29,8 +32,13 @@ set flag_buffer [take_spare sg13g2_buf_4 [centre $flag]]
 connect $flag_buffer A $flag_q
 connect $flag_buffer X eco3_flag
 hook_flop $flag {u_decoder.u_ctrl.pass_decisions$_DFFE_PP0P_} eco3_flag
-set commit_buffer [take_spare sg13g2_buf_4 [centre [driver $commit]]]
-connect $commit_buffer A _028992_
+set commit_gate [take_spare sg13g2_mux2_1 [centre [driver $commit_state]]]
+connect $commit_gate S _028987_
+connect $commit_gate A0 [own_tie $commit_gate low]
+connect $commit_gate A1 _011658_
+connect $commit_gate X eco3_commit_near
+set commit_buffer [take_spare sg13g2_buf_4 [centre $commit_gate]]
+connect $commit_buffer A eco3_commit_near
 connect $commit_buffer X eco3_commit
 set flag_select [take_spare sg13g2_mux2_1 [centre $flag]]
 connect $flag_select S eco3_commit
@@ -65,7 +73,7 @@ connect $tuser D eco3_tuser_next
 # CONFIG bit 4, REVISION 1: the read bit forced to 1 at address 0. The repeater feeds reg_rd_data[4]'s load enable,
 # so the multiplexer stays in front of it and the register still loads only while the core runs.
 set revision_select [take_spare sg13g2_mux2_1 [centre $repeater]]
-connect $revision_select S net14865
+connect $revision_select S net14584
 connect $revision_select A0 _033410_
 connect $revision_select A1 [own_tie $revision_select high]
 connect $revision_select X eco3_config_bit4
