@@ -227,6 +227,30 @@ proc take_spare {master point} {
     return [use_spare [lindex $best 1] [lindex $best 0]]
 }
 
+# The usable spare nearest to a net's wiring, for a spare that takes an input from that net: the branch runs from
+# the nearest via of the old wiring, so a spare near the driver can still lie far from the wire.
+proc take_spare_beside {master net} {
+    set points {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} { lappend points [$shape getViaXY] }
+        }
+    }
+    if {![llength $points]} { set points [list [centre [driver $net]]] }
+    set best {}
+    foreach inst [usable_spares $master] {
+        set here [centre $inst]
+        set gap [tcl::mathfunc::min {*}[lmap point $points { distance $point $here }]]
+        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $inst] }
+    }
+    if {$best eq ""} { error "metal eco: no spare $master left" }
+    return [use_spare [lindex $best 1] [lindex $best 0]]
+}
+
 # The spare flop for a register: the one with the least distance to its point plus the distance to its nearest
 # clock leaf of the reference register's clock with room for a load, since that branch is the longest new wire.
 proc take_spare_flop {point reference} {
