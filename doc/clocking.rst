@@ -156,29 +156,46 @@ The SRAM clock pins are driven from the ungated ``clk_core`` tree (A_MEN is the 
 their edge arrives 0.75 ns at the slow corner ahead of the registers that face them.
 At the fast corner that lead shrinks with the buffer delay, to 0.22 to 0.35 ns in run 14.
 The lead helps both checks that limit the macro.
-Every A_DOUT goes straight into a register placed at the macro, with no logic between.
+An extrinsic bank's or the deinterleaver's A_DOUT goes straight into a register placed at the macro.
+A codeword buffer's A_DOUT goes through the lane select into its symbol register: each symbol bit takes one of
+four A_DOUT bits 180 um apart along the 784 um pin edge, through two gate levels and the repeaters that repair
+puts on their wires, with the gates and the register held near those pins during placement (chapter "Floorplan",
+Placement holds).
 
 .. list-table::
    :header-rows: 1
 
    * - A_DOUT setup at the slow corner
-     - ns
+     - Direct capture (ns)
+     - Lane select (ns)
    * - period
+     - 8.695
      - 8.695
    * - clock to A_DOUT
      - 6.48
+     - 6.48
    * - late derate, 5%
      - 0.32
-   * - wire to the capture register (estimate)
+     - 0.32
+   * - wires and gates to the capture register (the lane select: run 38's worst, extracted)
      - 0.03
+     - 0.89
    * - setup of sg13g2_sdfrbpq_1
+     - 0.34
      - 0.34
    * - setup uncertainty
      - 0.26
+     - 0.26
    * - margin with the SRAM clock on time
      - 1.26
+     - 0.40
    * - margin with the SRAM clock 0.75 ns early, less derate
      - 1.97
+     - 1.11
+
+In run 38's released block the worst lane-select path runs from ``u_cw_buffer.u_cb1.u_macro/A_DOUT[23]`` through two
+repeaters, an ``a22oi_1``, a repeater and a ``nand2_1`` (0.89 ns from A_DOUT to D) and keeps 1.16 ns at the slow
+corner on the flow's final extraction, against 1.73 ns for the banks and 1.54 ns for the deinterleaver.
 
 Every SRAM input comes from a register near the macro.
 The input setup is small or negative, but the hold is large, so A_DIN, A_BM and A_ADDR are hold-critical.

@@ -172,6 +172,33 @@ Metal3 before the first cell row.
 The 5 um on the other sides keeps cells, and the via stacks of their rails, clear of the macro's edge.
 The registers that capture A_DOUT and drive the SRAM inputs are placed at the edge of the pin-side halo.
 
+Placement holds
+---------------
+
+Two groups of cells are held during global placement and are free again for legalization and repair
+(``flow/pre_global_place.tcl``, ``flow/post_global_place.tcl``), in every design.
+
+The SRAM read registers (the extrinsic banks' read data, the codeword buffer's lane symbols and the deinterleaver's
+read words, 448 in all, ``SRAM_READ_REGISTERS`` in ``flow/config.mk``) stand 4 um beyond the pin-side halo, at the
+middle of the A_DOUT pins that feed them, and every gate between those pins and a register stands at the middle of
+the pins that reach it (``flow/sram_read_registers.tcl``).
+A bank's or the deinterleaver's register captures one A_DOUT bit.
+The codeword buffer's lane symbol takes one of four bits 180 um apart, so the first gates of its lane select stand
+between their two pins and the last gate and the register at the middle of all four (706 gates in the released
+block's netlist, 368 in the two-engine designs').
+Left to the placer, the registers followed their loads toward the engines (up to 969 um) and the select's gates
+followed their select nets, which reach all four codeword-buffer macros, so the long wires lay inside the SRAM's
+read path.
+
+The frame reassembler's registers that frm_tready reaches through logic (67: the placeholder counters, the state
+and the frame sequence) stand on one point beside the port, 45 um inside the core, which is about the radius of
+the cluster that they and their gates make; next to the core's edge the placer pushed those gates past it
+(``flow/port_registers.tcl``, ``PORT_REGISTER_INPUTS`` and ``PORT_REGISTER_SCOPE``).
+On release each register moves to the middle of the cells on its D and Q nets, so that legalization takes it from
+beside its own bit of the carry chain.
+frm_tready's input delay leaves 5.2 ns of the period, and the 16-bit counters' carry chains take most of it.
+Left to the placer, the counters followed their other nets into the west column, up to 2.3 mm from the port.
+
 Pins
 ----
 
@@ -391,14 +418,8 @@ spans 496 um with 6.8 ns of slack.
 The west column is wider than its 0.79 mm2 need (about 680 um at the placement density), because the outline rule
 sets it.
 
-The SRAM read-data registers (the extrinsic banks' read data, the codeword buffer's lane symbols and the
-deinterleaver's read words, 448 in all) are held in front of their macros' pins during global placement and free
-again for legalization and repair (``flow/sram_read_registers.tcl``).
-Without that the placer moves them toward their loads: in the released block up to 723 um for the banks, and 969 um
-for the codeword buffer, which puts that wire inside the SRAM's read path.
-A bank's read register captures one A_DOUT bit and stands within 68 um of it.
-The codeword buffer's lane symbol takes one of four pins spread along the macro's edge, so its register stands at
-their middle, within 482 um of the farthest.
+The SRAM read registers and the frame reassembler's port registers are held during global placement as in the
+released block (section Placement holds).
 
 Compact derivative
 ------------------
@@ -719,11 +740,11 @@ smallest count with W / 2n + H / 2 at most r for a channel of width W and height
 cluster, the flop first, in the free sites whose centre is nearest to the cluster's point.
 The 30 um between the radius of 120 um and the rule's 150 um is left for the cluster's own extent and for the
 free sites that it takes.
-Where the placed cells are dense, a flop's 35 free sites can lie up to 91 um from its point, so the plan measures
-the rule on its own result, and a register left without a whole cluster in reach gets one more cluster, placed the
-same way around the register itself.
-On the counter-clear ECO's layout of run 37 the lattice gives 156 clusters (85 in the west column, 11 in channel J,
-51 in channel K and 9 in channel L) and 6 more are added, 162 in all, 2,268 cells and 30,275 um2 (2.0% of the cell
+Where the placed cells are dense, a cluster's free sites can lie up to 79 um from its point (run 38), so the plan
+measures the rule on its own result, and a register left without a whole cluster in reach gets one more cluster,
+placed the same way around the register itself.
+On the counter-clear ECO's layout of run 38 the lattice gives 156 clusters (85 in the west column, 11 in channel J,
+51 in channel K and 9 in channel L) and 7 more are added, 163 in all, 2,282 cells and 30,462 um2 (2.0% of the cell
 area).
 That is more than a 150 um grid without displacement would need, because every cell of a cluster must be in reach,
 not its centre.
@@ -732,11 +753,11 @@ The tie nets are then routed incrementally.
 ``scripts/check_spares.py`` measures the rule again on the final layout, from the DEF, and fails on any register
 that has no whole cluster within 150 um, on a cluster whose mix or ties are wrong, and on a tie net that reaches
 another cluster.
-On the spare-cell design's layout of run 37 the farthest register has a whole cluster within 149.2 um.
+On the spare-cell design's layout of run 38 the farthest register has a whole cluster within 149.5 um.
 
-Thirty clusters have a tie net that the router took partly onto Metal4 (one also onto Metal5).
+In run 38, 25 clusters have a tie net that the router took partly onto Metal4, none onto Metal5.
 A metal change that unties one of their spares routes that tie net again and would recut Metal4, so the metal-only
-change takes spares only from the other 129 clusters.
+change takes spares only from the other 138 clusters.
 
 Using the spares
 ~~~~~~~~~~~~~~~~
@@ -757,3 +778,5 @@ A net that only gains a pin and has wiring above Via2 keeps that wiring and gets
 nearest via of its old wiring on Metal2 or Metal3.
 Every other changed net, such as a tie net or the scan link that a used flop is stitched into, is routed again
 whole, so the change picks only such nets whose wiring lies on Metal1 to Metal3.
+For the same reason the change uses no spare with a pin under another net's Metal1 or Metal2 wiring: the held wire
+leaves the router no way into that pin.

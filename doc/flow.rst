@@ -386,7 +386,8 @@ cells. Four chains of equal length are to be stitched by location after the firs
 Placement and the stage slack record
 ------------------------------------
 
-Global placement runs at a target density of 0.60, routability-driven and not timing-driven. Design repair
+Global placement runs at a target density of 0.60, routability-driven and not timing-driven, with the SRAM read
+paths and the frame reassembler's frm_tready registers held (chapter "Floorplan", Placement holds). Design repair
 (slew, capacitance and fanout), detailed placement and setup repair follow. After each stage a hook writes the
 setup WNS and TNS at the slow corner, the cell count and the cell area to ``stage_slack_STAGE.txt`` and saves a
 DEF beside the stage's database. ``make place`` collects them in ``build/layout/stage_slack.txt``, from which
@@ -491,6 +492,12 @@ Routing
 
 Signals are routed on Metal2 to Metal5, with Metal1 for pin access. Global routing runs with the capacity cuts of
 ``flow/pre_global_route.tcl``, then repairs design rules and timing on the global routes and repairs antennas.
+Timing repair resizes and moves cells after design repair, so ``flow/post_global_route.tcl`` repairs design rules
+once more on the last global routes, with the same margins, before the database is written: otherwise the ECO
+round on the routed block mends those slews, after the estimate that the RC correlation reads.
+Setup repair after the tree and at global route aims at that stage's margin from the design's margin file, never
+below 0 (``stage_setup_target`` in ``flow/stage_timing.tcl``), so that each stage keeps what the flow further down
+has been seen to lose.
 The stock cuts (0.65 on Metal2, 0.5 on Metal3, 0.15 above) left 3,262 tracks of overflow, nearly all of it
 upright, in the 40 um gap between the two SRAM columns and along the east edge between channels K and L, where
 nets of both engines cross the SRAM rows.

@@ -89,8 +89,10 @@ cannot run:
   segments;
 * slack, on the 200 worst setup and recovery paths with extracted parasitics: the same start and end points are
   timed in the flow's own global-route database (``5_1_grt.odb``), by the layout engine that wrote it, with
-  ``estimate_parasitics -global_routing`` on the global routes stored there and on ``setRC.tcl``. Each path's slack
-  must be within 0.261 ns (3% of the 8.695 ns period).
+  ``estimate_parasitics -global_routing`` on the global routes stored there and on ``setRC.tcl``, at the slow
+  corner of a session that loads both corners as the flow's own does, because the port budgets take their
+  reference register's clock latency from the session. Each path's slack must be within 0.261 ns (3% of the
+  8.695 ns period).
 
 The global-route estimate is the one compared because it is the last estimate that the flow relies on before
 detailed routing. The check also requires the worst slack of that estimate to equal the flow's own record for
