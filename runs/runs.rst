@@ -395,6 +395,19 @@ Runs
      - 0
      - 933,826 released; 1,457,368 two engines; 1,458,542 compact; 1,464,571 counter-clear; 1,494,846 spare and
        metal-only
+   * - 38 (placement holds and the global route's last repair)
+     - f82ac88, the metal-only ECO 359b68c
+     - every design laid out again from an empty build, with the SRAM read paths and the frame port's registers
+       held during global placement and design repair at the end of global route; sign-off one at a time with
+       --record, all SIGNOFF PASS and every project check; the six hand-offs; not a release
+     - +0.763 released; +0.930 two engines; +0.599 compact; +0.599 counter-clear; +0.604 spare; +0.604 metal-only
+     - 0
+     - +0.055 released; +0.062 two engines; +0.052 compact, counter-clear, spare and metal-only
+     - 1 track on 1 gcell edge at the end of global route on each of the three (23, 46 and 53 after the first
+       round), no edge short of tracks
+     - 0
+     - 937,453 released; 1,462,827 two engines; 1,454,147 compact; 1,460,133 counter-clear; 1,490,595 spare and
+       metal-only
 
 Runs 10 to 15 are recorded in "Runs 10 to 15: sign-off's parasitics in the flow"; for runs 10 to 13 only the sign-off command's
 slack figures were kept, and their overflow, DRC and cell area were not recorded.
@@ -407,7 +420,8 @@ counter-clear ECO with no clear register", run 31 in "Run 31: release 1.3 attemp
 run 32 in "Run 32: release 1.3".
 Runs 33 and 34, of release 1.4's two designs, are recorded in "Run 33: the spare-cell design" and "Run 34: the
 metal-only ECO", run 35 in "Run 35: release 1.4's two designs from a clean clone", run 36 in "Run 36: release
-1.4", and run 37 in "Run 37: the six designs after the register-read and period-output repair".
+1.4", run 37 in "Run 37: the six designs after the register-read and period-output repair", and run 38 in "Run 38:
+placement holds and the global route's last repair, all six designs signed off".
 Runs 19 and 20, of the two-engine derivative, are recorded in "Run 19: two-engine synthesis, outline and bench" and
 "Run 20: first placement of the two-engine derivative"; run 20 compares six floorplan variants, and the row gives the
 chosen one, 20f.
