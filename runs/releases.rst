@@ -342,8 +342,7 @@ Run 36 made it from a clean clone beside the locked limits, with an empty build 
 once, at the release bars (``SIGNOFF_RUN_ARGS=--release``), where earlier releases ran make signoff and then the
 release runs (record "Run 36: release 1.4").
 Every release up to 1.4 carries two RTL faults that were mended after it: AXI4-Lite reads accepted during a core
-reset return 0, and after RESTART a period start can be due while a symbol leaves (README, section Repair after
-release 1.4, and record "Run 37").
+reset return 0, and after RESTART a period start can be due while a symbol leaves (record "Run 37").
 The clone was made at commit ``55196f5`` and fast-forwarded to ``107968b`` 20 s after the spare-cell design's make
 had begun, once the counter-clear ECO was signed off.
 The commits between them change the metal-only ECO's tests, check list and sign-off bench, the CI groups and the
